@@ -197,9 +197,33 @@ picture: $(FLOW)/11_eco/vdec.odb
 
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks.
+# The project's checks of the routed design read the sign-off run's
+# parasitics and the final netlist, so they follow it.
+SIGNOFF_OUT := $(BUILD)/signoff/vdec
+
 signoff: route $(VIEWS)
-	$(SIGNOFF) --out $(BUILD)/signoff/vdec
-	$(MAKE) floorplan-check scan-shift xcheck equiv-placed ihp-timing trace
+	$(SIGNOFF) --out $(SIGNOFF_OUT); status=$$?; \
+	  $(MAKE) -k routed-checks floorplan-check xcheck equiv-placed ihp-timing trace || status=1; \
+	  exit $$status
+
+routed-checks: layout-figures floorplan-check-final scan-shift-final
+
+layout-figures: $(FLOW)/11_eco/vdec.odb
+	FIGURES_CORNER=ss FIGURES_LAYERS=1 FIGURES_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	  $(LAYOUT) -log $(FLOW)/figures_ss.log scripts/layout_figures.tcl > /dev/null \
+	  || { grep layout_figures: $(FLOW)/figures_ss.log; exit 1; }
+	FIGURES_CORNER=ff FIGURES_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	  $(LAYOUT) -log $(FLOW)/figures_ff.log scripts/layout_figures.tcl > /dev/null \
+	  || { grep layout_figures: $(FLOW)/figures_ff.log; exit 1; }
+	@cat $(FLOW)/figures/ss.txt $(FLOW)/figures/ff.txt
+
+floorplan-check-final: $(FLOW)/11_eco/vdec.odb
+	CHECK_LAYOUT=$(FLOW)/final/vdec.def \
+	  $(LAYOUT) -log $(FLOW)/check_floorplan_final.log scripts/check_floorplan.tcl
+
+scan-shift-final: $(FLOW)/11_eco/vdec.odb
+	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW)/final/vdec.v \
+	  --chains $(FLOW)/6_scan_stitch.chains --out $(BUILD)/sim_checks/scan_final
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views

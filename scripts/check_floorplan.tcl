@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# check_floorplan.tcl : placed design against floorplan and scan targets
+# check_floorplan.tcl : placed or routed design against floorplan and scan targets
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow stage.tcl]
@@ -56,8 +56,13 @@ if {$rotated ne ""} {
 
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
+# fill and decap cells fill the rows after routing, and the plan does not
+# count them
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller] || [string match $decap_pattern [$master getName]]} {
+    continue
+  }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
@@ -224,10 +229,13 @@ if {[$block getMaxRoutingLayer] > [[$tech findLayer met4] getRoutingLevel]} {
 # Scan chains
 # ============================================================================
 
-# From a net, pass through buffers and lockup latches to the next scan input
-# or scan_out port.
+# From a net, pass through buffers, hold delay cells and lockup latches to the
+# next scan input or scan_out port.
 proc scan_successors {net} {
   set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
       lappend found [list port [$bterm getName]]
@@ -244,7 +252,7 @@ proc scan_successors {net} {
       lappend found [list flop $inst]
     } elseif {$master eq $::lockup_master && $pin eq "D"} {
       lappend found {*}[scan_successors [[$inst findITerm Q] getNet]]
-    } elseif {[regexp {__(clk)?buf_[0-9]+$} $master]} {
+    } elseif {[regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_[0-9]+$} $master]} {
       lappend found {*}[scan_successors [[$inst findITerm X] getNet]]
     }
   }
