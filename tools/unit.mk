@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# unit.mk : simulator runs of the unit testbenches
+# ----------------------------------------------------------------------------
+#
+# make -f tools/unit.mk -k unit
+
+include tools/tools.mk
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+
+UNIT_DIR      ?= build/unit
+UNIT_THREADS  ?= 4
+UNIT_TIMEOUT  ?= 300
+
+# copies of the register testbench or RTL can stand in, for mutants made by hand
+REGS_TB       ?= tests/unit/regs_tb.sv
+REGS_RTL      ?= rtl/vdec_regs.sv
+
+# ============================================================================
+# Benches
+# ============================================================================
+
+GATE_MODELS   := rtl/sky130/clock_gate.sv tb/models/sky130_fd_sc_hd__sdlclkp_1.v
+SRAM_MODELS   := rtl/sky130/sram_512x32.sv tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+UNITS         := unpacker_4 unpacker_2 regs pacer idwt listener
+
+# options, files and pass line of each bench
+unpacker_4_ARGS  := --top unpacker_tb -GUNPACK_LANES=4
+unpacker_4_FILES := tests/unit/unpacker_tb.sv rtl/vdec_unpacker.sv rtl/vdec_dequant.sv $(GATE_MODELS)
+unpacker_4_PASS  := ^PASS unpacker_tb lanes 4$$
+
+unpacker_2_ARGS  := --top unpacker_tb -GUNPACK_LANES=2
+unpacker_2_FILES := $(unpacker_4_FILES)
+unpacker_2_PASS  := ^PASS unpacker_tb lanes 2$$
+
+regs_ARGS        := --top regs_tb
+regs_FILES       := $(REGS_TB) rtl/sync_2ff.sv rtl/reset_sync.sv $(REGS_RTL) $(GATE_MODELS)
+regs_PASS        := ^1 passed, 0 failed$$
+
+pacer_ARGS       := --top pacer_tb
+pacer_FILES      := tests/unit/pacer_tb.sv rtl/vdec_pacer.sv $(GATE_MODELS)
+pacer_PASS       := ^PASS pacer_tb, [0-9]+ releases checked$$
+
+idwt_ARGS        := --top idwt_tb
+idwt_FILES       := tests/unit/idwt_tb.sv rtl/vdec_idwt.sv rtl/vdec_lift53.sv rtl/vdec_coef_bank.sv \
+                    $(SRAM_MODELS) $(GATE_MODELS)
+idwt_PASS        := ^PASS$$
+
+listener_ARGS    := --top listener_tb
+listener_FILES   := tests/unit/listener_tb.sv rtl/vdec_listener.sv rtl/vdec_slice_buffer.sv \
+                    $(SRAM_MODELS) $(GATE_MODELS)
+listener_PASS    := ^PASS listener_tb$$
+
+.PHONY: unit $(UNITS)
+
+unit: $(UNITS)
+	@echo "unit: $(words $(UNITS)) benches passed"
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+# A run passes on exit status 0, its pass line and no FAIL anywhere in its log.
+# Anything else fails, a time-out too.
+$(UNITS):
+	@rm -rf $(UNIT_DIR)/$@
+	@mkdir -p $(UNIT_DIR)/$@
+	@start=$$EPOCHREALTIME; \
+	status=0; \
+	timeout $(UNIT_TIMEOUT) $(SIMULATOR) $($@_ARGS) $($@_FILES) \
+	  --threads $(UNIT_THREADS) --build-threads $(UNIT_THREADS) --cache $(UNIT_DIR)/$@/cache \
+	  > $(UNIT_DIR)/$@/sim.log 2>&1 || status=$$?; \
+	seconds=$$(awk -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "%.1f", end - start }'); \
+	if [ $$status -eq 124 ]; then verdict="timed out after $(UNIT_TIMEOUT) s"; \
+	elif [ $$status -ne 0 ]; then verdict="FAILED, exit $$status"; \
+	elif grep -q FAIL $(UNIT_DIR)/$@/sim.log; then verdict="FAILED in the log"; \
+	elif ! grep -Eq '$($@_PASS)' $(UNIT_DIR)/$@/sim.log; then verdict="FAILED, no pass line"; \
+	else verdict=passed; fi; \
+	echo "$@: $$verdict, $$seconds s, log $(UNIT_DIR)/$@/sim.log"; \
+	if [ "$$verdict" != passed ]; then grep -m 10 FAIL $(UNIT_DIR)/$@/sim.log || tail -5 $(UNIT_DIR)/$@/sim.log; exit 1; fi
