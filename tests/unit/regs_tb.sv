@@ -283,12 +283,44 @@ module regs_tb;
     repeat (count) @(negedge fabric_clk);
   endtask
 
+  // counts that the snapshot must show
+  logic [9:0][15:0] expected_count = '0;
+
   // one event a cycle for count cycles
   task automatic pulse(input int index, input int count);
     @(negedge core_clk);
     events[index] = 1'b1;
     core_cycles(count);
     events[index] = 1'b0;
+    expected_count[index] += 16'(count);
+  endtask
+
+  // every counter at once, each for its own number of cycles
+  task automatic pulse_all(input int counts[10]);
+    int longest;
+    longest = 0;
+    foreach (counts[index]) begin
+      if (counts[index] > longest) longest = counts[index];
+    end
+    for (int cycle = 0; cycle < longest; cycle++) begin
+      @(negedge core_clk);
+      for (int index = 0; index < 10; index++) begin
+        events[index] = cycle < counts[index];
+      end
+    end
+    @(negedge core_clk);
+    events = '0;
+    foreach (counts[index]) begin
+      expected_count[index] += 16'(counts[index]);
+    end
+  endtask
+
+  task automatic expect_counts();
+    for (int index = 0; index < 5; index++) begin
+      queue.push_back(read_of(FRAG_COUNT + 12'(4 * index),
+                              {expected_count[2 * index + 1], expected_count[2 * index]}, '1));
+    end
+    run_bus();
   endtask
 
   // enough for two whole snapshot handshakes
@@ -311,9 +343,11 @@ module regs_tb;
   int               previous;
   int               outcomes[2];
   logic [7:0][31:0] reset_words;
+  int               counts[10];
+  logic [15:0]      step;
 
   initial begin
-    $timeformat(-9, 1, " ns");
+    $timeformat(-9, 1, " ns", 10);
     errors = 0;
     #1;
     fabric_rst_n = 1'b0;
@@ -533,6 +567,23 @@ module regs_tb;
     run_bus();
     check(irq, "irq low with count interrupts enabled");
 
+    // Every bit of every counter is read once as 1 and once as 0, at the
+    // small counts plus 16'h5555 and then at their complement. No top-level
+    // run counts far enough to set the upper bits.
+    for (int index = 0; index < 10; index++) begin
+      counts[index] = 'h5555;
+    end
+    pulse_all(counts);
+    wait_snapshot();
+    expect_counts();
+    for (int index = 0; index < 10; index++) begin
+      step          = ~expected_count[index] - expected_count[index];
+      counts[index] = int'(step);
+    end
+    pulse_all(counts);
+    wait_snapshot();
+    expect_counts();
+
     // each interrupt from its own counts only
     write_reg(IRQ_STATUS, 32'hF);
     pulse(0, 3);
@@ -569,15 +620,13 @@ module regs_tb;
     core_rst_n = 1'b0;
     core_cycles(10);
     queue.push_back(read_of(STATUS, IN_RESET, IN_RESET));
-    queue.push_back(read_of(FRAG_COUNT, 32'h0006_0004, '1));
+    queue.push_back(read_of(FRAG_COUNT, {expected_count[1], expected_count[0]}, '1));
     run_bus();
     core_rst_n = 1'b1;
+    expected_count = '0;
     wait_snapshot();
     wait_commit_idle();
-    for (int index = 0; index < 5; index++) begin
-      queue.push_back(read_of(FRAG_COUNT + 12'(4 * index), 32'h0, '1));
-    end
-    run_bus();
+    expect_counts();
 
     // fabric reset clears the status copy, which the next snapshot refills
     pulse(0, 2);
