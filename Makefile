@@ -17,7 +17,7 @@ export FLOW_BUILD := $(abspath $(FLOW))
 export NETLIST    := $(abspath $(BUILD)/synth/vdec.v)
 
 .PHONY: all views synth synth-ihp place placed-timing floorplan-check early function \
-        cases-check equiv equiv-placed ihp-timing trace scan-shift xcheck route picture ci signoff clean FORCE
+        cases-check unit equiv equiv-placed ihp-timing trace scan-shift xcheck route picture ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -150,6 +150,15 @@ cases-check:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py $(BUILD)/cases > /dev/null
 	diff -r -q -x README.rst tests/cases $(BUILD)/cases
+
+# ============================================================================
+# Unit testbenches
+# ============================================================================
+
+# Each bench of tests/unit runs in its own folder under build/unit, and every
+# bench is run even after one fails.
+unit:
+	$(MAKE) -f tools/unit.mk -k unit
 
 # ============================================================================
 # Equivalence, IHP reference and trace comparison

@@ -35,6 +35,7 @@ mkdir -p build
 
 step "reference model tests"     python3 -m unittest discover -s model -q
 step "test cases up to date"     make -s cases-check
+step "unit testbenches"          make -s unit
 step "sign-off function checks"  make -s function
 step "flow through placement"    make -s place
 step "equivalence to RTL"        make -s equiv-placed
