@@ -121,3 +121,53 @@ build/gatesim_M``, which passed all 24 items in 84 s::
 
 Those netlists were not rebuilt for this run. No other check of the sign-off
 was run here.
+
+6 Unit test of the event counters
+=================================
+
+Mutants 23 and 93 are now caught by a unit test. The RTL has moved since
+section 1, and they now sit at lines 522 and 514 of ``rtl/vdec_regs.sv``. The
+register testbench (``tests/unit/regs_tb.sv``) reads every bit of each of the
+ten 16-bit counters once as 1 and once as 0 through the snapshot registers, at
+the small counts plus 16'h5555 and then at their complements. That takes about
+44,000 core cycles in the unit, where the top level needs 8,192 released lines.
+
+Each mutant was applied by hand to a copy of ``rtl/vdec_regs.sv`` under
+``build/unit/mutant/``. For 23 the sum at line 522 is masked with
+``16'hDFFF`` for every counter, and for 93 the line ``event_count[9][13] <=
+1'b0`` follows the loop, so that the bit is held at 0. The testbench was run
+against each copy and against the real file, as committed in 1a679cf and as
+changed here, with::
+
+    git show 1a679cf:tests/unit/regs_tb.sv > build/unit/mutant/regs_tb_old.sv
+    make -f tools/unit.mk UNIT_DIR=build/unit/mutant/new_23 REGS_RTL=build/unit/mutant/vdec_regs_23.sv regs
+    make -f tools/unit.mk UNIT_DIR=build/unit/mutant/new_93 REGS_RTL=build/unit/mutant/vdec_regs_93.sv regs
+    make -f tools/unit.mk UNIT_DIR=build/unit/mutant/new_real regs
+    make -f tools/unit.mk UNIT_DIR=build/unit/mutant/old_23 REGS_TB=build/unit/mutant/regs_tb_old.sv \
+      REGS_RTL=build/unit/mutant/vdec_regs_23.sv regs
+
+and the same for ``old_93`` and ``old_real``. The new testbench fails both
+mutants at the first read near 16'h5555::
+
+    FAIL 1194800.0 ns: read 0x040 gave 0x15581556, expected 0x55585556 under mask 0xffffffff
+    regs_tb: 11 checks failed
+    FAIL 1194960.0 ns: read 0x050 gave 0x15685566, expected 0x55685566 under mask 0xffffffff
+    regs_tb: 2 checks failed
+
+Mutant 23 fails every count word, and 93 only the word that holds counter 9
+(``TS_COUNT``). The results are listed below.
+
+=====================  ====================  ==========================
+RTL                    Testbench 1a679cf     Testbench after
+=====================  ====================  ==========================
+``rtl/vdec_regs.sv``   pass                  pass
+Mutant 23              pass                  FAIL, 11 checks
+Mutant 93              pass                  FAIL, 2 checks
+Simulated time         913 us                1,497 us
+=====================  ====================  ==========================
+
+Each run takes 0.2 s or less in the simulator, and ``make unit`` runs all six
+unit testbench builds in about 1 s. The sign-off mutant check was not run again.
+It runs only the top-level testbench and extra benches of the same top, so it
+will still list 23 and 93 as survivors. Its bars allow for survivors in long
+counters.
