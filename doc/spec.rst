@@ -487,3 +487,30 @@ its macro, so the long runs along the channel are register to register.
 The unpacker's bit-pointer update is a loop fixed at one cycle. The pointer
 counts nibbles, b is selected by a 33-to-1 nibble multiplexer, and all sixteen
 sums of pointer and group length are formed in parallel and selected by b.
+
+9 RTL freeze
+============
+
+The RTL is frozen at commit e8eeb5f, the last commit that changed ``rtl/`` or
+``design.json``. The routed design built from it passed every item of the
+whole sign-off run in both modes at ss, tt and ff (run signoff-1 in the
+project's run table). From this point an RTL change needs a reason from a
+report, a review finding or a failing test, given in its commit message.
+
+The frozen outline is listed below. Utilization counts standard cells, taps
+and macros against the core area, as section 7 defines it.
+
+=====================  ===============  ===============  =============
+Figure                 Width (um)       Height (um)      Area (mm2)
+=====================  ===============  ===============  =============
+Die                    3418.72          1754.40          5.998
+Core                   3378.24          1689.12          5.706
+=====================  ===============  ===============  =============
+
+Utilization is 45.3% at the floorplan, 46.2% after placement and 46.9% after
+routing (26,369 placed cells, 0.343 mm2 of cells and 2.276 mm2 of macros).
+
+Three review findings stay open at freeze as known limits of the design: a new
+stream ID flushes no held slot (R5), a slice whose first fragment trails the
+next line's loses its line (R10), and frames of 4 to 7 lines never exert
+back-pressure (R11). They are recorded in *flatbill-vdec design review*.

@@ -10,7 +10,7 @@ First whole sign-off run of the routed design
 =====
 
 The back end was rebuilt from synthesis on commit f122f6e with ``make route``,
-which gave the same layout figures as run eco-6, and the whole sign-off was run
+which gave the same layout figures as run eco-6 (listed as eco-6r), and the whole sign-off was run
 on it in both modes at ss, tt and ff with::
 
     signoff run signoff/vdec.toml --out build/signoff/vdec

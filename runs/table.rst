@@ -32,4 +32,7 @@ eco-3                2026-12-22  ECO           -0.818    -0.818    -0.589     0 
 eco-4                2026-12-22  ECO           -1.311    -1.311    -0.470     0         0      27,308     a629ff7  ``layout_port_buffers.rst``
 eco-5                2026-12-22  ECO           -1.208    -1.208    -0.462     0         0      26,873     ed8a188  ``layout_antenna_view.rst``
 eco-6                2026-12-22  ECO           +1.806    0         +0.151     0         0      26,369     7f16b46  ``signoff_first.rst``
+ihp-3                2026-12-22  synthesis     +2.104    0         n/a        n/a       n/a    31,392     f122f6e  ``signoff_whole.rst``
+eco-6r               2026-12-22  ECO           +1.806    0         +0.151     0         0      26,369     f122f6e  ``signoff_whole.rst``
+signoff-1            2026-12-22  sign-off      +1.890    0         +0.125     0         0      26,369     f122f6e  ``signoff_whole.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================
