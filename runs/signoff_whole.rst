@@ -85,9 +85,35 @@ Insertion and skew are in ns over all registers of each clock, SRAM clock pins
 included, as the timer reports them. Chains hold 1,464, 1,464, 1,463 and 1,463
 flops, and each shifts a single one through in the simulator.
 
-4 Follow-up
-===========
+4 Run with the record
+=====================
 
-All rows of ``signoff/pending`` were removed, and the run was repeated with
-``--record`` to write ``runs/signoff.csv`` (section 5 of this record once it is
-known).
+All rows of ``signoff/pending`` were removed, and the run was repeated on the
+same layout (run signoff-2, commit 1b57f64) with::
+
+    signoff run signoff/vdec.toml --record --out build/signoff/vdec
+
+It took 28 minutes and wrote ``runs/signoff.csv``. Its closing lines are given
+below.
+
+::
+
+    PASS  slack        48 of 48 items passed, 92 s
+    PASS  gatesim      24 of 24 items passed, 98 s
+    PASS  ir           2 of 2 items passed, 311 s
+    PASS  lvs          10 of 10 items passed, 706 s
+    PASS  drc          3 of 3 items passed, 1313 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vdec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures equal those of signoff-1 (setup 1.8903 ns, hold 0.12473 ns, 103.55
+mW, 18,907 synthesized cells). Later runs compare their figures with
+``runs/signoff.csv`` within 2%.
+
+5 Not checked
+=============
+
+The deck did not check density. The SRAMs are black boxes in DRC and LVS,
+and their typical-only view makes power, IR drop and paths through them
+estimates. No [[fault]] is planted, so the faults check had nothing to judge.
