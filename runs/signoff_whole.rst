@@ -111,7 +111,24 @@ The figures equal those of signoff-1 (setup 1.8903 ns, hold 0.12473 ns, 103.55
 mW, 18,907 synthesized cells). Later runs compare their figures with
 ``runs/signoff.csv`` within 2%.
 
-5 Not checked
+5 Rebuild from a clean clone
+============================
+
+``make signoff`` was run in a fresh clone of commit 13c2398, with its own
+build folder. It rebuilt synthesis, the layout and the GDS, ran the sign-off
+command and then the project's checks, and exited 0 after 36 minutes (run
+signoff-3). The record check compared the run's figures with
+``runs/signoff.csv``::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vdec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check had nothing to compare there, because the clone has no copy of
+the lead's limits beside it. The project's checks gave the figures of section
+3 again (SRAM reads +4.946 ns at ss and +5.579 ns at ff), and the placed
+netlist was proved equivalent to the RTL.
+
+6 Not checked
 =============
 
 The deck did not check density. The SRAMs are black boxes in DRC and LVS,

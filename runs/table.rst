@@ -36,4 +36,5 @@ ihp-3                2026-12-22  synthesis     +2.104    0         n/a        n/
 eco-6r               2026-12-22  ECO           +1.806    0         +0.151     0         0      26,369     f122f6e  ``signoff_whole.rst``
 signoff-1            2026-12-22  sign-off      +1.890    0         +0.125     0         0      26,369     f122f6e  ``signoff_whole.rst``
 signoff-2            2026-12-22  sign-off      +1.890    0         +0.125     0         0      26,369     1b57f64  ``signoff_whole.rst``
+signoff-3            2026-12-22  sign-off      +1.890    0         +0.125     0         0      26,369     13c2398  ``signoff_whole.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================

@@ -13,8 +13,9 @@ block first built for IHP SG13G2, whose pixel output it matches cycle for cycle.
 **Status: signed off.** The routed design (layout run eco-6r, eco-6 rebuilt
 from synthesis) passed the whole sign-off run in both modes at ss, tt and ff, and
 the run with `--record` ended in SIGNOFF PASS (runs signoff-1 and signoff-2 in
-`runs/table.rst`, records in `runs/signoff_whole.rst`). `signoff/pending` is
-empty and has been removed. The RTL is frozen at commit e8eeb5f.
+`runs/table.rst`, records in `runs/signoff_whole.rst`). `make signoff` in a
+clean clone rebuilt the design to GDS and passed again with the same figures
+(signoff-3). `signoff/pending` is empty and has been removed. The RTL is frozen at commit e8eeb5f.
 
 ## RTL freeze
 
