@@ -28,6 +28,22 @@ the estimate. The unpacker and dequantizer together take about 4,000 cells
 against the 14,000 planned, and the inverse transform about 4,500 against
 6,000. No logic was added to reach a size.
 
+The limits first took the plan's 36,000 cells as the planned size. At the
+first synthesis that figure was corrected to about 19,000 synthesized cells, or
+about 27,000 placed once taps are left out and the tree, repair buffers, scan
+and antenna diodes are counted (26,369 placed in the routed design of layout
+run eco-6r). The limits now allow twice the corrected 19,000, so 38,000
+synthesized cells.
+
+The IHP reference of the same RTL synthesizes to 31,400 cells, which lies
+near the first estimate. The counts of both netlists show why. The sky130
+library has a flip-flop with a load enable, which takes 3,775 of the 5,854
+registers together with their hold multiplexer, and a full adder (547 cells).
+IHP's library has neither, so the hold multiplexer of each enabled register
+is built from gates (5,787 a22oi against 917 on sky130), and each adder bit
+from XOR gates. The IHP netlist also carries 2,365 buffers. Nothing was added to either
+netlist to reach a size.
+
 The third run aims synthesis at 85% of the period. At the full period the
 synthesis builds the wide sums as ripple chains that only its own estimate
 calls met, and the IHP reference then missed 75 MHz before layout (see

@@ -5,8 +5,10 @@
 kind = "block"
 kit  = "sky130hd"
 
-# Twice the planned 36,000 cells, because synthesis settings alone move the count by half.
-cells = 72000
+# Twice the estimate of 19,000 synthesized cells at four unpacker lanes, corrected
+# at the first synthesis (18,907 cells, about 26,400 placed), because synthesis
+# settings alone move the count by half.
+cells = 38000
 
 [limits]
 ir_drop_pct = 3.0
@@ -128,3 +130,8 @@ max    = 1024
 [[goal]]
 figure = "bench_max_release_latency_cycles"
 max    = 64
+
+# outline fixed at RTL freeze: die 3418.72 x 1754.40 um, core 3378.24 x 1689.12 um
+[[goal]]
+figure = "die_area_um2"
+max    = 5997803
