@@ -15,6 +15,7 @@ SIGNOFF  := signoff run signoff/vdec.toml
 FLOW     ?= $(BUILD)/flow
 export FLOW_BUILD := $(abspath $(FLOW))
 export NETLIST    := $(abspath $(BUILD)/synth/vdec.v)
+export SRAM_VIEWS := $(abspath $(BUILD)/views)
 
 .PHONY: all views synth synth-ihp place placed-timing floorplan-check early function \
         cases-check unit equiv equiv-placed ihp-timing trace scan-shift xcheck route picture ci signoff clean FORCE
@@ -84,7 +85,7 @@ synth-ihp: $(BUILD)/synth_ihp/vdec.v
 # Layout through placement
 # ============================================================================
 
-FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(wildcard $(LAYOUT_HOOKS))
+FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(wildcard $(LAYOUT_HOOKS)) $(VIEWS)
 FLOW_STAGES := 1_floorplan 2_pins 3_power 4_scan_swap 5_place 6_scan_stitch 7_detail
 
 # stage_rule STAGE, PREVIOUS OUTPUT: one layout stage and its content stamp

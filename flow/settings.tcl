@@ -37,7 +37,7 @@ set lib_ff        $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # run-time SRAM views: Liberty without the 0.04 ns pin limit, LEF with
 # antenna gate area on the inputs
-set view_dir      $build_dir/views
+set view_dir      [setting_from_env SRAM_VIEWS $build_dir/views]
 set sram_lef      $view_dir/$sram_master.lef
 set sram_lib      $view_dir/${sram_master}_TT_1p8V_25C.lib
 
