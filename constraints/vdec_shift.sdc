@@ -52,8 +52,8 @@ if {$kit eq "ihp"} {
 set_driving_cell -lib_cell $port_driver -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# The SRAM view's own 0.04 ns input limit is met by no cell; this bound
-# replaces it on the macro pins.
+# The standard cells' own limit. The SRAM inputs are held to 0.5 ns by the
+# limit that the run-time copy of the macro's view writes on each of them.
 set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl

@@ -488,6 +488,21 @@ The unpacker's bit-pointer update is a loop fixed at one cycle. The pointer
 counts nibbles, b is selected by a 33-to-1 nibble multiplexer, and all sixteen
 sums of pointer and group length are formed in parallel and selected by b.
 
+The SRAM's view limits the transition at its address and mask pins to 0.04 ns,
+and its timing tables stop at 0.04 ns, which no standard cell can drive over
+the wire to the macro. Every macro input (clock, chip select, write enable,
+mask, address and data) is therefore held to 0.5 ns, the view's own default
+limit, in repair and in sign-off. Setup and hold at those pins are read from
+the tables extrapolated past 0.04 ns, so they are estimates, as is every figure
+that rests on the macro's typical-only view.
+
+Each SRAM input is given, for the antenna rule, the gate area that it drives
+inside the macro. The figures are summed over the transistor gates on the
+pin's net in the kit's SPICE netlist of the macro. Every address, data, mask,
+chip select and write enable pin drives one register input of 0.60 um2 (an
+nfet of 1 x 0.15 um and a pfet of 3 x 0.15 um), and the clock pin drives
+0.222 um2.
+
 9 RTL freeze
 ============
 

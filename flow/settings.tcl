@@ -35,8 +35,8 @@ set cell_lef      $cell_dir/lef/sky130_fd_sc_hd.lef
 set lib_ss        $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set lib_ff        $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
-# run-time SRAM views: Liberty without the 0.04 ns pin limit, LEF with
-# antenna gate area on the inputs
+# run-time SRAM views: Liberty with a 0.5 ns limit on every input, LEF with
+# each input's gate area from the macro's netlist
 set view_dir      [setting_from_env SRAM_VIEWS $build_dir/views]
 set sram_lef      $view_dir/$sram_master.lef
 set sram_lib      $view_dir/${sram_master}_TT_1p8V_25C.lib

@@ -26,18 +26,16 @@ sdc  = ["constraints/vdec_shift.sdc"]
 # Macros
 # ============================================================================
 
-# Run-time views from scripts/sram_views.py: the LEF gives the inputs antenna
-# gate area, and the Liberty copy drops the 0.04 ns pin transition limit.
+# Run-time views from scripts/sram_views.py: the LEF gives each input the gate
+# area that the macro's SPICE netlist shows on it, and the Liberty copy holds
+# every input to the macro's default 0.5 ns in place of the 0.04 ns that no
+# cell meets.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 gds   = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
 lib   = { typical = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[timing.macro_pin]]
-name   = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
-reason = "the macro view asks 0.04 ns of transition on its address and mask pins, which no cell meets; the SDC's 1.5 ns bound holds there"
 
 # ============================================================================
 # Scan
