@@ -173,6 +173,42 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 
 # ============================================================================
+# Chain ends
+# ============================================================================
+
+# In functional mode scan_out shows the last flop of its chain, so that flop
+# must have an asynchronous reset or set, or the port is unknown until its
+# register is first loaded. The nearest such flop of the same clock, outside
+# any synchronizer, moves to the end of the chain.
+proc has_reset {flop} {
+  expr {[$flop findITerm RESET_B] ne "NULL" || [$flop findITerm SET_B] ne "NULL"}
+}
+
+set paired [concat [dict keys $second_of] [dict values $second_of]]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  set last [lindex $members end]
+  if {[has_reset $last]} {
+    continue
+  }
+  set found -1
+  for {set position [expr {[llength $members] - 2}]} {$position >= 0} {incr position -1} {
+    set flop [lindex $members $position]
+    if {$domain_of($flop) eq $domain_of($last) && [has_reset $flop] && [lsearch -exact $paired $flop] < 0} {
+      set found $position
+      break
+    }
+  }
+  if {$found < 0} {
+    error "scan stitch: chain $chain has no flop with a reset to end on"
+  }
+  set flop [lindex $members $found]
+  set members [linsert [lreplace $members $found $found] end $flop]
+  lset chains $chain $members
+  puts "scan stitch: chain $chain ends on [$flop getName], moved from [expr {[llength $members] - 1 - $found}] places before the end"
+}
+
+# ============================================================================
 # Stitch
 # ============================================================================
 
