@@ -16,7 +16,7 @@ SHELL          := /bin/bash
 TRACE_SKY130   ?= build/synth/vdec.v
 TRACE_IHP      ?= build/synth_ihp/vdec.v
 TRACE_TESTS    := workload lost
-TRACE_DIR      := build/trace
+TRACE_DIR      ?= build/trace
 TRACE_THREADS  ?= 2
 
 SKY130_CELLS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
