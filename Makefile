@@ -18,7 +18,7 @@ export NETLIST    := $(abspath $(BUILD)/synth/vdec.v)
 export SRAM_VIEWS := $(abspath $(BUILD)/views)
 
 .PHONY: all views synth synth-ihp place placed-timing floorplan-check early function \
-        cases-check unit equiv equiv-placed ihp-timing trace scan-shift xcheck route picture ci signoff clean FORCE
+        cases-check unit equiv equiv-placed ihp-timing trace trace-final scan-shift xcheck route picture ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -179,6 +179,11 @@ ihp-timing: $(BUILD)/synth_ihp/vdec.v
 trace: $(BUILD)/synth/vdec.v $(BUILD)/synth_ihp/vdec.v
 	$(MAKE) -f tools/sim.mk -j 4 trace
 
+# the routed netlist that is handed over, with scan held off by the bench
+trace-final: $(FLOW)/11_eco/vdec.odb $(BUILD)/synth_ihp/vdec.v
+	TRACE_SKY130=$(FLOW)/final/vdec.v TRACE_DIR=$(BUILD)/trace_final \
+	  $(MAKE) -f tools/sim.mk -j 4 trace
+
 # ============================================================================
 # Project checks by simulation
 # ============================================================================
@@ -213,7 +218,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/vdec
 
 signoff: route $(VIEWS)
 	$(SIGNOFF) --out $(SIGNOFF_OUT); status=$$?; \
-	  $(MAKE) -k routed-checks floorplan-check xcheck equiv-placed ihp-timing trace || status=1; \
+	  $(MAKE) -k routed-checks floorplan-check xcheck equiv-placed ihp-timing trace trace-final || status=1; \
 	  exit $$status
 
 routed-checks: layout-figures floorplan-check-final scan-shift-final
