@@ -103,8 +103,9 @@ R3    A duplicate fragment for a decoded line      high      Every release frees
       reopens a slot that then leaks                         holds its line (specification 5.1)
 R4    The period is updated across the vertical    high      Lines A-1 and 0 never form a pair           ``+test=frames``              closed
       blanking
-R5    A new stream ID flushes no held slot,        medium    None yet: the change is applied at a frame  none                          open
-      timestamp or period                                    boundary only
+R5    A new stream ID flushes no held slot,        medium    The interface states what a change keeps    ``+test=regs``, pacer unit    closed
+      timestamp or period                                    and the sequence that starts a new stream   bench
+                                                             cleanly (interface 5.3)
 R6    Reset corner cases of the crossing (repeat   medium    The repeat needs a loaded bank; the first   ``+test=core_reset``,         closed
       before any commit, the first snapshot                  snapshot after a reset may set interrupt    ``+test=fabric_reset``
       after a reset)                                         bits, which software clears
@@ -112,9 +113,12 @@ R7    Release and latency are not observable at    medium    Release defined at 
       the ports                                              48 cycles and fixed (specification 5.1)
 R8    A frame cut by a core reset                  medium    The next beat after reset starts a frame    ``+test=core_reset``          closed
 R9    A repeat frees the bank it is read from      low       A repeat keeps its bank                     ``+test=lost``                closed
-R10   A slice whose first fragment trails the      low       None yet: such fragments are dropped as     none                          open
-      next line's loses its line                             stale
-R11   Frames of 4 to 7 lines never back-pressure   low       None yet: such a stream loses lines         none                          open
+R10   A slice whose first fragment trails the      low       The first fragment of a line must come      ``+test=reorder``, listener   closed
+      next line's loses its line                             before any of a later line, or the line is  unit bench
+                                                             lost (interface 5.1)
+R11   Frames of 4 to 7 lines never back-pressure   low       The talker sends no fragment of line L      listener unit bench,          closed
+                                                             before line L - A/2 is released, or the     ``+test=frames``,
+                                                             line is lost (interface 5.2)                ``+test=regs``
 R12   The FIFO figure did not follow from its      low       The wait is given as max(0, d - 2,550)      none, a document change       closed
       condition                                              cycles (specification 4.3)
 ====  ===========================================  ========  ==========================================  ============================  ========

@@ -202,3 +202,115 @@ release while the line is still decoding        the decode is aborted and the la
 new stream ID or line count during a frame      applied when the pacer's next line is 0
 new gains during a slice                        applied from the next slice
 ==============================================  =============================================
+
+5 Stream rules
+==============
+
+The talker and the software that controls the block must keep the rules
+below. Each follows from the slot rules and the presentation time of the
+specification (sections 4.3 and 5.2), and each subsection gives what is seen at
+the ports when the rule is not kept. A is the active-lines count, and N is the
+next line to be released.
+
+5.1 Fragment order
+------------------
+
+A line's slot is opened by the first of its fragments to arrive, so the first
+fragment of every line must arrive before any fragment of a later line. Once a
+line is open, its other fragments may arrive in any order and between the
+fragments of the next line.
+
+A fragment of a line L that is not held, while a later line is held, is
+dropped. It is counted as ahead when L lies between the two held lines, and as
+stale otherwise. Line L then gets no data and is lost at its release. The
+outcome at the ports is listed below.
+
+==================  ==============================================================
+Port or register    Outcome
+==================  ==============================================================
+``DROP_COUNT``      each dropped fragment, as stale or as ahead
+``IRQ_STATUS``      ``FRAG_DROPPED`` and ``LINE_LOST`` set
+Pixel port          line L sent as a repeat of the last output line, or as zeros
+                    before any output, at its predicted time or at the time derived
+                    from a later held line
+``LINE_COUNT``      line L counted as sent and as lost
+==================  ==============================================================
+
+5.2 Lead of the talker
+----------------------
+
+A fragment of line L is dropped as stale, and never waits for a slot, when L is
+A/2 (rounded down) or more lines ahead of N. The talker must therefore send no
+fragment of line L before line L - A/2 has been released. While the pixel port
+keeps up, a line is released at its presentation time. A fragment sent too
+early is counted in ``DROP_COUNT`` as stale, and its line is lost at its
+release as in section 5.1.
+
+The wait for a slot keeps a talker that sends its lines in order within this
+limit in long frames. The two slots and the one coefficient bank that can hold
+a decoded line waiting for release leave a waiting fragment at most three lines
+ahead of N. Until the first line decoded after a core reset has been released,
+both banks can hold waiting lines, and the fragment can be four lines ahead.
+The limit therefore binds the talker only in frames of fewer than 8 lines, or
+of fewer than 10 lines until that first release. In frames of 4 or 5 lines the
+stream never waits, because line N + 2 is already stale.
+
+5.3 Changing the stream
+-----------------------
+
+A new stream ID and line count take effect while the pacer waits for line 0
+(section 6.3 of the specification). From then on, frames with the old stream ID
+are counted as foreign. Nothing else is flushed, and the state that carries
+over is listed below.
+
+====================  ============================================================
+State at the change   Outcome
+====================  ============================================================
+Slices of the old     kept, and each goes out as its line of the next frame at the
+stream, held or       old talker's timestamp. Fragments of the new stream for such
+decoded               a line meet it under the slot rules, so the line can carry
+                      data of both streams.
+Timestamps            a held slot keeps the timestamp of its first fragment with tv
+                      set. Line 0 waits for a time of its own, as at every frame
+                      start.
+Period estimate       kept. Each line is checked against the prediction from that
+(``PERIOD``)          estimate. When the new line period differs from it by more
+                      than ``WINDOW``, lines 1 to 3 of every frame go out at the
+                      predicted times and are counted as replaced, until line 4 of
+                      a frame sets the estimate to the new period.
+====================  ============================================================
+
+The sequence below starts a new stream with no line lost and no timestamp
+replaced.
+
+====  ========  ==================================================================
+Step  By        Action
+====  ========  ==================================================================
+1     talker    End the old stream after line A - 1 of a frame, and send nothing
+                of the next frame.
+2     software  Wait until that line has been released, which ``LINE_COUNT``
+                shows in its count of lines sent. The pacer then waits for line 0
+                and holds no slice.
+3     software  Write ``STREAM_ID_HI``, ``STREAM_ID_LO`` and any other new value,
+                set ``CTRL.COMMIT`` and wait for ``COMMIT_DONE``. Because the
+                pacer waits for line 0, the new stream ID is applied before
+                ``COMMIT_DONE`` is set. When the new line period differs from
+                ``PERIOD`` by more than ``WINDOW``, the same commit sets
+                ``WINDOW`` above that difference.
+4     talker    Start the new stream with line 0 of a frame, keeping sections 5.1
+                and 5.2, with a timestamp in the first fragment of every line.
+5     software  Where step 3 widened ``WINDOW``, restore it with a commit once
+                ``PERIOD`` lies within the old ``WINDOW`` of the new period. Each
+                line after line 0 moves the estimate by one eighth of its error.
+====  ========  ==================================================================
+
+A commit made in mid-frame waits for line 0, which the pacer reaches only by
+releasing every line of the frame. It releases a missing line only at a
+predicted time, and after four lost lines in a row it waits for a time of its
+own. If the old stream ends with more than four lines of its frame unsent, the
+pacer waits in mid-frame and the new stream ID is never applied.
+``COMMIT_DONE`` is still set, because it reports the copy into the core, and
+the new stream's frames are counted as foreign. A core reset recovers from
+this. The fabric then repeats the commit, which applies at once, and the reset
+also clears the period estimate, which the new stream seeds again from its
+lines 0 and 1.

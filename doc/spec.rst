@@ -525,7 +525,9 @@ Core                   3378.24          1689.12          5.706
 Utilization is 45.3% at the floorplan, 46.2% after placement and 46.9% after
 routing (26,369 placed cells, 0.343 mm2 of cells and 2.276 mm2 of macros).
 
-Three review findings stay open at freeze as known limits of the design: a new
-stream ID flushes no held slot (R5), a slice whose first fragment trails the
-next line's loses its line (R10), and frames of 4 to 7 lines never exert
-back-pressure (R11). They are recorded in *flatbill-vdec design review*.
+Three review findings were open at freeze: a new stream ID flushes no held
+slot (R5), a slice whose first fragment trails the next line's loses its line
+(R10), and frames of 4 to 7 lines never exert back-pressure (R11). The design
+was kept, and *flatbill-vdec interface*, section 5, states what is seen at the
+ports in each case and the rules that the talker and software must keep. They
+are recorded in *flatbill-vdec design review*.

@@ -1257,8 +1257,215 @@ module vdec_tb;
     pass();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Stream changes in the regs run
+  // --------------------------------------------------------------------------
+
+  // one expected line of bench-built slices, with flags repeat, zeros and sof
+  task automatic expect_grey_line(input logic [63:0] due, input logic [2:0] flags, input int line);
+    lines[line_count] = {due, 29'd0, flags, 32'(line)};
+    for (int i = 0; i < PAIRS; i++) begin
+      pixels[line_count * PAIRS + i] = PAIR_BLACK;
+    end
+    line_count++;
+  endtask
+
+  // one fragment carrying the first data_length bytes of a 240-byte slice
+  task automatic send_slice(input logic [63:0] stream_id, input int line, input logic [63:0] time_ns,
+                            input int data_length = 240);
+    add_fragment(stream_id, line, 0, 240, data_length, 1, time_ns[31:0], data_length + 8);
+  endtask
+
+  task automatic commit_and_wait(input string what);
+    ahb_write(REG_IRQ_STATUS, 32'h8);
+    ahb_write(REG_CTRL, 32'h1);
+    ahb_wait();
+    ahb_poll(REG_IRQ_STATUS, 32'h8, 32'h8, 200, what);
+  endtask
+
+  // software's view of the releases
+  task automatic wait_lines_sent(input int count, input string what);
+    logic [31:0] value;
+    for (int i = 0; i < 20000; i++) begin
+      ahb_read(REG_LINE_COUNT, value);
+      if (int'(value[15:0]) >= count) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: LINE_COUNT still reads %h", what, value));
+  endtask
+
+  // One slice a line. Line L is sent only once line L - ahead has been
+  // released, with ahead the active lines / 2, rounded down.
+  task automatic send_frame(input logic [63:0] stream_id, input logic [63:0] base, input int spacing,
+                            input int count, input int ahead, input int sent_before);
+    for (int line = 0; line < count; line++) begin
+      if (line >= ahead) begin
+        wait_lines_sent(sent_before + line - ahead + 1, "talker held back by the line limit");
+      end
+      expect_grey_line(base + line * spacing, line == 0 ? 3'b100 : 3'b000, line);
+      send_slice(stream_id, line, base + line * spacing);
+    end
+  endtask
+
+  // P after a pair of consecutive lines with their own timestamps
+  function automatic int period_update(input int period, input int spacing);
+    return period + (spacing - period) / 8;
+  endfunction
+
+  // Continues the regs run from line 0 of a frame of four lines, with P at
+  // 30 us. Every line is mid-grey, so the release times tell the slices
+  // apart.
+  task automatic stream_changes();
+    localparam logic [63:0] SECOND_ID = BENCH_STREAM_ID + 64'd1;
+    localparam logic [63:0] THIRD_ID  = BENCH_STREAM_ID + 64'd2;
+    localparam logic [63:0] FOURTH_ID = BENCH_STREAM_ID + 64'd3;
+    localparam int          OLD_NS    = 30000;
+    localparam int          NEW_NS    = 34000;
+    localparam int          RESET_NS  = 36000;
+    logic [63:0] base;
+    logic [63:0] predicted;
+    int          period;
+    int          sent;
+
+    // Unclean change. The old talker has sent line 0 of its next frame, which
+    // is decoded, and part of line 1 when software commits a new stream ID
+    // at line 0. Line 0 goes out from the old slice at its old time. The new
+    // line 0 is stale behind the held line 1, the new line 1 completes the
+    // old slice, which keeps the old timestamp, and the old stream's next
+    // frame is foreign.
+    $display("stream change with slices of the old stream held, cycle %0d", cycle);
+    watchdog_cycle = cycle + 30000;
+    base = ptp_of_cycle(cycle) + 64'd60000;
+    send_slice(BENCH_STREAM_ID, 0, base);
+    send_slice(BENCH_STREAM_ID, 1, base + OLD_NS, 192);
+    wait (stream_done);
+
+    // old line 0 decoded meanwhile
+    repeat (1500) @(posedge core_clk);
+    ahb_write(REG_STREAM_ID_HI, SECOND_ID[63:32]);
+    ahb_write(REG_STREAM_ID_LO, SECOND_ID[31:0]);
+    commit_and_wait("commit of the second stream ID");
+    expect_grey_line(base, 3'b100, 0);
+    expect_grey_line(base + OLD_NS, 3'b000, 1);
+    expect_grey_line(base + 2 * OLD_NS + 1500, 3'b000, 2);
+    expect_grey_line(base + 3 * OLD_NS + 1500, 3'b000, 3);
+    send_slice(BENCH_STREAM_ID, 2, base + 2 * OLD_NS);
+    send_slice(SECOND_ID, 0, base + 1500);
+    send_slice(SECOND_ID, 1, base + OLD_NS + 1500);
+    wait_lines_sent(5, "line 0 of the second frame never went out");
+    send_slice(SECOND_ID, 2, base + 2 * OLD_NS + 1500);
+    wait_lines_sent(6, "line 1 of the second frame never went out");
+    send_slice(SECOND_ID, 3, base + 3 * OLD_NS + 1500);
+    period = period_update(OLD_NS, OLD_NS);
+    period = period_update(period, OLD_NS + 1500);
+    period = period_update(period, OLD_NS);
+    wait_lines_sent(8, "second stream never reached its line 3");
+    ahb_expect(REG_FRAG_COUNT, 32'h0002_0008);
+    ahb_expect(REG_DROP_COUNT, 32'h0000_0001);
+    ahb_expect(REG_FAULT_COUNT, 32'h0001_0001);
+    ahb_expect(REG_LINE_COUNT, 32'h0002_0008);
+    ahb_expect(REG_TS_COUNT, 32'h0000_0001);
+    ahb_expect(REG_PERIOD, 32'(period));
+    ahb_wait();
+
+    // Clean change. The second stream ended with line 3, whose release
+    // LINE_COUNT has shown. The commit brings eight lines and, for a camera
+    // at 34 us against P near 30 us, a window of 6 us, so every line goes out
+    // at its own time. Once PERIOD is within 2 us of 34 us a commit restores
+    // the window, and the next frame still runs on its own times.
+    $display("clean stream change at line 0, cycle %0d", cycle);
+    ahb_write(REG_STREAM_ID_LO, THIRD_ID[31:0]);
+    ahb_write(REG_ACTIVE_LINES, 32'd8);
+    ahb_write(REG_WINDOW, 32'd6000);
+    commit_and_wait("commit of the third stream ID");
+    sent = 8;
+    for (int frame = 0; frame < 2; frame++) begin
+      watchdog_cycle = cycle + 40000;
+      base = ptp_of_cycle(cycle) + 64'd60000;
+      send_frame(THIRD_ID, base, NEW_NS, 8, 4, sent);
+      for (int line = 1; line < 8; line++) begin
+        period = period_update(period, NEW_NS);
+      end
+      sent += 8;
+      wait_lines_sent(sent, "third stream never reached its line 7");
+      ahb_expect(REG_PERIOD, 32'(period));
+      ahb_expect(REG_TS_COUNT, 32'h0000_0001);
+      ahb_wait();
+      if (frame == 0) begin
+        if (NEW_NS - period > 2000) begin
+          fail($sformatf("P of %0d ns is not within 2 us of the camera after one frame", period));
+        end
+        ahb_write(REG_WINDOW, 32'd2000);
+        commit_and_wait("commit restoring the window");
+      end
+    end
+    ahb_expect(REG_FRAG_COUNT, 32'h0002_0018);
+    ahb_expect(REG_LINE_COUNT, 32'h0002_0018);
+
+    // The third stream stops after line 1. Lines 2 to 5 go out as repeats at
+    // their predicted times, then line 6 waits for a time of its own, so
+    // line 0 never comes and the fourth stream ID committed meanwhile is not
+    // applied. The commit still reports done, and the fourth stream is
+    // foreign.
+    $display("stream stopped in mid-frame, cycle %0d", cycle);
+    watchdog_cycle = cycle + 60000;
+    base = ptp_of_cycle(cycle) + 64'd60000;
+    expect_grey_line(base, 3'b100, 0);
+    expect_grey_line(base + NEW_NS, 3'b000, 1);
+    send_slice(THIRD_ID, 0, base);
+    send_slice(THIRD_ID, 1, base + NEW_NS);
+    period    = period_update(period, NEW_NS);
+    predicted = base + NEW_NS;
+    for (int line = 2; line < 6; line++) begin
+      predicted += 64'(period);
+      expect_grey_line(predicted, 3'b001, line);
+    end
+    wait_lines_sent(sent + 2, "third stream never reached its line 1");
+    ahb_write(REG_STREAM_ID_LO, FOURTH_ID[31:0]);
+    commit_and_wait("commit of the fourth stream ID in mid-frame");
+    ahb_expect(REG_STATUS, 32'h8, 32'hB);
+    send_slice(FOURTH_ID, 0, predicted + 64'd200000);
+    wait_lines_sent(sent + 6, "predicted lines 2 to 5 never went out");
+
+    // four line times with no release
+    repeat (4 * 2550) @(posedge core_clk);
+    ahb_expect(REG_LINE_COUNT, 32'h0006_001E);
+    ahb_expect(REG_FRAG_COUNT, 32'h0003_001A);
+    ahb_expect(REG_PERIOD, 32'(period));
+    ahb_wait();
+
+    // A core reset clears P, and the fabric repeats the commit, which applies
+    // at once. The fourth stream then seeds P from its lines 0 and 1.
+    $display("core reset to apply the fourth stream ID, cycle %0d", cycle);
+    wait (stream_done);
+    ahb_write(REG_IRQ_STATUS, 32'h8);
+    ahb_wait();
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b0;
+    repeat (20) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    ahb_poll(REG_STATUS, 32'h4, 32'h0, 50, "CORE_RESET stays set after the core reset");
+    ahb_poll(REG_IRQ_STATUS, 32'h8, 32'h8, 200, "commit not repeated after the core reset");
+    watchdog_cycle = cycle + 40000;
+    base = ptp_of_cycle(cycle) + 64'd60000;
+    send_frame(FOURTH_ID, base, RESET_NS, 8, 4, 0);
+    wait_lines_sent(8, "fourth stream never reached its line 7");
+    ahb_expect(REG_FRAG_COUNT, 32'h0000_0008);
+    ahb_expect(REG_DROP_COUNT, 32'h0);
+    ahb_expect(REG_FAULT_COUNT, 32'h0);
+    ahb_expect(REG_LINE_COUNT, 32'h0000_0008);
+    ahb_expect(REG_TS_COUNT, 32'h0);
+    ahb_expect(REG_PERIOD, 32'(RESET_NS));
+    ahb_wait();
+    wait (order_index >= line_count);
+    repeat (3000) @(posedge core_clk);
+  endtask
+
   // Register reset values and access types, then commits and interrupts
-  // with a few frames built here.
+  // with a few frames built here, and the stream changes above.
   task automatic run_regs();
     logic [31:0] value;
     logic [63:0] now;
@@ -1452,6 +1659,7 @@ module vdec_tb;
     repeat (3) @(posedge fabric_clk);
     if (irq !== 1'b0) fail("irq high after every status bit was cleared");
 
+    stream_changes();
     print_latency();
     pass();
   endtask

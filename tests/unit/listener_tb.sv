@@ -240,6 +240,33 @@ module listener_tb;
     release_line();
   end
 
+  // frees the slot of hold_line once the stream has waited 40 cycles
+  event hold_started;
+  int   hold_line;
+
+  always @(hold_started) begin
+    low_cycles = 0;
+    while (tready) @(negedge clk);
+    repeat (40) begin
+      @(negedge clk);
+      low_cycles += int'(!tready);
+    end
+    check(low_cycles == 40, $sformatf("ready held low while line %0d waits", hold_line));
+    check(written == 0, "nothing written while waiting");
+    for (int slot = 0; slot < 2; slot++) begin
+      if (slot_valid[slot] && int'(slot_line[slot]) == hold_line) begin
+        free_slot(slot);
+      end
+    end
+  end
+
+  // cycles in which an offered beat is not taken
+  int stall_cycles = 0;
+
+  always @(posedge clk) begin
+    stall_cycles += int'(tvalid && !tready);
+  end
+
   always @(loss_started) begin
     repeat (20) @(negedge clk);
     release_line();
@@ -556,6 +583,82 @@ module listener_tb;
     expect_events('{1, 0, 1, 0, 0, 0}, "odd line count");
   endtask
 
+  // The first fragment of line 3 trails line 4's. It is dropped as ahead
+  // while line 2 is held, and as stale once only line 4 is, so line 3 gets
+  // nothing. Line 2's second fragment after line 4's first is merged.
+  task automatic test_fragment_order();
+    free_slot(0);
+    open_count   = '{0, 0};
+    active_lines = 11'd16;
+    next_line    = 11'd2;
+    fragment(2, 0, 128, 64, 0);
+    fragment(4, 0, 128, 64, 1);
+    fragment(2, 64, 128, 64, 0);
+    expect_slot(0, 1'b1, 2, 1'b1);
+    fragment(3, 0, 128, 64, -1);
+    expect_events('{3, 0, 0, 1, 0, 0}, "line 3 between held lines 2 and 4");
+    release_line();
+    fragment(3, 64, 128, 64, -1);
+    expect_events('{0, 0, 1, 0, 0, 0}, "line 3 behind held line 4");
+    fragment(4, 64, 128, 64, 1);
+    expect_slot(1, 1'b1, 4, 1'b1);
+    expect_events('{1, 0, 0, 0, 0, 0}, "line 4 completed");
+    expect_opens(1, 1, "fragment order");
+  endtask
+
+  // A fragment A/2 (rounded down) or more lines ahead of the next line is
+  // stale and never waits. Each case is shown at the smallest line count
+  // where it still waits for a slot.
+  task automatic test_short_frames();
+    // four lines: N and N + 1 held, N + 2 stale
+    free_slot(0);
+    free_slot(1);
+    active_lines = 11'd4;
+    next_line    = 11'd0;
+    fragment(0, 0, 64, 64, 0);
+    fragment(1, 0, 64, 64, 1);
+    stall_cycles = 0;
+    fragment(2, 0, 64, 64, -1);
+    check(stall_cycles == 0, $sformatf("four lines: line 2 waited %0d cycles", stall_cycles));
+    expect_events('{2, 0, 1, 0, 0, 0}, "four lines");
+
+    // N decoded, N + 1 and N + 2 held: N + 3 stale at six lines, waits at eight
+    free_slot(0);
+    free_slot(1);
+    active_lines = 11'd6;
+    next_line    = 11'd1;
+    fragment(2, 0, 64, 64, 0);
+    fragment(3, 0, 64, 64, 1);
+    stall_cycles = 0;
+    fragment(4, 0, 64, 64, -1);
+    check(stall_cycles == 0, $sformatf("six lines: line 4 waited %0d cycles", stall_cycles));
+    expect_events('{2, 0, 1, 0, 0, 0}, "six lines");
+    active_lines = 11'd8;
+    hold_line    = 2;
+    -> hold_started;
+    fragment(4, 0, 64, 64, 0);
+    expect_slot(0, 1'b1, 4, 1'b1);
+    expect_events('{1, 0, 0, 0, 0, 0}, "eight lines, N decoded");
+
+    // before any output, N and N + 1 decoded and N + 2 and N + 3 held:
+    // N + 4 stale at eight lines, waits at ten
+    free_slot(0);
+    free_slot(1);
+    next_line = 11'd0;
+    fragment(2, 0, 64, 64, 0);
+    fragment(3, 0, 64, 64, 1);
+    stall_cycles = 0;
+    fragment(4, 0, 64, 64, -1);
+    check(stall_cycles == 0, $sformatf("eight lines: line 4 waited %0d cycles", stall_cycles));
+    expect_events('{2, 0, 1, 0, 0, 0}, "eight lines, N and N + 1 decoded");
+    active_lines = 11'd10;
+    hold_line    = 2;
+    -> hold_started;
+    fragment(4, 0, 64, 64, 0);
+    expect_slot(0, 1'b1, 4, 1'b1);
+    expect_events('{1, 0, 0, 0, 0, 0}, "ten lines");
+  endtask
+
   initial begin
     #1ms;
     $display("FAIL listener_tb, timeout");
@@ -580,6 +683,8 @@ module listener_tb;
     test_wrap();
     test_core_reset();
     test_odd_lines();
+    test_fragment_order();
+    test_short_frames();
     if (errors == 0) begin
       $display("PASS listener_tb");
     end else begin
