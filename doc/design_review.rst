@@ -14,7 +14,7 @@ set of cases was raised later by reading the plan and requirements. Each finding
 below gives the failing case, its severity, the change made, and the bench run
 or layout run that covers it. Bench runs are named by their plusargs in the
 top-level testbench. A finding is closed when its covering run passes on the
-current design; every bench run named here passed at commit 8fef09a.
+current design; every bench run named here passed at commit a48bdc0.
 
 2 First review
 ==============
