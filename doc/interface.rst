@@ -26,7 +26,8 @@ Port                Dir   Width  Function
 ``scan_en``         in    1      scan shift enable, test enable of every clock gate
 ``scan_mode``       in    1      scan mode, bypasses the core reset synchronizer
 ``scan_in[3:0]``    in    4      scan chain inputs
-``scan_out[3:0]``   out   4      scan chain outputs, low outside scan mode until stitched
+``scan_out[3:0]``   out   4      scan chain outputs. Outside scan mode each follows the last
+                                 flop of its chain, which has a reset
 ==================  ====  =====  ==========================================================
 
 1.2 Stream (core_clk, west edge)
