@@ -236,19 +236,31 @@ proc port_net {name} {
   return $net
 }
 
-# The RTL ties scan_out low. A tie left with no load is removed.
+# The RTL ties scan_out low, and synthesis drives each such port through a
+# buffer from a tie cell. A net left with only its driver is removed, and so
+# is a driver left with no load, back to the tie.
 proc remove_if_dead {net} {
   if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
     return
   }
-  set tie [[lindex [$net getITerms] 0] getInst]
+  set driver [[lindex [$net getITerms] 0] getInst]
   odb::dbNet_destroy $net
-  foreach iterm [$tie getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    set other [$iterm getNet]
+    if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
       return
     }
+    lappend inputs $other
   }
-  odb::dbInst_destroy $tie
+  puts "scan stitch: [$driver getName] ([[$driver getMaster] getName]) left with no load, removed"
+  odb::dbInst_destroy $driver
+  foreach input $inputs {
+    remove_if_dead $input
+  }
 }
 
 set lockup_count 0
