@@ -28,6 +28,43 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew
   -sink_clustering_max_diameter $cts_cluster_span
 
 # ============================================================================
+# Macro clock pins
+# ============================================================================
+
+# Each SRAM clock pin gets a leaf buffer of its own, which the tree builder
+# may leave over 100 um away. The buffer moves beside the pin, so that the pin
+# is reached on met3 and below. Sign-off's antenna check does not credit the
+# driver's diffusion on a net that climbs to met4 and returns through met3 to a
+# met4 pin (clk1 of coefficient RAM 0 at 854 against 400), where the
+# router's own check does.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    set driver ""
+    set loads 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1} {
+      error "cts: [$inst getName]/$pin shares its net with [expr {$loads - 1}] other loads"
+    }
+    set box [$iterm getBBox]
+    $driver setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr moved
+  }
+}
+detailed_placement
+puts "cts: $moved macro clock buffers moved beside their pins"
+
+# ============================================================================
 # Constraints on the built tree
 # ============================================================================
 
