@@ -8,7 +8,7 @@ locked to gPTP time. It runs at 75 MHz on sky130_fd_sc_hd with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, and is the second-source port of a
 block first built for IHP SG13G2, whose pixel output it matches cycle for cycle.
 
-![Routed layout of vdec, run eco-6r](doc/images/layout.png)
+![Routed layout of vdec, run eco-6r, with standard cells colored by unit](doc/images/layout.png)
 
 **Status: signed off.** The routed design (layout run eco-6r, eco-6 rebuilt
 from synthesis) passed the whole sign-off run in both modes at ss, tt and ff, and
