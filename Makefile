@@ -18,7 +18,7 @@ export NETLIST    := $(abspath $(BUILD)/synth/vdec.v)
 export SRAM_VIEWS := $(abspath $(BUILD)/views)
 
 .PHONY: all views synth synth-ihp place placed-timing floorplan-check early function \
-        cases-check unit equiv equiv-placed ihp-timing trace trace-final scan-shift xcheck route picture ci signoff clean FORCE
+        cases-check unit equiv equiv-placed ihp-timing trace trace-final scan-shift xcheck route picture ci signoff handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -218,7 +218,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/vdec
 
 signoff: route $(VIEWS)
 	$(SIGNOFF) --out $(SIGNOFF_OUT); status=$$?; \
-	  $(MAKE) -k routed-checks floorplan-check xcheck equiv-placed ihp-timing trace trace-final || status=1; \
+	  $(MAKE) -k routed-checks floorplan-check xcheck equiv-placed ihp-timing trace trace-final handoff || status=1; \
 	  exit $$status
 
 routed-checks: layout-figures floorplan-check-final scan-shift-final
@@ -239,6 +239,40 @@ floorplan-check-final: $(FLOW)/11_eco/vdec.odb
 scan-shift-final: $(FLOW)/11_eco/vdec.odb
 	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW)/final/vdec.v \
 	  --chains $(FLOW)/6_scan_stitch.chains --out $(BUILD)/sim_checks/scan_final
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Each view set of the final database is written by a run of its own, so
+# that a timing model sees one corner only. The checks then read every view
+# back and compare each model with the routed block at its corner.
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_FILES := $(addprefix $(HANDOFF)/vdec,.gds .lef .v .pg.v _func.sdc _shift.sdc \
+                   _ss_100C_1v60.lib _ff_n40C_1v95.lib _ss_100C_1v60.spef _ff_n40C_1v95.spef)
+
+$(HANDOFF_FILES) &: $(FLOW)/11_eco/vdec.odb flow/12_handoff.tcl $(FLOW_COMMON) $(SDC)
+	@mkdir -p $(HANDOFF)/run
+	@for view in abstract func shift ss ff; do \
+	  HANDOFF_VIEW=$$view HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	    $(LAYOUT) -log $(HANDOFF)/run/$$view.log flow/12_handoff.tcl > /dev/null \
+	    || { tail -40 $(HANDOFF)/run/$$view.log; exit 1; }; \
+	  grep '^handoff:' $(HANDOFF)/run/$$view.log; \
+	done
+
+$(HANDOFF)/check/done: $(HANDOFF_FILES) scripts/check_handoff.tcl $(FLOW_COMMON)
+	@rm -f $@
+	@status=0; \
+	for step in abstract block-ss model-ss block-ff model-ff netlist-func netlist-shift; do \
+	  CHECK_STEP=$$step HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	    $(LAYOUT) -log $(HANDOFF)/run/check-$$step.log scripts/check_handoff.tcl > /dev/null \
+	    || status=1; \
+	  grep '^check_handoff:' $(HANDOFF)/run/check-$$step.log || status=1; \
+	done; \
+	exit $$status
+	@touch $@
+
+handoff: $(HANDOFF)/check/done
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views

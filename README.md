@@ -89,6 +89,7 @@ clone. Other targets are listed below.
 | `make unit` | the unit testbenches |
 | `make signoff` | the whole sign-off run, then the project's checks of the routed design |
 | `make routed-checks` | figures at ss and ff, floorplan targets and scan shift on the final views |
+| `make handoff` | GDS, LEF, Liberty at ss and ff, netlists, SPEF and SDC in `build/handoff/`, read back and compared with the routed design |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from
 the committed files.
