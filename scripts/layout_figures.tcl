@@ -8,6 +8,7 @@
 #   - utilization by the plan's count, (cells + taps + macros) / core area;
 #   - insertion delay and skew of core_clk and fabric_clk at their registers;
 #   - the slack of the half-cycle SRAM reads, dout0 to the capture register;
+#   - the worst transition at each class of SRAM port-0 input;
 #   - with FIGURES_LAYERS=1, the highest routing layer of any signal or clock
 #     wire, which must be met4 or lower.
 # One corner is loaded a session, so that no figure mixes two corners.
@@ -106,6 +107,28 @@ if {[llength $reads] == 0} {
   puts $summary [format "sram_read   %.3f ns" $slack]
   if {$slack < 0} {
     fail [format "SRAM half-cycle read misses by %.3f ns" [expr {-$slack}]]
+  }
+}
+
+# ============================================================================
+# SRAM input transitions
+# ============================================================================
+
+# worst transition at each class of port-0 input over the eight macros
+foreach class {clk0 csb0 web0 wmask0 addr0 din0} {
+  set worst -1.0
+  set worst_pin ""
+  foreach pin [get_pins -quiet *u_macro/$class*] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  if {$worst_pin eq ""} {
+    fail "no SRAM $class pin found"
+  } else {
+    puts $summary [format "sram_%-7s %.3f ns at %s" $class $worst $worst_pin]
   }
 }
 
