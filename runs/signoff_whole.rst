@@ -123,8 +123,8 @@ signoff-3). The record check compared the run's figures with
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS vdec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-The lock check had nothing to compare there, because the clone has no copy of
-the lead's limits beside it. The project's checks gave the figures of section
+The lock check had nothing to compare there, because the clone has no locked
+limits beside it. The project's checks gave the figures of section
 3 again (SRAM reads +4.946 ns at ss and +5.579 ns at ff), and the placed
 netlist was proved equivalent to the RTL.
 
