@@ -9,8 +9,8 @@ Hand-off views of vdec
 1 Run
 =====
 
-``make handoff`` wrote the views for chip integration from the final database
-of layout run eco-6r, the layout that passed sign-off, and read every view
+``make handoff`` wrote the views for chip integration (run handoff-1) from the
+final database of layout run eco-6r, the layout that passed sign-off, and read every view
 back. It ran on a read-only copy of that build, each run of the router on 4
 threads. The five writing runs and the seven reading runs took 7 to 14 s in
 all, depending on the load of the machine, and used at most 0.6 GB. The views are listed below.
@@ -177,7 +177,22 @@ figures.
 With the cut Liberty in the build folder, ``make handoff`` stopped with error 1
 on the check target after running every step.
 
-6 Not checked
+6 Rebuilt layout
+================
+
+After the layout was rebuilt with every SRAM input held to 0.5 ns, the scan
+chains ending on reset flops and the SRAM clock buffers beside their pins
+(layout run eco-8, built at commit 2dcb442), ``make handoff`` wrote and
+checked the views again on the real build folder (run handoff-2). Every step passed, with the lines below.
+
+::
+
+  check_handoff: 402 figures compared at ss_100C_1v60, 38 without a path on both sides, largest difference 0.0072 ns (pix_eol late)
+  check_handoff: 402 figures compared at ff_n40C_1v95, 38 without a path on both sides, largest difference 0.0018 ns (pix_eol late)
+  check_handoff: vdec.v linked, 233 ports, 69995 instances
+  check_handoff: vdec.pg.v linked, 235 ports, 318691 instances
+
+7 Not checked
 =============
 
 The items below were left out.

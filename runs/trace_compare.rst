@@ -75,8 +75,43 @@ had settled, failed the lost-slice run on its own (``LINE_COUNT`` 0x2000a
 against 0x2000c) while the simulator still exited 0. Note that the verdict
 line, not the exit status, decides whether a run passed.
 
-4 Not checked
+4 Routed netlist
+================
+
+The netlist that is handed over is the routed one, ``build/flow/final/vdec.v``,
+with scan stitched and ``scan_en`` and ``scan_mode`` held low by the testbench.
+``make trace-final`` runs the same comparison on it against the IHP reference,
+and ``make signoff`` runs it after the sign-off command.
+
+Its first run, on layout eco-6r, failed before any pixel, because the testbench
+found a control output unknown after reset.
+
+::
+
+  BENCH FAIL unknown core control output: tready 0 valid 0 sol 0 eol 0 sof 0 scan_out 00x0 (at 267000)
+
+In functional mode ``scan_out[1]`` showed the last flop of its chain, an
+unpacker window register without a reset. The stitch now ends every chain on
+a flop with a reset. On layout eco-8 (run trace-2, commit 2dcb442, IHP netlist
+of the same RTL) both runs passed with the figures below, the same as those of
+the synthesized netlists of section 2.
+
+===========  ==========  ==========  =====  ============  ==========  ==========
+Run          Transfers   Transfers   Lines  First and     Rows that   Testbench
+             sky130      IHP                last cycle    differ
+===========  ==========  ==========  =====  ============  ==========  ==========
+workload     38,400      38,400      40     2,746 to      0           pass, both
+                                            42,666
+lost         11,520      11,520      12     3,686 to      0           pass, both
+                                            17,845
+===========  ==========  ==========  =====  ============  ==========  ==========
+
+The routed netlist took 3 to 4 s a run, as the synthesized one did. The
+synthesized netlists of commit 2dcb442 gave the same table (``make trace``).
+
+5 Not checked
 =============
 
-The placed or routed sky130 netlist was not simulated, and no delays were
-annotated. The comparison covers only the two runs named in the requirements.
+No delays were annotated in any run, so the traces compare the netlists'
+logic cycle by cycle, not their timing. The comparison covers only the two
+runs named in the requirements.
