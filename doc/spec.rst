@@ -464,11 +464,14 @@ central channel. The outline follows from the first synthesis as
 with width = 2 x height. Four macros sit flush with the north core edge in
 orientation R0 and four flush with the south edge in MX, so every macro's
 port-0 edge faces the channel. Slice RAMs take the two western columns and
-coefficient RAMs the two eastern columns. The listener sits at the west end of
-the channel next to the stream pins, the decoder between the slice and
-coefficient columns, and the inverse transform at the east end next to the
-pixel pins. The pacer and registers sit at the middle of the south side, where
-a wider gap between south macros carries the south pins into the channel.
+coefficient RAMs the two eastern columns. The listener's input registers sit
+at the west end of the channel next to the stream pins, and the placer puts its
+logic further east over slice RAM 3, between the slice RAMs that it writes and
+the pacer.
+The decoder sits between the slice and coefficient columns, and the inverse
+transform at the east end next to the pixel pins. The pacer and registers sit
+at the middle of the south side, where a wider gap between south macros
+carries the south pins into the channel.
 
 Signals route on met1 to met4 and met5 carries power only. The grid has met1
 rails, met4 straps and met5 straps, with met5 straps across every macro. The
