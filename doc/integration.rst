@@ -1,0 +1,337 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst : integration notes for the vdec block
+.. ----------------------------------------------------------------------------
+
+===============================
+flatbill-vdec integration notes
+===============================
+
+1 Design
+========
+
+The ``vdec`` block is one flat hard macro for sky130. It takes a compressed
+camera stream from the MAC's receive FIFO and drives two RAW12 pixels a cycle
+to the CSI-2 transmitter (*flatbill-vdec specification*, section 1). The die
+is 3,418.72 x 1,754.40 um and holds eight SRAM macros. Signals use met1 to
+met4, and met5 carries the supply straps only. Ports and registers are
+specified in *flatbill-vdec interface*. Measured figures come from run
+signoff-5 on layout run eco-8, or from the bench and trace runs of the same
+RTL, as each table states.
+
+2 Pins and supply
+=================
+
+2.1 Pins
+--------
+
+The signal pins sit on three edges, as the floorplan plans them. The table
+gives their layers, spans and sizes from the final DEF of layout run eco-8.
+
+=====  =====  ====  ==============================  ========================  ============
+Edge   Layer  Pins  Interfaces                      Span (um)                 Pin (um)
+=====  =====  ====  ==============================  ========================  ============
+West   met3   39    stream (``s_axis_*``)           y = 540.94 to 578.34      0.8 x 0.3
+East   met3   29    pixel (``pix_*``)               y = 752.42 to 811.58      0.8 x 0.3
+South  met2   165   registers, gPTP time, clocks,   x = 1,624.03 to 1,794.69  0.14 x 0.485
+                    resets, test
+=====  =====  ====  ==============================  ========================  ============
+
+Bits are not in index order along an edge, so the chip routes to the
+positions of the LEF abstract.
+
+2.2 Supply
+----------
+
+``VPWR`` and ``VGND`` are pins on met5 only. Each is a set of horizontal
+straps that run the whole die width, and the two nets alternate. The straps
+of the final DEF of layout run eco-8 are listed below.
+
+=========  ======  ==========  ==========  ============  ============
+Net        Straps  Width (um)  Pitch (um)  First y (um)  Last y (um)
+=========  ======  ==========  ==========  ============  ============
+``VGND``   62      1.6         27.2        46.24         1,705.44
+``VPWR``   62      1.6         27.2        59.84         1,719.04
+=========  ======  ==========  ==========  ============  ============
+
+The chip's met5 straps must land on both ends of every strap, at the west
+edge (x = 0) and the east edge (x = 3,418.72 um). The IR-drop analysis took
+each strap end as an ideal source, so a chip that feeds fewer ends must have
+it repeated. The chip's drop up to the strap ends adds to the block's drop,
+and the sum must stay within the chip's limit.
+
+The supply figures of run signoff-5 are listed below. They are estimates,
+because the SRAM has a typical view only.
+
+==================================  =========================================
+Figure                              Value (estimate)
+==================================  =========================================
+Power, tt_025C_1v80, workload       104.6 mW, of which 73.3 mW in the SRAMs
+Current in each net at 1.80 V       58.1 mA
+Mean current at each strap end      0.47 mA
+Static IR drop, ``VPWR``            0.396% (7.14 mV), at coefficient RAM 1
+Static IR drop, ``VGND``            0.372% (6.70 mV), at slice RAM 3
+==================================  =========================================
+
+The currents are the power divided by the supply and by the strap ends.
+Power at ss or ff and the peak current were not measured.
+
+3 Clocks
+========
+
+3.1 Clock trees
+---------------
+
+The clock figures of run signoff-5 (layout run eco-8) are listed below.
+Insertion and skew cover all register and SRAM clock pins. The port
+registers are those that drive or take a port, and their skew is the largest
+distance of one of them from their mean arrival.
+
+==========  ======  ==============  =========  ===============  =========
+Clock       Corner  Insertion (ns)  Skew (ns)  Port registers,  Port skew
+                                               mean (ns)        (ns)
+==========  ======  ==============  =========  ===============  =========
+core_clk    ss      4.707 to 5.525  0.818      5.073            0.097
+core_clk    ff      1.642 to 1.946  0.305      1.785            0.055
+fabric_clk  ss      2.823 to 3.282  0.459      3.045            0.079
+fabric_clk  ff      0.975 to 1.145  0.171      1.065            0.039
+==========  ======  ==============  =========  ===============  =========
+
+3.2 Port budgets
+----------------
+
+The budgets are taken from the clock edge as it reaches the block's port
+registers, that is the mean arrival above, and not from the clock pin. The
+block was closed to the budgets below at ss and ff, with 5% OCV.
+
+================  ==========  ================  ================  ===============
+Interface         Clock       Input delay (ns)  Output delay      Uncertainty
+                              max / min         (ns) max / min    (ns) setup / hold
+================  ==========  ================  ================  ===============
+Stream            core_clk    5.3 / 0           5.3 / 0           0.4 / 0.05
+gPTP time         core_clk    6.0 / 0                             0.4 / 0.05
+Pixel             core_clk    6.7 / 0           6.7 / 0           0.4 / 0.05
+Registers         fabric_clk  10 / 0            10 / 0            0.6 / 0.6
+``fabric_rst_n``  fabric_clk  10 / 0                              0.6 / 0.6
+================  ==========  ================  ================  ===============
+
+Inputs were driven by a sky130_fd_sc_hd__buf_4 and outputs loaded with 10 fF.
+``core_rst_n`` is asynchronous and only its delay to the synchronizers is
+bounded (13.333 ns). In scan shift both clocks run at 50 ns and all ports
+have 10 ns.
+
+The chip must meet the following:
+
+- ``core_clk`` at 13.333 ns and ``fabric_clk`` at 20 ns, with the jitter at
+  the block's pins inside the uncertainties above.
+- The chip's registers on each interface are clocked at the block's mean
+  port-register arrival within their skew, so the chip balances its tree
+  to the block's clock pins with the insertion of section 3.1.
+- No input changes before that edge, and each input settles within its
+  budget after it. The chip's registers that take an output need no hold
+  time past the edge and may use the whole output budget.
+- ``fabric_rst_n`` is released synchronously to ``fabric_clk`` within its
+  10 ns budget.
+
+4 Resets
+========
+
+Each clock domain has a reset, and a reset of one leaves the other running
+(*flatbill-vdec specification*, section 6.2). The ports show the following
+during and after each reset alone.
+
+==================  ========================================  ========================================
+Reset               During                                    After release
+==================  ========================================  ========================================
+``core_rst_n``      ``s_axis_tready``, ``pix_valid`` and its  The core leaves reset on the second
+                    flags fall at once, and a line in         ``core_clk`` edge. The fabric repeats
+                    progress ends without ``pix_eol``.        the last commit when
+                    Registers stay accessible, with           ``STATUS.COMMITTED`` is 1, and
+                    ``STATUS.CORE_RESET`` at 1 and the last   ``s_axis_tready`` rises once it applies,
+                    snapshot held.                            at least three cycles after release. The
+                                                              next beat starts a frame, and the
+                                                              counters and the pacer start again.
+``fabric_rst_n``    ``ahb_hreadyout`` is high,                A transfer in the first cycle is taken.
+                    ``ahb_hrdata`` 0 and ``irq`` low. The     The registers are at their reset values,
+                    core goes on with its active              ``STATUS.COMMITTED`` is 0, and the status
+                    configuration, and a commit in flight is  registers fill from the next snapshot.
+                    copied whole or not at all.
+==================  ========================================  ========================================
+
+The time from the release of ``core_rst_n`` to the rise of
+``s_axis_tready`` depends on both clocks and the commit handshake, and it was
+not measured.
+
+At power-up both resets are held low until both clocks run. They can then be
+released in either order, because a commit made while the core is in reset
+waits until it leaves reset. Software then writes the shadow registers and
+sets ``CTRL.COMMIT``, and the stream is taken once the configuration applies.
+
+5 Scan
+======
+
+The block has four full-scan chains, stitched after placement. The stitch
+orders the flops of each domain along a serpentine, the core domain first, and
+cuts the order into four, so only chain 3 changes clock. The chains of
+layout run eco-8 are listed below.
+
+=====  ================  =================  ======  ==========  ==========  =============
+Chain  Input             Output             Flops   Starts in   Ends in     Lockup latch
+=====  ================  =================  ======  ==========  ==========  =============
+0      ``scan_in[0]``    ``scan_out[0]``    1,464   core_clk    core_clk    none
+1      ``scan_in[1]``    ``scan_out[1]``    1,464   core_clk    core_clk    none
+2      ``scan_in[2]``    ``scan_out[2]``    1,463   core_clk    core_clk    none
+3      ``scan_in[3]``    ``scan_out[3]``    1,463   core_clk    fabric_clk  after flop 787
+=====  ================  =================  ======  ==========  ==========  =============
+
+The lockup latch (``scan_lockup_3``, a sky130_fd_sc_hd__dlxtn_1) follows the
+last ``core_clk`` flop of chain 3. It is open while that flop's clock is low,
+so the first ``fabric_clk`` flop takes the bit half a cycle later whatever the
+skew between the trees. ``scan_out[0]`` to ``scan_out[2]`` are timed on
+``core_clk`` and ``scan_out[3]`` on ``fabric_clk``.
+
+The test inputs are driven as listed below in each mode.
+
+==========  =============  ===========  ==================================  ===================
+Mode        ``scan_mode``  ``scan_en``  Clocks                              Resets
+==========  =============  ===========  ==================================  ===================
+Functional  0              0            13.333 ns and 20 ns, asynchronous   as section 4
+Shift       1              1            both 50 ns, in phase                both held high
+Capture     1              0            both 50 ns, in phase                from the pins
+==========  =============  ===========  ==================================  ===================
+
+``scan_en`` is the test enable of all clock gates, so shift clocks all
+flops. ``scan_mode`` bypasses the core reset synchronizer, so ``core_rst_n``
+acts directly in both scan modes and is timed there as a 10 ns input. Capture
+is timed at 50 ns only. The SRAM input registers are in the chains, so shift
+can write the macros, and the macros themselves are not tested. Outside scan,
+``scan_out[i]`` follows the last flop of chain i, which has an asynchronous
+reset, so the port is known from reset on. The shift of each chain was
+simulated on the final netlist in the routed checks of run signoff-5. No test
+patterns were generated, so the fault coverage is not known.
+
+6 Stream and pixel ports
+========================
+
+6.1 Stream
+----------
+
+``s_axis_tready`` is low during a core reset, until a configuration is
+applied after power-up or a core reset, and while a fragment waits for a slot
+(*flatbill-vdec specification*, section 4.3). Only the last occurs in normal
+operation. A talker that sends each slice d cycles ahead of its release makes
+the stream wait about max(0, d - 2,550) cycles a line, and one wait lasts at
+most until the older held slice is decoded. At 1 Gb/s the link brings 1.67
+bytes a core cycle, so the MAC's receive FIFO must hold about
+1.67 x (d - 2,550) bytes beyond its own needs.
+
+6.2 Pixel port
+--------------
+
+A pair is taken when ``pix_valid`` and ``pix_ready`` are both high, and the
+outputs hold while ``pix_ready`` is low (*flatbill-vdec interface*, section
+1.4). ``pix_ready`` may fall in any cycle and for any length. ``pix_sol``,
+``pix_eol``, ``pix_sof`` and ``pix_data`` count only with ``pix_valid`` high,
+because ``pix_sol`` (and ``pix_sof`` before a frame) can be high with
+``pix_valid`` low while a line is awaited.
+
+A line is released at the later of its presentation time and the end of the
+previous line (*flatbill-vdec specification*, section 5.1), so each cycle of
+``pix_ready`` stall delays the next release by one cycle. Back to back, the
+1,024-cycle target less the line time below is the stall that a line can
+take. Longer stalls make later lines late against their presentation times,
+and once both slots are full the stream waits.
+
+The stream and pixel figures are listed below with their runs.
+
+========================================  ===================  ================
+Figure                                    Value                Run
+========================================  ===================  ================
+Release to first pair, no backpressure    26 cycles            signoff-5, bench
+Line time, workload, back to back         999 cycles           signoff-5, bench
+Pairs of a line                           960 in consecutive   trace-2, workload
+                                          cycles
+Idle cycles between lines, back to back   39                   trace-2, workload
+Longest wait for a slot, stall run        846 cycles           signoff-5, bench
+========================================  ===================  ================
+
+The release-to-pair delay is the same for all lines sent from coefficients,
+within the specification's 48 cycles, and a line of zeros comes no later. The
+stall run's wait follows from how far ahead that case sends its slices, and
+it is not a bound.
+
+7 Software
+==========
+
+The chip's driver keeps the rules of *flatbill-vdec interface* listed below.
+
+- Write the shadow registers, then set ``CTRL.COMMIT`` (Register map, and
+  *flatbill-vdec specification*, section 6.3).
+- Expect a new stream ID or line count to apply at the next frame, and new
+  gains at the next slice (Ordering rules).
+- Clear ``IRQ_STATUS`` after either reset, and commit again after a fabric
+  reset so that a core reset has a bank to repeat (Status bits).
+- Keep ``ACTIVE_LINES`` between 4 and 2047 (Register map).
+
+The system must also carry a timestamp in the first fragment of every slice,
+keep ``ptp_time`` from going backwards, and keep presentation times
+within 2^47 ns of it (*flatbill-vdec specification*, section 5.2).
+
+Three review findings were settled by rules rather than by a change of the
+design (*flatbill-vdec design review*, section 4). The talker and the driver
+must keep the rules of *flatbill-vdec interface*, section 5 (Stream rules),
+which also gives what is seen when they are broken.
+
+- R5: a new stream ID flushes no held slot, timestamp or period, so a new
+  stream is started by the sequence of section 5.3 of that document.
+- R10: the first fragment of every line must arrive before any fragment of a
+  later line, or the line is lost.
+- R11: the talker sends no fragment of line L before line L - A/2 has been
+  released, which binds only in frames of fewer than 8 lines.
+
+8 Estimates and unchecked items
+===============================
+
+The SRAM macro has a typical Liberty view only, so power, current, IR drop
+and the timing paths through an SRAM are estimates. The SRAM paths were
+timed with a 10% derate on the macro, and the half-cycle read path kept the
+slack below in run signoff-5.
+
+==========================  ==========  ==========
+Figure (estimate)           ss (ns)     ff (ns)
+==========================  ==========  ==========
+SRAM half-cycle read slack  +4.803      +5.513
+==========================  ==========  ==========
+
+The following were not checked:
+
+- DRC did not check density, which the chip's check must cover.
+- The SRAMs were black boxes in DRC and LVS.
+- Power left out glitches, because its activity had no cell delays. The IR
+  drop is static only.
+- The final netlist was proved equal to the RTL except for a few compare
+  points in the dequantizer, which rest on random cycles. Equivalence was
+  checked with ``scan_en`` at 0 and did not compare ``scan_out``.
+- The LEF abstract, the Liberty views and the SDC of section 9 are derived
+  from the layout and were not checked by the sign-off run.
+
+9 Hand-off views
+================
+
+``make handoff`` writes the views below into ``build/handoff/``. The GDS, the
+netlists and the SPEF are those of the signed-off layout. The Liberty views
+hold functional mode only, so scan shift at chip level is timed from the
+netlist, the SPEF and the shift SDC. The models' setup and hold arcs already
+carry the block's 5% derates, and their clock-to-output arcs do not, so the
+chip must apply the 5% late derate to the block's outputs as well.
+
+=====================  =================================================================
+View                   Contents
+=====================  =================================================================
+GDS                    the routed block
+LEF abstract           outline, signal pins on met2 and met3, ``VPWR`` and ``VGND`` as
+                       met5 strap pins
+Liberty                ss_100C_1v60 and ff_n40C_1v95, functional mode
+Netlist                with supply pins and without them
+SPEF                   slow (ss_100C_1v60, max RC) and fast (ff_n40C_1v95, min RC)
+SDC                    functional and shift modes, with the clock tree propagated
+=====================  =================================================================

@@ -123,6 +123,7 @@ Only the memory and clock-gate wrappers differ between the kits
 - `doc/spec.rst`: the specification, with the code stream, frame format, line
   timing, clocks, floorplan and budgets.
 - `doc/interface.rst`: ports, registers and ordering rules.
+- `doc/integration.rst`: integration notes and the hand-off views.
 - `doc/design_review.rst`: review findings and their state.
 - `runs/`: the runs that decided something, and their table.
 - `tests/cases/README.rst`, `tb/README.rst`, `flow/README.rst`: test cases,
