@@ -528,6 +528,16 @@ Core                   3378.24          1689.12          5.706
 Utilization is 45.3% at the floorplan, 46.2% after placement and 46.9% after
 routing (26,369 placed cells, 0.343 mm2 of cells and 2.276 mm2 of macros).
 
+The planned size was about 36,000 placed cells at ``UNPACK_LANES`` = 4. The
+first synthesis counted 18,460 cells (18,907 in the signed-off netlist), and
+the routed design holds 26,547 placed cells (layout eco-8), so the planned size
+is corrected to about 27,000 placed cells, and the specification's cell limit
+is twice the corrected 19,000 synthesized cells. The IHP reference of the same
+RTL synthesizes to about 31,400 cells, near the first estimate, because its
+library has no flip-flop with a load enable and no full adder, so each
+enabled register's multiplexer and each adder bit is built from gates. Nothing
+was added to the design to reach a size.
+
 Three review findings were open at freeze: a new stream ID flushes no held
 slot (R5), a slice whose first fragment trails the next line's loses its line
 (R10), and frames of 4 to 7 lines never exert back-pressure (R11). The design
