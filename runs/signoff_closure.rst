@@ -129,7 +129,9 @@ The project's checks of layout eco-8 passed: the floorplan and scan targets on
 the placed and final DEF (utilization 46.2% placed and 46.9% routed, chains of
 1,464, 1,464, 1,463 and 1,463 flops), the scan shift through every chain of the
 final netlist, the four-state check, the placed netlist's proof against the
-RTL, the IHP reference timing (+2.104 ns) and the hand-off views. The pixel
+RTL, the IHP reference timing and the hand-off views. The IHP reference was
+synthesized again, because the constraints' comments had changed, and gave
+31,400 cells and +2.104 ns at slow_1p08V_125C (run ihp-4), as before. The pixel
 traces of both the synthesized and the routed sky130 netlist equal the IHP
 reference's on the workload and lost-slice runs, as listed below.
 
