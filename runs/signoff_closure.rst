@@ -122,7 +122,41 @@ closing lines are given below.
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS vdec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-5 Project checks
+5 Release run and clean clone
+=============================
+
+The release run of the sign-off command, in which nothing may be open, was
+made on the same layout at commit 83b0021 (run release-1, 19 minutes) with::
+
+    signoff run signoff/vdec.toml --release --out build/signoff/release
+
+Its closing lines are given below.
+
+::
+
+    PASS  lvs          10 of 10 items passed, 652 s
+    PASS  drc          3 of 3 items passed, 1116 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make signoff`` was then run in a fresh clone of commit 83b0021 with a build
+folder of its own (run signoff-6). It rebuilt synthesis, the layout and the
+GDS, whose final DEF equals that of the main build byte for byte, ran the
+whole sign-off with the record compared, and then every project check,
+the routed netlist's trace and the hand-off views included. It exited 0 after
+21 minutes.
+
+::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vdec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check had nothing to compare in the clone, because the clone has no
+locked limits beside it. It passed in the release run.
+
+6 Project checks
 ================
 
 The project's checks of layout eco-8 passed: the floorplan and scan targets on
@@ -156,7 +190,7 @@ SRAM half-cycle read slack       +4.803 ns            +5.513 ns
 highest signal layer             met4
 ===============================  ===================  ===================
 
-6 Not checked
+7 Not checked
 =============
 
 The router's antenna check and sign-off's still differ on nets that return

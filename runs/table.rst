@@ -43,6 +43,8 @@ eco-8                2026-12-22  ECO           +1.868    0         +0.151     0 
 signoff-5            2026-12-22  sign-off      +2.059    0         +0.134     0         0      26,547     2dcb442  ``signoff_closure.rst``
 ihp-4                2026-12-22  synthesis     +2.104    0         n/a        n/a       n/a    31,400     2dcb442  ``signoff_closure.rst``
 trace-2              2026-12-22  trace         n/a       n/a       n/a        n/a       n/a    26,547     2dcb442  ``trace_compare.rst``
+release-1            2026-12-22  sign-off      +2.059    0         +0.134     0         0      26,547     83b0021  ``signoff_closure.rst``
+signoff-6            2026-12-22  sign-off      +2.059    0         +0.134     0         0      26,547     83b0021  ``signoff_closure.rst``
 handoff-1            2026-12-22  hand-off      n/a       n/a       n/a        n/a       n/a    26,369     ef664c8  ``handoff_views.rst``
 handoff-2            2026-12-22  hand-off      n/a       n/a       n/a        n/a       n/a    26,547     2dcb442  ``handoff_views.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================
