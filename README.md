@@ -8,14 +8,100 @@ locked to gPTP time. It runs at 75 MHz on sky130_fd_sc_hd with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, and is the second-source port of a
 block first built for IHP SG13G2, whose pixel output it matches cycle for cycle.
 
-![Routed layout of vdec, run eco-6r, with standard cells colored by unit](doc/images/layout.png)
+![Routed layout of vdec, run eco-8, with standard cells colored by unit](doc/images/layout.png)
 
-**Status: signed off.** The routed design (layout run eco-6r, eco-6 rebuilt
-from synthesis) passed the whole sign-off run in both modes at ss, tt and ff, and
-the run with `--record` ended in SIGNOFF PASS (runs signoff-1 and signoff-2 in
-`runs/table.rst`, records in `runs/signoff_whole.rst`). `make signoff` in a
-clean clone rebuilt the design to GDS and passed again with the same figures
-(signoff-3). `signoff/pending` is empty and has been removed. The RTL is frozen at commit e8eeb5f.
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints, scripts and
+layout are those of commit 83b0021, and the commits after it change only
+documents and run records. On commit 83b0021 the release run of the sign-off
+command ended in SIGNOFF PASS with nothing open (run release-1), and `make
+signoff` in a clean clone rebuilt the design to GDS, passed the whole sign-off
+with the record compared, and passed every check of the project (run
+signoff-6). The figures below come from run signoff-5 on the same layout
+(eco-8, built at commit 2dcb442), which renewed `runs/signoff.csv`.
+`signoff/pending` does not exist. The records are `runs/signoff_closure.rst`
+and `runs/table.rst`.
+
+### Targets and results
+
+The table gives each target of the specification against the measured
+figure, with the run (see `runs/table.rst`) and the commit that made it.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock, ss 1.60 V 100 C, OCV | 13.333 ns, setup WNS >= 0 | +2.059 ns | signoff-5 | 2dcb442 |
+| Fabric clock | 20 ns | +3.46 ns setup, +3.804 ns recovery from `fabric_rst_n` | signoff-5 | 2dcb442 |
+| Scan shift, both clocks | 50 ns | +20.20 ns setup, +0.134 ns hold | signoff-5 | 2dcb442 |
+| Hold, ss, tt and ff | >= 0 | +0.134 ns (ff), +0.239 ns (tt), +0.495 ns (ss) | signoff-5 | 2dcb442 |
+| Line time, sustained | <= 1,024 cycles | 999 cycles | signoff-5 (bench) | 2dcb442 |
+| Release to first pixel pair | <= 64 cycles | 26 cycles | signoff-5 (bench) | 2dcb442 |
+| SRAM half-cycle read slack | >= 3 ns (plan) | +4.803 ns at ss, +5.513 ns at ff (estimate, typical SRAM view) | signoff-5 (layout figures) | 2dcb442 |
+| SRAM input transition | 0.5 ns, the macro's default | 0.345 ns at ss, 0.145 ns at ff, worst of all inputs | signoff-5 (layout figures) | 2dcb442 |
+| Nibble-pointer loop logic | 9 ns (plan) | 8.3 ns placed | place-2 | 9e3e668 |
+| Size | about 27,000 placed cells (36,000 before the first synthesis) | 18,907 synthesized, 26,547 placed | signoff-5 | 2dcb442 |
+| Outline | about 2:1, 45%, die at most 5,997,803 um2 | core 3378.24 x 1689.12 um, die 5,997,802 um2, 46.91% routed | signoff-5 | 2dcb442 |
+| Scan | four balanced chains | 1,464, 1,464, 1,463, 1,463 flops | signoff-5 (scan shift) | 2dcb442 |
+| Clock trees, ss | skew at port registers | core_clk 4.71 to 5.53 ns, fabric_clk 2.82 to 3.28 ns; port skew 0.097 and 0.079 ns | signoff-5 | 2dcb442 |
+| IR drop per rail | <= 3% | 0.396% VPWR, 0.372% VGND (estimate, typical SRAM view) | signoff-5 | 2dcb442 |
+| Power, tt, workload | none | 104.6 mW, 73.3 mW of it in the SRAMs (estimate) | signoff-5 | 2dcb442 |
+| Signal layers, DRC, LVS, antennas | met1 to met4, no marker | 0 nets above met4, 0 DRC markers, LVS clean, no antenna violation | signoff-5 | 2dcb442 |
+| IHP reference, slow 1.08 V 125 C | meets 75 MHz before layout | +2.104 ns, 31,400 cells | ihp-4 | 2dcb442 |
+| IHP against sky130 pixel trace | cycle-identical | identical on workload and lost-slice runs, synthesized and routed netlists | trace-2 | 2dcb442 |
+| Equivalence, final netlist | proved | 5,854 of 5,854 registers against synthesis | signoff-5 | 2dcb442 |
+| Coverage | 90% of lines and branches | 99.61% lines, 99.24% branches | signoff-5 | 2dcb442 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-5 | 2dcb442 |
+
+The fabric clock's setup figure is the project's own report on the final
+database with the sign-off run's parasitics.
+
+### Remap from IHP SG13G2
+
+Only the memory and clock-gate wrappers differ between the kits
+(`rtl/sky130/`, `rtl/ihp/`). The changes are listed below.
+
+| IHP SG13G2 | sky130 | Reason |
+|---|---|---|
+| RM_IHPSG13_2P_512x32_c2_bm_bist, port A | sky130_sram_2kbyte_1rw1r_32x512_8, port 0, port 1 idle | the kit's 512x32 macro; each memory has one owner at a time, so one port serves |
+| 32-bit write bit mask | 4-bit byte mask | every write of the design is whole bytes |
+| read data after the rising edge | read data after the falling edge | a capture register beside each macro gives both wrappers the same three-cycle latency |
+| A_DLY and B_DLY tied to 1 | no such pin | the sky130 macro has no delay control |
+| sg13g2_slgcp_1 | sky130_fd_sc_hd__sdlclkp_1 | each kit's clock gate with a scan enable |
+| port driver sg13g2_buf_4 | port driver sky130_fd_sc_hd__buf_4 | one constraint set picks the driver by kit |
+| synthesized only, slow_1p08V_125C | laid out, ss_100C_1v60 with OCV | sky130 is the second fab |
+
+### Hand-off views
+
+`make handoff` writes the views for chip integration into `build/handoff/`
+from the final database, reads each back and compares the timing models with
+the routed design (`runs/handoff_views.rst`). `make signoff` runs it after the
+layout. The views and their use are described in `doc/integration.rst`.
+
+| View | File |
+|---|---|
+| GDS, merged with the kit's cells and the SRAM layout | `vdec.gds` |
+| LEF abstract, supply straps on met5 as pins | `vdec.lef` |
+| Liberty, functional mode | `vdec_ss_100C_1v60.lib`, `vdec_ff_n40C_1v95.lib` |
+| Netlist without and with supply pins | `vdec.v`, `vdec.pg.v` |
+| SPEF, slow and fast | `vdec_ss_100C_1v60.spef`, `vdec_ff_n40C_1v95.spef` |
+| SDC after the clock tree | `vdec_func.sdc`, `vdec_shift.sdc` |
+
+### Known limits
+
+- Power, IR drop and every path through an SRAM, setup and hold at its pins
+  included, are estimates, because the macro has a typical Liberty view only
+  and its tables stop at 0.04 ns of input transition.
+- DRC did not check density, and the SRAMs are black boxes in DRC and LVS.
+- The comparison of the final netlist with the RTL rests on random cycles for
+  59 of 18,098 compare points, in the dequantizer's product registers.
+- Mutants 23 and 93 (bit 13 of an event counter) survive the top-level bench
+  and are caught by the register unit testbench (`runs/mutants.rst`).
+- The router's antenna check and the sign-off's differ on a net that returns
+  through met3 to a met4 pin. Only the SRAM clock nets were seen to break the
+  rule that way, and only they are mended (`runs/signoff_closure.rst`).
+- Review findings R5, R10 and R11 are settled by rules that the talker and
+  software keep, not by a change of the design (`doc/interface.rst`,
+  section 5).
 
 ## RTL freeze
 
@@ -30,45 +116,7 @@ over the core area (*flatbill-vdec specification*, section 7).
 | Die | 3418.72 | 1754.40 | 5.998 |
 | Core | 3378.24 | 1689.12 | 5.706 |
 
-Utilization is 45.3% at the floorplan, 46.2% placed and 46.9% routed. Review
-findings R5, R10 and R11 stay open as known limits (`doc/design_review.rst`).
-
-## Targets and results
-
-The table gives each target of the specification against the latest
-measured figure, with the run (see `runs/table.rst`) and the commit that made
-it. Sign-off figures come from run signoff-1 on layout run eco-6r, rebuilt at
-commit f122f6e with the figures of eco-6.
-
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Core clock, ss 1.60 V 100 C, OCV | 13.333 ns, setup WNS >= 0 | +2.161 ns | signoff-1 | f122f6e |
-| Fabric clock | 20 ns | +1.890 ns recovery from `fabric_rst_n`, the worst of the run; +7.47 ns register to register (flow extraction) | signoff-1, eco-6r | f122f6e |
-| Scan shift, both clocks | 50 ns | +20.78 ns setup, +0.125 ns hold | signoff-1 | f122f6e |
-| Hold, ss, tt and ff | >= 0 | +0.125 ns (ff), +0.229 ns (tt), +0.468 ns (ss) | signoff-1 | f122f6e |
-| Line time, sustained | <= 1,024 cycles | 999 cycles | signoff-1 (bench) | f122f6e |
-| Release to first pixel pair | <= 64 cycles | 26 cycles | signoff-1 (bench) | f122f6e |
-| SRAM half-cycle read slack | >= 3 ns (plan) | +4.946 ns at ss, +5.579 ns at ff, typical SRAM view (estimate) | signoff-1 (layout figures) | f122f6e |
-| Nibble-pointer loop logic | 9 ns (plan) | 8.3 ns placed | place-2 | 9e3e668 |
-| Size | about 36,000 placed cells | 18,907 synthesized, 26,369 placed | signoff-1 | f122f6e |
-| Outline | about 2:1, 45% | core 3378.24 x 1689.12 um, 46.86% routed | signoff-1 | f122f6e |
-| Scan | four balanced chains | 1,464, 1,464, 1,463, 1,463 flops | signoff-1 (scan shift) | f122f6e |
-| Clock trees, ss | skew at port registers | core_clk 4.28 to 5.02 ns, fabric_clk 2.92 to 3.39 ns; port skew 0.114 and 0.090 ns | signoff-1 | f122f6e |
-| IR drop per rail | <= 3% | 0.394% VPWR, 0.370% VGND (estimate, typical SRAM view) | signoff-1 | f122f6e |
-| Power, tt, workload | none | 103.6 mW, 73.3 mW of it in the SRAMs (estimate) | signoff-1 | f122f6e |
-| Signal layers, DRC, LVS | met1 to met4, no marker | 0 nets above met4, 0 DRC markers, LVS clean | signoff-1 | f122f6e |
-| IHP reference, slow 1.08 V 125 C | meets 75 MHz before layout | +2.104 ns | ihp-3 | f122f6e |
-| IHP against sky130 pixel trace | cycle-identical | identical on workload and lost-slice runs | trace | f122f6e |
-| Equivalence, final netlist | proved | 5,854 of 5,854 registers against synthesis | signoff-1 | f122f6e |
-| Coverage | 90% of lines and branches | 99.61% lines, 99.24% branches | signoff-1 | f122f6e |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-1 | f122f6e |
-
-Power, IR drop and the paths through the SRAMs are estimates, because the
-macro has a typical Liberty view only. The comparison of the final netlist
-with the RTL rests on random cycles for 59 of 18,098 compare points. DRC did
-not check density. Mutants 23 and 93 (bit 13 of an event counter) survive the
-top-level bench and are caught by the register unit testbench
-(`runs/mutants.rst`).
+Utilization is 45.3% at the floorplan, 46.2% placed and 46.9% routed.
 
 ## Using the repository
 
@@ -83,6 +131,7 @@ clone. Other targets are listed below.
 | `make placed-timing` | placed timing in both modes at ss and ff |
 | `make equiv-placed` | proof of the placed netlist against the RTL |
 | `make trace` | pixel traces of both kits' netlists compared |
+| `make trace-final` | pixel trace of the routed sky130 netlist compared with the IHP reference |
 | `make function` | sign-off of the bench, coverage and mutants |
 | `make early` | sign-off of constraints and taps on the placed design |
 | `make cases` | test cases regenerated from the reference model |
@@ -102,21 +151,6 @@ versions in `tools/README.rst`. Every file that names those tools or holds
 their commands is in `tools/`. Verilator, OpenROAD and KLayout, and the
 sky130 and IHP SG13G2 kits under `$PDK_ROOT`, are also needed. Python 3 with
 the standard library runs the reference model.
-
-## Port from IHP SG13G2
-
-Only the memory and clock-gate wrappers differ between the kits
-(`rtl/sky130/`, `rtl/ihp/`). The changes are listed below.
-
-| IHP SG13G2 | sky130 | Reason |
-|---|---|---|
-| RM_IHPSG13_2P_512x32_c2_bm_bist, port A | sky130_sram_2kbyte_1rw1r_32x512_8, port 0, port 1 idle | the kit's 512x32 macro; each memory has one owner at a time, so one port serves |
-| 32-bit write bit mask | 4-bit byte mask | every write of the design is whole bytes |
-| read data after the rising edge | read data after the falling edge | a capture register beside each macro gives both wrappers the same three-cycle latency |
-| A_DLY and B_DLY tied to 1 | no such pin | the sky130 macro has no delay control |
-| sg13g2_slgcp_1 | sky130_fd_sc_hd__sdlclkp_1 | each kit's clock gate with a scan enable |
-| port driver sg13g2_buf_4 | port driver sky130_fd_sc_hd__buf_4 | one constraint set picks the driver by kit |
-| synthesized only, slow_1p08V_125C | laid out, ss_100C_1v60 with OCV | sky130 is the second fab |
 
 ## Documents
 
