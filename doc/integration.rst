@@ -312,7 +312,9 @@ The following were not checked:
   points in the dequantizer, which rest on random cycles. Equivalence was
   checked with ``scan_en`` at 0 and did not compare ``scan_out``.
 - The LEF abstract, the Liberty views and the SDC of section 9 are derived
-  from the layout and were not checked by the sign-off run.
+  from the layout and were not checked by the sign-off run. ``make handoff``
+  reads each back and compares the models with the routed design at ss and
+  ff, and it compared neither shift mode nor the models' clock arcs.
 
 9 Hand-off views
 ================

@@ -47,8 +47,8 @@ of 3 x 0.15 um (0.60 um2), and the clock pin drives 0.222 um2. The check was
 seen to fail on a copy of the netlist with the address register's input cut
 (``input pin addr0[0] drives no gate in the SPICE netlist``).
 
-The larger gate areas let the router place fewer diodes, and the next whole
-sign-off run (signoff-4, on layout eco-7) failed its antenna check on one net.
+The next whole sign-off run (signoff-4, on layout eco-7) failed its antenna
+check on one net.
 
 ::
 
