@@ -99,6 +99,9 @@ layout. The views and their use are described in `doc/integration.rst`.
 - The router's antenna check and the sign-off's differ on a net that returns
   through met3 to a met4 pin. Only the SRAM clock nets were seen to break the
   rule that way, and only they are mended (`runs/signoff_closure.rst`).
+- The Liberty models carry the block's 5% OCV derate on their setup and hold
+  arcs but not on their clock-to-output arcs, so the chip derates the block's
+  outputs itself (`doc/integration.rst`, section 9).
 - Review findings R5, R10 and R11 are settled by rules that the talker and
   software keep, not by a change of the design (`doc/interface.rst`,
   section 5).
