@@ -116,10 +116,11 @@ the fabric domain and reach the core only through a commit.
 Offset   Name              Access  Reset        Function
 =======  ================  ======  ===========  =============================================
 0x000    ``ID``            RO      0x56444543   block identifier
-0x004    ``CTRL``          WO      0            bit 0 ``COMMIT``
+0x004    ``CTRL``          WO      0            bit 0 ``COMMIT``, bit 1 ``RESTART``
 0x008    ``STATUS``        RO      0            bit 0 ``COMMIT_BUSY``, bit 1
                                                 ``COMMIT_PENDING``, bit 2 ``CORE_RESET``,
-                                                bit 3 ``COMMITTED``
+                                                bit 3 ``COMMITTED``, bit 4
+                                                ``RESTART_BUSY``
 0x00C    ``IRQ_STATUS``    W1C     0            bit 0 ``LINE_LOST``, bit 1 ``TS_REPLACED``,
                                                 bit 2 ``FRAG_DROPPED``, bit 3
                                                 ``COMMIT_DONE``
@@ -152,6 +153,14 @@ Offset   Name              Access  Reset        Function
 ``COMMIT_PENDING`` is high from a commit until the commit bank is loaded.
 ``CORE_RESET`` is high while the fabric sees the core in reset. ``COMMITTED`` is
 high once a commit bank has been loaded since the fabric reset.
+
+``CTRL.RESTART`` (release 1.1) acts only in a write that also sets
+``CTRL.COMMIT``, and makes that commit restart the stream (*flatbill-vdec
+specification*, section 6.5). Written alone it is ignored. ``RESTART_BUSY`` is
+high from such a write until the acknowledge of the commit that carries the
+restart returns. The core has then applied the restart, so the falling edge of
+``RESTART_BUSY`` tells software that the restart has taken effect. The fabric
+reset clears it.
 
 ``LINE_LOST``, ``TS_REPLACED`` and ``FRAG_DROPPED`` are set when a snapshot
 brings a lines-lost count, a timestamp count, or a stale, ahead, duplicate or
@@ -200,8 +209,16 @@ fragment one line after the newer held slice    the older slice is lost at once 
                                                 incomplete, else the stream waits
 release while the line is still decoding        the decode is aborted and the last output
                                                 line is sent again
-new stream ID or line count during a frame      applied when the pacer's next line is 0
+new stream ID or line count during a frame      applied when the pacer's next line is 0,
+                                                or at once by a restart
 new gains during a slice                        applied from the next slice
+``RESTART`` with a commit pending               one commit, which restarts
+``COMMIT`` alone while a restart is pending     one commit, which restarts
+``RESTART`` written without ``COMMIT``          ignored
+restart while a line is in output               the line is sent to its last pair, then
+                                                nothing more of the old stream
+restart with a slot opened in the cycle before  the slot is cleared
+core reset after a restart commit               the repeated commit restarts again
 ==============================================  =============================================
 
 5 Stream rules
@@ -259,59 +276,45 @@ stream never waits, because line N + 2 is already stale.
 5.3 Changing the stream
 -----------------------
 
-A new stream ID and line count take effect while the pacer waits for line 0
-(section 6.3 of the specification). From then on, frames with the old stream ID
-are counted as foreign. Nothing else is flushed, and the state that carries
-over is listed below.
-
-====================  ============================================================
-State at the change   Outcome
-====================  ============================================================
-Slices of the old     kept, and each goes out as its line of the next frame at the
-stream, held or       old talker's timestamp. Fragments of the new stream for such
-decoded               a line meet it under the slot rules, so the line can carry
-                      data of both streams.
-Timestamps            a held slot keeps the timestamp of its first fragment with tv
-                      set. Line 0 waits for a time of its own, as at every frame
-                      start.
-Period estimate       kept. Each line is checked against the prediction from that
-(``PERIOD``)          estimate. When the new line period differs from it by more
-                      than ``WINDOW``, lines 1 to 3 of every frame go out at the
-                      predicted times and are counted as replaced, until line 4 of
-                      a frame sets the estimate to the new period.
-====================  ============================================================
-
-The sequence below starts a new stream with no line lost and no timestamp
-replaced.
+A commit without ``CTRL.RESTART`` changes the stream ID and line count while
+the pacer waits for line 0 and flushes nothing, as in release 1.0. Slices and
+decoded lines of the old stream are then kept and sent as lines of the next
+frame. A commit with ``CTRL.RESTART`` applies every field at once and flushes
+the old stream (*flatbill-vdec specification*, section 6.5), so it serves in
+mid-frame too, also when the old talker has stopped with lines of its frame
+unsent. The sequence below starts a new stream in this way.
 
 ====  ========  ==================================================================
 Step  By        Action
 ====  ========  ==================================================================
-1     talker    End the old stream after line A - 1 of a frame, and send nothing
-                of the next frame.
-2     software  Wait until that line has been released, which ``LINE_COUNT``
-                shows in its count of lines sent. The pacer then waits for line 0
-                and holds no slice.
-3     software  Write ``STREAM_ID_HI``, ``STREAM_ID_LO`` and any other new value,
-                set ``CTRL.COMMIT`` and wait for ``COMMIT_DONE``. Because the
-                pacer waits for line 0, the new stream ID is applied before
-                ``COMMIT_DONE`` is set. When the new line period differs from
-                ``PERIOD`` by more than ``WINDOW``, the same commit sets
-                ``WINDOW`` above that difference.
-4     talker    Start the new stream with line 0 of a frame, keeping sections 5.1
-                and 5.2, with a timestamp in the first fragment of every line.
-5     software  Where step 3 widened ``WINDOW``, restore it with a commit once
-                ``PERIOD`` lies within the old ``WINDOW`` of the new period. Each
-                line after line 0 moves the estimate by one eighth of its error.
+1     software  Write ``STREAM_ID_HI``, ``STREAM_ID_LO`` and any other new value,
+                then write ``CTRL`` with ``COMMIT`` and ``RESTART`` set.
+2     software  Wait until ``STATUS.RESTART_BUSY`` is low. The restart has then
+                taken effect, and frames of the old stream are counted as
+                foreign.
+3     talker    Start the new stream at any point. Fragments of lines other than
+                line 0 are dropped as stale until line 0 of a frame arrives, so a
+                talker may start in mid-frame.
 ====  ========  ==================================================================
 
-A commit made in mid-frame waits for line 0, which the pacer reaches only by
-releasing every line of the frame. It releases a missing line only at a
-predicted time, and after four lost lines in a row it waits for a time of its
-own. If the old stream ends with more than four lines of its frame unsent, the
-pacer waits in mid-frame and the new stream ID is never applied.
-``COMMIT_DONE`` is still set, because it reports the copy into the core, and
-the new stream's frames are counted as foreign. A core reset recovers from
-this. The fabric then repeats the commit, which applies at once, and the reset
-also clears the period estimate, which the new stream seeds again from its
-lines 0 and 1.
+The state that the restart leaves is listed below.
+
+=====================  ============================================================
+State                  Outcome
+=====================  ============================================================
+Slices and decoded     cleared. A line whose output has begun is sent to its last
+lines of the old       pair. No other line of the old stream is sent, and no line
+stream                 carries data of both streams
+Timestamps             every held timestamp is invalid. Line 0 waits for a time of
+                       its own
+Period estimate        invalid, and seeded again from the new stream's lines 0 and
+(``PERIOD``)           1. The new line period needs no change of ``WINDOW``
+Lost lines             sent as zeros until a line of the new stream has been output
+Counters               kept
+=====================  ============================================================
+
+In release 1.0 a commit made in mid-frame waited for line 0, which the pacer
+reached only by releasing every line of the frame. When the old stream ended
+with more than four lines of its frame unsent, the pacer waited in mid-frame,
+the new stream ID was never applied, and only a core reset recovered. A
+restart removes that case.

@@ -453,6 +453,80 @@ snapshot into the status registers on the request's rising edge and
 acknowledges. The fabric sets interrupt status bits when a copied counter
 differs from the one before.
 
+6.5 Stream restart
+------------------
+
+Release 1.1 adds a restart of the stream. A commit written with
+``CTRL.RESTART`` set carries a restart bit in its commit bank, so the restart
+crosses with the commit and no crossing is added. A commit without the bit
+behaves exactly as in release 1.0. The core applies a restart in the cycle
+after it copies the commit bank, called cycle R below. In that cycle the
+state listed in the table below changes at once.
+
+=====================  ====================================================================
+Unit or state          Action in cycle R
+=====================  ====================================================================
+Configuration          every field of the commit applies, the stream ID and the
+                       active-lines count included, whatever line the pacer waits for.
+                       A stream ID or line count still waiting for a frame boundary
+                       from an earlier commit is replaced
+Slots                  both slots are cleared with their arrival maps, also a slot that
+                       opened in cycle R - 1. No slot opens in cycle R
+Frame in progress      a frame with a beat taken before or in cycle R and not yet ended
+                       is dropped to its last beat. Nothing of it is written after
+                       cycle R, it opens and merges nothing, passes no timestamp, and
+                       it is counted as foreign at its end. A fragment waiting for a
+                       slot is dropped the same way and the stream no longer waits
+Line filter            until a fragment of line 0 opens a slot, a fragment of any other
+                       line that passes the checks of section 4.2 is dropped and counted
+                       as stale
+Decoder                a running decode is aborted, and a decode that ends or starts in
+                       cycle R is discarded. Both coefficient banks are emptied of
+                       decoded lines
+Pacer                  the next line is 0, and the period estimate, the prediction, the
+                       derived time, the run of replaced timestamps, the run of lost
+                       lines and every held timestamp are invalid, as after a core
+                       reset. The line before the restart is never paired with line 0
+Release                a release decided for cycle R is cancelled and not counted. No
+                       line is released in cycles R to R + 5
+Line in output         a line released before cycle R is sent to its last pair from the
+                       bank it is read from, and that bank stays with the inverse
+                       transform until the pair is taken. Nothing more of the old
+                       stream is sent after it
+Repeat                 once the line in output has ended, or in cycle R when none is,
+                       no line can be repeated. Until a line of the new stream has been
+                       output, a lost line is sent as zeros
+Counters, registers    keep their values. ``PERIOD`` reads 0 from the next snapshot
+=====================  ====================================================================
+
+The first line released after a restart is sent in line 0's place and
+carries ``pix_sof``. The new stream's line 0 waits for its own timestamp, and
+its lines 0 and 1 seed the period as after a core reset. A talker that keeps
+the stream rules (*flatbill-vdec interface*, section 5) therefore loses no line
+and has no timestamp replaced in its first frame, and the release latency of
+48 cycles and the line time of 1,024 cycles hold. The restart adds no wait of
+``s_axis_tready``.
+
+A restart meets other events as listed below.
+
+===============================================  ==============================================
+Event                                            Outcome
+===============================================  ==============================================
+slot opened in cycle R - 1                       cleared in cycle R
+fragment ending in cycle R - 1 (merge in R)      merged and counted as accepted, then cleared
+                                                 with its slot
+release decided for cycle R                      cancelled, not sent and not counted
+decode start or end in cycle R                   the decode is aborted, nothing is kept
+line output in progress                          sent to its last pair, then no repeat of it
+restart with a commit already pending            one commit, which restarts
+two restart commits in a row                     each applies in its own cycle R
+fabric reset with a restart in flight            the core copies the whole commit, restart
+                                                 included, or nothing
+core reset after a restart commit                the fabric repeats the commit bank with its
+                                                 restart bit, so after the reset the listener
+                                                 also waits for line 0
+===============================================  ==============================================
+
 7 Floorplan
 ===========
 
