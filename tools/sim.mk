@@ -15,7 +15,7 @@ SHELL          := /bin/bash
 
 TRACE_SKY130   ?= build/synth/vdec.v
 TRACE_IHP      ?= build/synth_ihp/vdec.v
-TRACE_TESTS    := workload lost
+TRACE_TESTS    ?= workload lost
 TRACE_DIR      ?= build/trace
 TRACE_THREADS  ?= 2
 
@@ -23,7 +23,8 @@ SKY130_CELLS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 IHP_CELLS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 IHP_SRAM       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-BENCH_FILES    := $(filter %.sv %.v,$(shell cat tb/bench.f)) scripts/pixel_recorder.sv
+TRACE_BENCH    ?= $(filter %.sv %.v,$(shell cat tb/bench.f))
+BENCH_FILES    := $(TRACE_BENCH) scripts/pixel_recorder.sv
 KITS           := sky130 ihp
 RUNS           := $(foreach kit,$(KITS),$(foreach test,$(TRACE_TESTS),$(TRACE_DIR)/$(kit)_$(test).trace))
 

@@ -7,6 +7,7 @@ THREADS       ?= 8
 # synthesis
 SYNTHESIS     := gatesyn
 SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_ECO     := tools/synth_eco.tcl
 SYNTH_REF     := gatesyn ref
 
 # placement and routing
