@@ -269,9 +269,10 @@ limit in long frames. The two slots and the one coefficient bank that can hold
 a decoded line waiting for release leave a waiting fragment at most three lines
 ahead of N. Until the first line decoded after a core reset has been released,
 both banks can hold waiting lines, and the fragment can be four lines ahead.
-The limit therefore binds the talker only in frames of fewer than 8 lines, or
-of fewer than 10 lines until that first release. In frames of 4 or 5 lines the
-stream never waits, because line N + 2 is already stale.
+The same holds after a restart until the first line of the new stream has been
+released. The limit therefore binds the talker only in frames of fewer than 8
+lines, or of fewer than 10 lines until that first release. In frames of 4 or 5
+lines the stream never waits, because line N + 2 is already stale.
 
 5.3 Changing the stream
 -----------------------
@@ -292,9 +293,10 @@ Step  By        Action
 2     software  Wait until ``STATUS.RESTART_BUSY`` is low. The restart has then
                 taken effect, and frames of the old stream are counted as
                 foreign.
-3     talker    Start the new stream at any point. Fragments of lines other than
-                line 0 are dropped as stale until line 0 of a frame arrives, so a
-                talker may start in mid-frame.
+3     talker    Start the new stream at any point. Fragments are dropped as stale
+                until a fragment of a line 0 at offset 0 with its timestamp
+                arrives, so a talker may start in mid-frame. When that fragment
+                was cut by the restart, the stream starts at the next frame.
 ====  ========  ==================================================================
 
 The state that the restart leaves is listed below.

@@ -477,9 +477,11 @@ Frame in progress      a frame with a beat taken before or in cycle R and not ye
                        cycle R, it opens and merges nothing, passes no timestamp, and
                        it is counted as foreign at its end. A fragment waiting for a
                        slot is dropped the same way and the stream no longer waits
-Line filter            until a fragment of line 0 opens a slot, a fragment of any other
-                       line that passes the checks of section 4.2 is dropped and counted
-                       as stale
+Line filter            until a fragment of line 0 at offset 0 with its timestamp (tv
+                       set) opens a slot, every other fragment that passes the checks
+                       of section 4.2 is dropped and counted as stale. A line 0 whose
+                       first fragment was cut is therefore not opened, and the stream
+                       starts at the next frame
 Decoder                a running decode is aborted, and a decode that ends or starts in
                        cycle R is discarded. Both coefficient banks are emptied of
                        decoded lines
@@ -496,7 +498,9 @@ Line in output         a line released before cycle R is sent to its last pair f
 Repeat                 once the line in output has ended, or in cycle R when none is,
                        no line can be repeated. Until a line of the new stream has been
                        output, a lost line is sent as zeros
-Counters, registers    keep their values. ``PERIOD`` reads 0 from the next snapshot
+Timestamps in flight   a timestamp passed to the pacer from cycle R - 2 on is discarded
+Counters, registers    keep their values. ``PERIOD`` reads 0 from the second snapshot
+                       copied after ``RESTART_BUSY`` falls
 =====================  ====================================================================
 
 The first line released after a restart is sent in line 0's place and
@@ -514,7 +518,7 @@ Event                                            Outcome
 ===============================================  ==============================================
 slot opened in cycle R - 1                       cleared in cycle R
 fragment ending in cycle R - 1 (merge in R)      merged and counted as accepted, then cleared
-                                                 with its slot
+                                                 with its slot, and its timestamp discarded
 release decided for cycle R                      cancelled, not sent and not counted
 decode start or end in cycle R                   the decode is aborted, nothing is kept
 line output in progress                          sent to its last pair, then no repeat of it

@@ -12,6 +12,7 @@ import vdec_model as vm
 
 STREAM_ID = 0x0200_5E10_A001_0001
 FOREIGN_ID = 0x0200_5E10_A001_0002
+SECOND_ID = 0x0200_5E10_A002_0001
 START = 1000
 VLAN = 0x6002
 NS_PER_1200_CYCLES = 16000
@@ -102,6 +103,7 @@ class Case:
         self.sequence = 0
         self.slices = {}
         self.expect = {}
+        self.restarts = []
 
     def add_slice(self, frame, line, data):
         self.slices[(frame, line)] = data
@@ -122,12 +124,12 @@ class Case:
         self.sequence += 1
         return self.send(vm.build_frame(fragment), not_before)
 
-    def fragments(self, line, data, time, pieces=2, vlan=None):
+    def fragments(self, line, data, time, pieces=2, vlan=None, stream_id=STREAM_ID):
         timestamp = (time - self.config.pres_offset) & 0xFFFFFFFF
-        return vm.split_slice(line, data, timestamp, STREAM_ID, pieces, vlan)
+        return vm.split_slice(line, data, timestamp, stream_id, pieces, vlan)
 
     def simulate(self, latency):
-        return vm.Simulation(self.config, self.frames, latency).run()
+        return vm.Simulation(self.config, self.frames, latency, self.restarts).run()
 
 
 def line_time(first_cycle, index, spacing_ns=NS_PER_1200_CYCLES):
@@ -387,7 +389,53 @@ def stall():
     return case
 
 
-CASES = (workload, lost, frames, reorder, timestamps, maxslice, stall)
+# A talker that stops in mid-frame, a restart commit with a new stream ID and
+# line count, and a second talker that starts in mid-frame at another period
+def restart():
+    gains = (16, 16, 16, 16, 20, 24)
+    config = vm.Config(STREAM_ID, 8, gains=gains)
+    case = Case("restart", config, 808)
+
+    # Stream A sends lines 0 to 2 of 8 at 16,000 ns and stops. Lines 3 to 6 go
+    # out as predicted repeats, and the pacer then waits for line 7.
+    first = START + 2640
+    for line in range(3):
+        data = case.image_slice(0, line, 6)
+        for fragment in case.fragments(line, data, line_time(first, line)):
+            case.send_fragment(fragment, START + 1200 * line)
+    stopped = vm.cycle_at(line_time(first, 6)) + 1024
+    written = stopped + 600
+    second = dataclasses.replace(config, stream_id=SECOND_ID, active_lines=12)
+    case.restarts.append((written, second))
+
+    # Stream B runs 12 lines at 20,000 ns (1,500 cycles) with two lines of
+    # blanking, and each slice leads its time by 2,400 cycles. It joins at
+    # line 4, which the restart drops as stale although a slot is free. Lines
+    # 6 to 11 are behind line 0, and 8 to 11 would be malformed under A's
+    # line count.
+    spacing = 20000
+    lead = 2400
+    joined = written + 800
+    for line in range(4, 12):
+        data = vm.encode_line(image_line(case.rng, 1, line, 6), gains)
+        ready = joined + 1500 * (line - 4)
+        for fragment in case.fragments(line, data, vm.ptp_time(ready + lead), vlan=VLAN,
+                                       stream_id=SECOND_ID):
+            case.send_fragment(fragment, ready)
+    line_0 = joined + lead + 1500 * 10
+    for line in range(12):
+        data = case.image_slice(1, line, 6)
+        ready = line_0 - lead + 1500 * line
+        for fragment in case.fragments(line, data, line_time(line_0, line, spacing), vlan=VLAN,
+                                       stream_id=SECOND_ID):
+            case.send_fragment(fragment, ready)
+
+    case.expect = {"lost": [(0, 3), (0, 4), (0, 5), (0, 6)], "stalls": 0,
+                   "counts": [30, 16, 0, 19 | 4 << 16, 0]}
+    return case
+
+
+CASES = (workload, lost, frames, reorder, timestamps, maxslice, stall, restart)
 
 # ----------------------------------------------------------------------------
 # Checks across latencies
@@ -421,6 +469,22 @@ def check(case):
                 raise SystemExit(f"{case.name}: stream frame {index} goes to "
                                  f"{simulation.frame_slot[index]} at the {name} latencies, "
                                  f"planned slot {slot}")
+    if "counts" in case.expect and nominal.registers() != case.expect["counts"]:
+        raise SystemExit(f"{case.name}: counters {nominal.registers()}, planned "
+                         f"{case.expect['counts']}")
+
+    # A restart meets no frame, release or line output within 600 cycles.
+    for name, simulation in results.items():
+        for cycle in simulation.restart_cycles:
+            near = [index for index, start in enumerate(simulation.frame_starts)
+                    if start is not None and start <= cycle + 600
+                    and simulation.frame_last[index] >= cycle - 600]
+            output = simulation.latency.fill + vm.LINE_CYCLES
+            near += [r.line for r in simulation.releases
+                     if r.cycle - 600 <= cycle <= r.cycle + output + 600]
+            if near:
+                raise SystemExit(f"{case.name}: the restart in cycle {cycle} at the {name} "
+                                 f"latencies meets frames or lines {near}")
     for r in nominal.releases:
         if r.window is not None and r.window < 600:
             raise SystemExit(f"{case.name}: line {r.line} has {r.window} cycles to decode")
@@ -479,6 +543,10 @@ def write_case(case, folder, simulation):
         decoded.extend(vm.pixel_pairs(vm.decode_cached(case.slices[key], case.config.gains)[0]))
     write_words(os.path.join(folder, "decoded.hex"), decoded, 24)
     write_words(os.path.join(folder, "counts.hex"), simulation.registers(), 32)
+    if case.restarts:
+        write_words(os.path.join(folder, "restart.hex"),
+                    [cycle << 44 | address << 32 | data for cycle, config in case.restarts
+                     for address, data in config.writes(restart=True)], 76)
     return len(case.frames), len(beats), len(lines)
 
 

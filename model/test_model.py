@@ -321,6 +321,248 @@ class Pacer(unittest.TestCase):
         self.assertIsNone(simulation.period)
 
 
+class Restart(unittest.TestCase):
+
+    LATENCY = vm.Latency()
+
+    def config(self, stream_id=1, lines=8):
+        return vm.Config(stream_id, lines, window=2000)
+
+    # flat slices, so each line's pixels tell its stream apart
+    def fragments(self, line, level, time_cycle, stream_id=1, pieces=1):
+        data = vm.encode_line([level] * vm.LINE_PIXELS, UNITY)
+        timestamp = vm.ptp_time(time_cycle) & 0xFFFFFFFF
+        return vm.split_slice(line, data, timestamp, stream_id, pieces)
+
+    def send(self, *lines, pieces=1):
+        frames = []
+        for ready, line, level, time_cycle, stream_id in lines:
+            for fragment in self.fragments(line, level, time_cycle, stream_id, pieces):
+                frames.append((ready, vm.build_frame(fragment)))
+        return frames
+
+    # restarts given by their cycle R
+    def simulate(self, frames, restarts, config=None):
+        restarts = [(cycle - self.LATENCY.restart, new) for cycle, new in restarts]
+        simulation = vm.Simulation(config or self.config(), frames, self.LATENCY, restarts)
+        return simulation.run()
+
+    def kinds(self, simulation):
+        return [(r.line, r.repeat, r.zero, r.sof, r.pixels[0]) for r in simulation.releases]
+
+    # Stream A sends lines 0 to 2 of 8 and stops, and the pacer sends four
+    # repeats and waits for line 7 in mid-frame.
+    def stopped_stream(self):
+        return self.send(*[(1000 + 1200 * line, line, 1000 + line, 3000 + 1200 * line, 1)
+                           for line in range(3)])
+
+    def test_every_field_applies_in_mid_frame(self):
+        second = self.config(2, 12)
+        frames = self.stopped_stream() + self.send(
+            (13000, 10, 500, 16000, 2),
+            (13500, 1, 600, 16000, 1),
+            (14000, 0, 3000, 17000, 2))
+        simulation = self.simulate(frames, [(12000, second)])
+        self.assertEqual(simulation.config, second)
+        self.assertEqual(self.kinds(simulation)[7:], [(0, False, False, True, 3000)])
+
+        # line 10 is under the new line count, and stream A is foreign
+        self.assertEqual((simulation.counts["stale"], simulation.counts["malformed"],
+                          simulation.counts["foreign"]), (1, 0, 1))
+
+    def test_both_slots_and_their_maps_are_cleared(self):
+        simulation = vm.Simulation(self.config(), [])
+        for index, line in enumerate((3, 4)):
+            simulation.slots[index].open(line, 330)
+            simulation.slots[index].units = 0x3F
+            simulation.timestamps[line] = (vm.ptp_time(9000), True)
+        simulation.restart(5000, self.config(2))
+        self.assertEqual(simulation.held(), [])
+        self.assertEqual([slot.units for slot in simulation.slots], [0, 0])
+        self.assertTrue(simulation.awaiting_line_0)
+
+    def test_slot_opened_in_the_cycle_before_is_cleared(self):
+        frames = self.send((1000, 0, 1000, 5000, 1))
+        simulation = self.simulate(frames, [(1000 + 11 + self.LATENCY.header + 1, self.config())])
+        opened = [entry for entry in simulation.log if entry[1] == "fragment"]
+        self.assertEqual(opened, [(1015, "fragment", 0, 0, "open")])
+        self.assertEqual(simulation.held(), [])
+        self.assertEqual(simulation.releases, [])
+        self.assertEqual((simulation.counts["accepted"], simulation.counts["foreign"]), (0, 1))
+
+    def test_fragment_ending_before_the_restart_is_accepted_then_cleared(self):
+        frames = self.send((1000, 0, 1000, 5000, 1))
+        end = 1000 + (len(frames[0][1]) + 3) // 4 - 1
+        simulation = self.simulate(frames, [(end + 1, self.config())])
+        self.assertEqual((simulation.counts["accepted"], simulation.counts["foreign"]), (1, 0))
+        self.assertEqual(simulation.held(), [])
+        self.assertEqual(simulation.timestamps, {})
+        self.assertEqual(simulation.releases, [])
+
+    def test_frame_in_progress_is_foreign_at_its_end(self):
+        # A's line 0 has opened a slot when the restart comes, and B's line 0
+        # follows it
+        old = self.send((1000, 0, 1000, 5000, 1))
+        new = self.send((1100, 0, 3000, 5000, 2))
+        simulation = self.simulate(old + new, [(1050, self.config(2))])
+        self.assertEqual((simulation.counts["foreign"], simulation.counts["accepted"]), (1, 1))
+        self.assertEqual(self.kinds(simulation), [(0, False, False, True, 3000)])
+
+        # a first beat in cycle R is part of a frame in progress
+        simulation = self.simulate(new, [(1100, self.config(2))])
+        self.assertEqual((simulation.counts["foreign"], simulation.counts["accepted"]), (1, 0))
+        self.assertEqual(simulation.held(), [])
+        self.assertEqual(simulation.timestamps, {})
+        self.assertEqual(simulation.releases, [])
+
+    def test_fragment_waiting_for_a_slot_is_dropped_and_the_stream_goes_on(self):
+        far = 40000
+        frames = self.send(*[(1000, line, 1000, far + 1200 * line, 1) for line in range(3)])
+        frames += self.send((1000, 0, 3000, far, 2))
+        simulation = self.simulate(frames, [(1400, self.config(2))])
+        self.assertEqual(simulation.stall_count, 1)
+        self.assertIsNone(simulation.stalled)
+        beats = (len(frames[2][1]) + 3) // 4
+        self.assertLessEqual(simulation.frame_last[2], 1400 + beats)
+        self.assertEqual(simulation.frame_starts[3], simulation.frame_last[2] + 1)
+        self.assertEqual(simulation.counts["foreign"], 1)
+        self.assertEqual(self.kinds(simulation), [(0, False, False, True, 3000)])
+
+    def test_lines_before_line_0_are_stale(self):
+        frames = self.send((13000, 3, 500, 20000, 2))
+        frames += self.send(*[(14600 + 1200 * line, line, 3000 + line, 17000 + 1200 * line, 2)
+                              for line in range(4)])
+        simulation = self.simulate(self.stopped_stream() + frames, [(12000, self.config(2))])
+        decisions = [entry[4] for entry in simulation.log if entry[1] == "fragment"][3:6]
+        self.assertEqual(decisions, ["stale", "open", "open"])
+        self.assertEqual(simulation.counts["stale"], 1)
+        self.assertEqual([(line, level) for line, _, _, _, level in self.kinds(simulation)[7:11]],
+                         [(0, 3000), (1, 3001), (2, 3002), (3, 3003)])
+
+    def test_line_0_opens_only_with_its_timestamp(self):
+        # The restart cuts the first fragment of B's line 0, and the second
+        # carries no timestamp, so B starts at the line 0 of its next frame.
+        first, second = self.fragments(0, 3000, 9000, 2, pieces=2)
+        second.tv = 0
+        frames = [(1000, vm.build_frame(first)), (1200, vm.build_frame(second))]
+        frames += self.send((4000, 0, 3300, 7000, 2))
+        simulation = self.simulate(frames, [(1050, self.config(2))], config=self.config(2))
+        decisions = [entry[4] for entry in simulation.log if entry[1] == "fragment"]
+        self.assertEqual(decisions, ["open", "stale", "open"])
+
+    def test_line_0_opens_only_at_offset_0(self):
+        # The second fragment of a cut line 0 carries a timestamp too, but it
+        # is not the line's first, so B still starts at its next frame.
+        first, second = self.fragments(0, 3000, 9000, 2, pieces=2)
+        frames = [(1000, vm.build_frame(first)), (1200, vm.build_frame(second))]
+        frames += self.send((4000, 0, 3300, 7000, 2))
+        simulation = self.simulate(frames, [(1050, self.config(2))], config=self.config(2))
+        decisions = [entry[4] for entry in simulation.log if entry[1] == "fragment"]
+        self.assertEqual(decisions, ["open", "stale", "open"])
+        self.assertEqual((simulation.counts["foreign"], simulation.counts["stale"]), (1, 1))
+        self.assertEqual(self.kinds(simulation), [(0, False, False, True, 3300)])
+
+    def test_decode_is_aborted_and_banks_emptied(self):
+        # A's line 0 is decoded and waits for a time far ahead. Line 1 is
+        # still decoding at the restart, or ends its decode in cycle R.
+        far = 60000
+        frames = self.send(*[(1000 + 300 * line, line, 1000 + line, far + 1200 * line, 1)
+                             for line in range(3)])
+        probe = self.simulate(frames, [])
+        decodes = [entry for entry in probe.log if entry[1] == "decode"][:2]
+        self.assertEqual([entry[2] for entry in decodes], [0, 1])
+        restart = decodes[1][4]
+
+        # B's lines 0 and 1 come later, each with a time of its own
+        frames += self.send((restart + 1000, 0, 3000, restart + 4000, 2),
+                            (restart + 1500, 1, 3100, restart + 5200, 2))
+        for cycle in (restart - 100, restart):
+            simulation = self.simulate(frames, [(cycle, self.config(2))])
+            self.assertIsNone(simulation.decoding)
+            self.assertEqual(self.kinds(simulation)[:2], [(0, False, False, True, 3000),
+                                                          (1, False, False, False, 3100)])
+
+    def test_pacer_state_is_invalid(self):
+        simulation = vm.Simulation(self.config(), [])
+        simulation.next_line = 5
+        simulation.period = 16000
+        simulation.prediction = vm.ptp_time(9000)
+        simulation.derived = vm.ptp_time(8000)
+        simulation.previous = (4, vm.ptp_time(7000), 0, "own")
+        simulation.lost_run = 3
+        simulation.extend_run(100000)
+        simulation.extend_run(116000)
+        simulation.timestamps = {5: (vm.ptp_time(9000), True), 6: (vm.ptp_time(9500), False)}
+        simulation.restart(5000, self.config(2))
+        self.assertEqual((simulation.next_line, simulation.period, simulation.prediction,
+                          simulation.derived, simulation.previous, simulation.lost_run,
+                          simulation.run_count, simulation.timestamps, simulation.frame),
+                         (0, None, None, None, None, 0, 0, {}, 1))
+
+    def test_new_period_is_seeded_again(self):
+        # A runs at 16,000 ns, B at 20,000 ns, which is outside the window
+        frames = self.send(*[(1000 + 1200 * line, line, 1000 + line, 3000 + 1200 * line, 1)
+                             for line in range(6)])
+        frames += self.send(*[(12000 + 1500 * line, line, 3000 + line, 14000 + 1500 * line, 2)
+                              for line in range(4)])
+        simulation = self.simulate(frames, [(10000, self.config(2))])
+        self.assertEqual([(line, level) for line, _, _, _, level in self.kinds(simulation)[6:10]],
+                         [(0, 3000), (1, 3001), (2, 3002), (3, 3003)])
+        self.assertEqual([r.time for r in simulation.releases[6:10]],
+                         [vm.ptp_time(14000 + 1500 * line) for line in range(4)])
+        self.assertEqual(simulation.counts["ts_window"], 0)
+        self.assertEqual(simulation.period, 20000)
+
+    def test_release_for_cycle_r_is_cancelled(self):
+        frames = self.send((1000, 0, 1000, 3000, 1))
+        simulation = self.simulate(frames, [(3000 + self.LATENCY.release, self.config())])
+        self.assertEqual(simulation.releases, [])
+        self.assertEqual(simulation.counts["lines_out"], 0)
+
+        # no release in cycles R to R + 5, even for a line with its time passed
+        simulation = vm.Simulation(self.config(), [])
+        simulation.restart(5000, self.config())
+        simulation.timestamps[0] = (vm.ptp_time(4000), True)
+        self.assertEqual(simulation.wake(), 5006)
+
+    def test_line_in_output_keeps_its_bank(self):
+        simulation = vm.Simulation(self.config(), [])
+        pixels = [1000] * vm.LINE_PIXELS
+        simulation.banks = [("output", 5, pixels), ("decoded", 6, pixels, 4000, 3500)]
+        simulation.last_output = pixels
+        simulation.line_ready = 5500
+        simulation.restart(5000, self.config())
+        self.assertEqual(simulation.banks, [("draining", 5), None])
+        self.assertIsNone(simulation.last_output)
+        simulation.run()
+        self.assertEqual(simulation.banks, [None, None])
+
+    def test_no_repeat_of_the_old_stream(self):
+        # A's line 0 is in output at the restart. B's line 0 is incomplete at
+        # its time, line 1 arrives whole and line 2 never does.
+        frames = self.send((1000, 0, 1000, 3000, 1))
+        b_line_0 = self.fragments(0, 3000, 6000, 2, pieces=2)[:1]
+        frames += [(4000, vm.build_frame(fragment)) for fragment in b_line_0]
+        frames += self.send((4500, 1, 3100, 7200, 2))
+        simulation = self.simulate(frames, [(3500, self.config(2))])
+        self.assertEqual(self.kinds(simulation)[:4], [(0, False, False, True, 1000),
+                                                      (0, False, True, True, 0),
+                                                      (1, False, False, False, 3100),
+                                                      (2, True, False, False, 3100)])
+
+    def test_counters_keep_their_values(self):
+        simulation = self.simulate(self.stopped_stream(), [(12000, self.config(2))])
+        self.assertEqual(simulation.registers(), [3, 0, 0, 7 | 4 << 16, 0])
+
+    def test_two_restarts_each_apply(self):
+        frames = self.send((13000, 0, 3000, 16000, 2), (14000, 0, 3300, 17000, 3))
+        simulation = self.simulate(self.stopped_stream() + frames,
+                                   [(12000, self.config(2)), (13500, self.config(3))])
+        self.assertEqual(len(simulation.restart_cycles), 2)
+        self.assertEqual(self.kinds(simulation)[7:], [(0, False, False, True, 3300)])
+        self.assertEqual(simulation.counts["accepted"], 5)
+
+
 class Cases(unittest.TestCase):
 
     def test_generation_repeats(self):
@@ -341,7 +583,7 @@ class Cases(unittest.TestCase):
                                               "pixels.hex"])
 
     def test_outcomes_hold_across_latencies(self):
-        for build in (gen_cases.lost, gen_cases.timestamps):
+        for build in (gen_cases.lost, gen_cases.timestamps, gen_cases.restart):
             case = build()
             gen_cases.check(case)
 

@@ -364,6 +364,9 @@ REG_WINDOW = 0x034
 REG_GAIN_0 = 0x038
 REG_GAIN_1 = 0x03C
 
+CTRL_COMMIT = 1
+CTRL_RESTART = 2
+
 
 @dataclasses.dataclass
 class Config:
@@ -374,7 +377,9 @@ class Config:
     window: int = 2000
     gains: tuple = (UNITY_GAIN,) * 6
 
-    def writes(self):
+    # A restart commit writes every shadow register again, then sets COMMIT
+    # and RESTART together.
+    def writes(self, restart=False):
         g = self.gains
         return [
             (REG_STREAM_ID_HI, self.stream_id >> 32),
@@ -385,7 +390,7 @@ class Config:
             (REG_WINDOW, self.window),
             (REG_GAIN_0, g[0] | g[1] << 8 | g[2] << 16 | g[3] << 24),
             (REG_GAIN_1, g[4] | g[5] << 8),
-            (REG_CTRL, 1),
+            (REG_CTRL, CTRL_COMMIT | (CTRL_RESTART if restart else 0)),
         ]
 
 
@@ -433,6 +438,7 @@ class Latency:
     release: int = 2
     fill: int = 48
     resume: int = 4
+    restart: int = 40
 
     def decode_cycles(self, bits):
         # one group a cycle at four lanes, or one 64-bit slice read a cycle
@@ -442,13 +448,13 @@ class Latency:
 CORNERS = {
     "nominal": Latency(),
     "fast": Latency(header=2, arrival=1, timestamp=1, decode=20, decode_start=1,
-                    slot_free=1, release=1, fill=44, resume=2),
+                    slot_free=1, release=1, fill=44, resume=2, restart=20),
     "slow": Latency(header=16, arrival=4, timestamp=8, decode=220, decode_start=8,
-                    slot_free=4, release=8, fill=56, resume=12),
+                    slot_free=4, release=8, fill=56, resume=12, restart=120),
     "fast_listener": Latency(header=2, arrival=1, timestamp=1, decode=220, decode_start=8,
-                             slot_free=4, release=8, fill=56, resume=2),
+                             slot_free=4, release=8, fill=56, resume=2, restart=120),
     "slow_listener": Latency(header=16, arrival=4, timestamp=8, decode=20, decode_start=1,
-                             slot_free=1, release=1, fill=44, resume=12),
+                             slot_free=1, release=1, fill=44, resume=12, restart=20),
 }
 
 
@@ -490,14 +496,21 @@ class Slot:
 
 
 class Simulation:
-    def __init__(self, config, frames, latency=Latency()):
+    def __init__(self, config, frames, latency=Latency(), restarts=()):
         self.config = config
         self.frames = [frame for _, frame in frames]
         self.earliest = [cycle for cycle, _ in frames]
         self.latency = latency
-        self.parsed = [parse_frame(f, config.stream_id, config.active_lines) for f in self.frames]
+        self.parsed = [None] * len(self.frames)
         self.queue = []
         self.order = 0
+
+        # Each restart is given by the cycle of its register writes, and the
+        # core applies it the restart latency later, in its cycle R.
+        self.restart_cycles = []
+        for cycle, restart_config in restarts:
+            self.post(cycle + latency.restart, "restart", restart_config)
+
         self.counts = dict.fromkeys(
             ("accepted", "foreign", "stale", "ahead", "duplicate", "malformed",
              "lines_out", "lines_lost", "ts_lead", "ts_window"), 0)
@@ -510,7 +523,10 @@ class Simulation:
         self.stalled = None
         self.stalled_beats = None
         self.stall_count = 0
+        self.resuming = None
         self.frame_starts = [None] * len(self.frames)
+        self.frame_last = [None] * len(self.frames)
+        self.awaiting_line_0 = False
 
         # decoder and banks
         self.banks = [None, None]
@@ -554,13 +570,19 @@ class Simulation:
     def start_frame(self, cycle, index):
         self.frame_starts[index] = cycle
         beats = (len(self.frames[index]) + 3) // 4
-        parsed = self.parsed[index]
+        parsed = self.parsed[index] = parse_frame(self.frames[index], self.config.stream_id,
+                                                  self.config.active_lines)
         end = cycle + beats - 1
         header = cycle + min(beats - 1, (parsed.header_end - 1) // 4)
         self.post(header + self.latency.header, "header", index, self.frame_version[index])
         self.schedule_end(index, end)
 
+        # a first beat in cycle R belongs to a frame in progress
+        if self.restart_cycles and cycle == self.restart_cycles[-1]:
+            self.drop_in_progress(index)
+
     def schedule_end(self, index, end):
+        self.frame_last[index] = end
         version = self.frame_version[index]
         self.post(end, "frame_end", index, version)
         self.post(end + self.latency.arrival, "arrival", index, version)
@@ -590,7 +612,7 @@ class Simulation:
                 self.counts["malformed"] += 1
                 self.frame_slot[index] = "bad"
                 return
-        decision = self.decide(cycle, line, parsed.slice_length)
+        decision = self.decide(cycle, line, parsed.slice_length, parsed.tv, parsed.offset)
         self.log.append((cycle, "fragment", line, parsed.offset, decision))
         if decision == "stall":
             if self.stalled_beats is None:
@@ -607,11 +629,16 @@ class Simulation:
         slot = next(s for s in self.slots if s.valid and s.line == line)
         self.frame_slot[index] = (self.slots.index(slot), slot.generation)
 
-    def decide(self, cycle, line, length):
+    def decide(self, cycle, line, length, tv=1, offset=0):
         held = self.held()
         for slot in held:
             if slot.line == line:
                 return "duplicate" if slot.complete() else "merge"
+
+        # after a restart only the first fragment of line 0, at offset 0 and
+        # with its timestamp, can open the first slot
+        if self.awaiting_line_0 and not (line == 0 and tv and offset == 0):
+            return "stale"
         older = min(held, key=lambda s: self.distance(s.line)) if held else None
         if self.behind(line, self.next_line) or (older and self.behind(line, older.line)):
             return "stale"
@@ -619,6 +646,7 @@ class Simulation:
             if not slot.valid:
                 slot.open(line, length)
                 self.timestamps.pop(line, None)
+                self.awaiting_line_0 = False
                 return "open"
         newer = max(held, key=lambda s: self.distance(s.line))
         if line == (newer.line + 1) % self.config.active_lines:
@@ -636,6 +664,9 @@ class Simulation:
     def arrival(self, cycle, index):
         parsed = self.parsed[index]
         target = self.frame_slot[index]
+        if target == "restart":
+            self.counts["foreign"] += 1
+            return
         if parsed.kind == "foreign" or target in ("bad", "dropped"):
             if target == "bad" and parsed.short and parsed.bad_header:
                 self.counts["malformed"] += 1
@@ -683,9 +714,13 @@ class Simulation:
         if self.stalled is not None:
             index = self.stalled
             self.stalled = None
-            self.post(cycle + self.latency.resume, "resume", index)
+            self.resuming = index
+            self.post(cycle + self.latency.resume, "resume", index, len(self.restart_cycles))
 
-    def resume(self, cycle, index):
+    def resume(self, cycle, index, restarts):
+        if restarts != len(self.restart_cycles):
+            return
+        self.resuming = None
         self.header(cycle, index)
         if self.stalled is None:
             self.schedule_end(index, cycle + self.stalled_beats)
@@ -717,7 +752,9 @@ class Simulation:
         self.log.append((cycle, "decode", older.line, bank, done))
 
     def decode_done(self, cycle, bank, generation):
-        if self.decoding is None or self.decoding[0] != bank or self.decoding[2] != generation:
+        # a decode abandoned at a release or a restart ends nothing
+        if self.decoding is None or self.decoding[0] != bank or self.decoding[2] != generation \
+                or self.decoding[3] != cycle:
             return
         _, slot, _, _ = self.decoding
         pixels = decode_cached(slot.data[:slot.length], self.config.gains)[0]
@@ -877,6 +914,88 @@ class Simulation:
             self.frame += 1
 
     # ------------------------------------------------------------------------
+    # Restart
+    # ------------------------------------------------------------------------
+
+    def restart(self, cycle, config):
+        self.restart_cycles.append(cycle)
+        self.log.append((cycle, "restart"))
+
+        # A fragment whose last beat came before cycle R is decided for the
+        # old stream, even where the model's header latency ends later.
+        for _, _, kind, args in list(self.queue):
+            if kind == "header":
+                index, version = args
+                if version == self.frame_version[index] and self.frame_last[index] < cycle:
+                    self.header(cycle, index)
+                    if self.stalled != index:
+                        self.frame_version[index] += 1
+                        self.post(self.frame_last[index] + self.latency.arrival, "arrival",
+                                  index, self.frame_version[index])
+
+        # frames in progress, waiting for a slot or about to resume
+        waiting = self.stalled if self.stalled is not None else self.resuming
+        if waiting is not None:
+            self.stalled = self.resuming = None
+            self.frame_slot[waiting] = "restart"
+            self.frame_version[waiting] += 1
+            self.schedule_end(waiting, cycle + self.stalled_beats)
+            self.stalled_beats = None
+        for index, start in enumerate(self.frame_starts):
+            if start is not None and index != waiting and self.frame_last[index] >= cycle:
+                self.drop_in_progress(index)
+
+        # configuration and listener
+        self.config = config
+        for slot in self.slots:
+            slot.valid = False
+            slot.units = 0
+        self.awaiting_line_0 = True
+
+        # Decoder and banks. The line in output keeps its bank until its last
+        # pair has been taken.
+        self.decoding = None
+        for bank, content in enumerate(self.banks):
+            if content and content[0] == "output" and self.line_ready > cycle:
+                self.banks[bank] = ("draining", content[1])
+                self.post(self.line_ready, "drained", bank)
+            else:
+                self.banks[bank] = None
+        self.last_output = None
+
+        # pacer
+        if self.next_line != 0:
+            self.frame += 1
+        self.next_line = 0
+        self.timestamps = {}
+        self.prediction = None
+        self.period = None
+        self.previous = None
+        self.derived = None
+        self.lost_run = 0
+        self.run_count = 0
+        self.run_time = None
+        self.run_spacing = None
+        self.line_ready = max(self.line_ready, cycle + 6)
+
+    # A frame cut by a restart writes, opens and merges nothing from then on,
+    # and is counted as foreign at its end. One already dropped or counted at
+    # its header keeps that count.
+    def drop_in_progress(self, index):
+        headed = not any(kind == "header" and args == (index, self.frame_version[index])
+                         for _, _, kind, args in self.queue)
+        if headed and (self.parsed[index].kind == "foreign"
+                       or self.frame_slot[index] in ("bad", "dropped")):
+            return
+        self.frame_slot[index] = "restart"
+        self.frame_version[index] += 1
+        self.schedule_end(index, self.frame_last[index])
+
+    def drained(self, cycle, bank):
+        if self.banks[bank] and self.banks[bank][0] == "draining":
+            self.banks[bank] = None
+
+    # ------------------------------------------------------------------------
     # Run
     # ------------------------------------------------------------------------
 
@@ -917,6 +1036,10 @@ class Simulation:
             self.decode_done(cycle, *args)
         elif kind == "slot_free":
             self.slot_free(cycle, *args)
+        elif kind == "restart":
+            self.restart(cycle, *args)
+        elif kind == "drained":
+            self.drained(cycle, *args)
 
     def registers(self):
         c = {k: v & 0xFFFF for k, v in self.counts.items()}
