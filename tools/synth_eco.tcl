@@ -56,7 +56,7 @@ set_keep_registers
 
 set_clock_gating -cells $gate_cell -min_bits 8
 
-read_sdc -read_dir /opt/signoff constraints/vdec_func.sdc
+read_sdc -read_dir /opt/signoff $source/constraints/vdec_func.sdc
 
 # ============================================================================
 # Build
