@@ -23,7 +23,8 @@ EQUIV_SYNTH   ?= $(if $(wildcard $(NETLIST_DIR)/stages),$(NETLIST_DIR),build/syn
 EQUIV_SCAN    ?= auto
 EQUIV_WALL    ?= 900
 
-SOURCES       := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+EQUIV_DESIGN  ?= design.json
+SOURCES       := $(shell python3 -c "import json; print(' '.join(json.load(open('$(EQUIV_DESIGN)'))['files']))")
 CELL_LIB      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_CELL     := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB      := build/views/$(SRAM_CELL)_TT_1p8V_25C.lib
