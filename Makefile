@@ -18,7 +18,9 @@ export NETLIST    := $(abspath $(BUILD)/synth/vdec.v)
 export SRAM_VIEWS := $(abspath $(BUILD)/views)
 
 .PHONY: all views synth synth-ihp place placed-timing floorplan-check early function \
-        cases-check unit equiv equiv-placed ihp-timing trace trace-final scan-shift xcheck route picture ci signoff handoff clean FORCE
+        cases-check unit equiv equiv-placed ihp-timing trace trace-final scan-shift xcheck route picture ci signoff handoff clean FORCE \
+        eco-src eco-synth eco-synth-ihp eco eco-function eco-early eco-signoff eco-checks eco-ihp-timing eco-trace \
+        eco-routed-checks eco-handoff eco-picture eco-equiv eco-equiv-routed signoff-1.0
 .DELETE_ON_ERROR:
 
 all: place
@@ -216,7 +218,13 @@ picture: $(FLOW)/11_eco/vdec.odb
 # parasitics and the final netlist, so they follow it.
 SIGNOFF_OUT := $(BUILD)/signoff/vdec
 
-signoff: route $(VIEWS)
+signoff:
+	status=0; \
+	  $(MAKE) signoff-1.0 || status=1; \
+	  $(MAKE) eco-signoff || status=1; \
+	  exit $$status
+
+signoff-1.0: route $(VIEWS)
 	$(SIGNOFF) --out $(SIGNOFF_OUT); status=$$?; \
 	  $(MAKE) -k routed-checks floorplan-check xcheck equiv-placed ihp-timing trace trace-final handoff || status=1; \
 	  exit $$status
@@ -274,7 +282,140 @@ $(HANDOFF)/check/done: $(HANDOFF_FILES) scripts/check_handoff.tcl $(FLOW_COMMON)
 
 handoff: $(HANDOFF)/check/done
 
+# ============================================================================
+# Release 1.1: stream restart as an ECO on the release 1.0 layout
+# ============================================================================
+
+# The released RTL and testbench stay as they are. The patch is applied to a
+# copy, which is synthesized and brought into the routed 1.0 database.
+ECO          := $(BUILD)/eco
+ECO_SRC      := $(ECO)/src
+ECO_SYNTH    := $(ECO)/synth
+ECO_FLOW     := $(ECO)/flow
+ECO_PATCH    := eco/restart.patch
+ECO_SIGNOFF  := signoff run signoff/vdec_eco.toml
+ECO_OUT      := $(BUILD)/signoff/vdec_eco
+ECO_SDC      := SDC_FUNC=$(abspath $(ECO_SRC)/constraints/vdec_func.sdc) \
+                SDC_SHIFT=$(abspath $(ECO_SRC)/constraints/vdec_shift.sdc)
+BENCH_SOURCES := $(wildcard tb/*.sv tb/*.f tb/models/*.v)
+
+$(eval $(call content_stamp,$(STAMP)/eco_src,$(ECO_PATCH) $(RTL_SKY130) $(wildcard rtl/ihp/*.sv) $(BENCH_SOURCES) $(SDC)))
+
+$(ECO_SRC)/applied: $(STAMP)/eco_src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb constraints $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	@touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# The released RTL is synthesized again to record its operator choices,
+# and must give the released netlist byte for byte.
+$(ECO)/synth_ref/vdec.v: $(BUILD)/synth/vdec.v $(SYNTH_ECO)
+	$(SYNTHESIS) $(SYNTH_ECO) sky130 $(ECO)/synth_ref . $(LANES) $(ECO)/synth_ref/choices.txt \
+	  > $(ECO)/synth_ref.log 2>&1 || { tail -40 $(ECO)/synth_ref.log; exit 1; }
+	cmp $@ $(BUILD)/synth/vdec.v
+
+$(eval $(call content_stamp,$(STAMP)/eco_synth,$(ECO_PATCH) $(RTL_SKY130) $(SYNTH_ECO) $(SDC)))
+
+$(ECO_SYNTH)/vdec.v: $(STAMP)/eco_synth $(ECO_SRC)/applied $(ECO)/synth_ref/vdec.v
+	$(SYNTHESIS) $(SYNTH_ECO) sky130 $(ECO_SYNTH) $(ECO_SRC) $(LANES) $(ECO_SYNTH)/choices.txt \
+	  $(ECO)/synth_ref/choices.txt > $(ECO)/synth.log 2>&1 || { tail -40 $(ECO)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area)' $(ECO)/synth.log
+
+eco-synth: $(ECO_SYNTH)/vdec.v
+
+$(ECO)/synth_ihp/vdec.v: $(STAMP)/eco_synth $(ECO_SRC)/applied
+	$(SYNTHESIS) $(SYNTH_ECO) ihp $(ECO)/synth_ihp $(ECO_SRC) $(LANES) $(ECO)/synth_ihp/choices.txt \
+	  > $(ECO)/synth_ihp.log 2>&1 || { tail -40 $(ECO)/synth_ihp.log; exit 1; }
+	@grep -E '^(cells|registers|area)' $(ECO)/synth_ihp.log
+
+eco-synth-ihp: $(ECO)/synth_ihp/vdec.v
+
+# patch commands from the new netlist against the routed 1.0 netlist
+LIB_SS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+$(ECO_FLOW)/patch/patch.tcl: $(ECO_SYNTH)/vdec.v $(FLOW)/11_eco/vdec.odb scripts/eco_patch.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_patch.py --netlist $(ECO_SYNTH)/vdec.v --layout $(FLOW)/final/vdec.v \
+	  --def $(FLOW)/final/vdec.def --chains $(FLOW)/6_scan_stitch.chains --liberty $(LIB_SS) \
+	  --tcl $@ --chains-out $(ECO_FLOW)/chains --report $(@D)/report.txt
+
+$(eval $(call content_stamp,$(ECO_FLOW)/stamps/eco_restart,flow/eco_restart.tcl $(BACK_COMMON) $(ECO_FLOW)/patch/patch.tcl $(FLOW)/11_eco/vdec.odb))
+
+$(ECO_FLOW)/eco_restart/vdec.odb: $(ECO_FLOW)/stamps/eco_restart
+	@mkdir -p $(ECO_FLOW)/eco_0_start $(ECO_FLOW)/eco_restart
+	cp $(FLOW)/11_eco/vdec.odb $(ECO_FLOW)/eco_0_start/vdec.odb
+	FLOW_BUILD=$(abspath $(ECO_FLOW)) NETLIST=$(abspath $(ECO_SYNTH)/vdec.v) $(ECO_SDC) \
+	  $(LAYOUT) -log $(ECO_FLOW)/eco_restart/log.txt flow/eco_restart.tcl > /dev/null \
+	  || { tail -40 $(ECO_FLOW)/eco_restart/log.txt; exit 1; }
+
+eco: $(ECO_FLOW)/eco_restart/vdec.odb
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO
+# ----------------------------------------------------------------------------
+
+eco-function: $(VIEWS) $(ECO_SRC)/applied
+	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-eco-function
+
+# proofs of the ECO's synthesized and routed netlists against the patched RTL
+eco-equiv: $(ECO_SYNTH)/vdec.v $(VIEWS)
+	EQUIV_NETLIST=$(ECO_SYNTH)/vdec.v EQUIV_DESIGN=eco/design.json EQUIV_NAME=eco_synth \
+	  $(MAKE) -f tools/equiv.mk equiv
+
+eco-equiv-routed: $(ECO_FLOW)/eco_restart/vdec.odb $(VIEWS)
+	EQUIV_NETLIST=$(ECO_FLOW)/eco_restart/vdec.odb EQUIV_SYNTH=$(ECO_SYNTH) EQUIV_DESIGN=eco/design.json \
+	  EQUIV_NAME=eco_routed $(MAKE) -f tools/equiv.mk equiv
+
+eco-early: $(ECO_SYNTH)/vdec.v $(VIEWS)
+	$(ECO_SIGNOFF) --early $(ECO_SYNTH)/vdec.v --out $(BUILD)/signoff-eco-early
+
+eco-ihp-timing: $(ECO)/synth_ihp/vdec.v
+	IHP_NETLIST=$(ECO)/synth_ihp/vdec.v IHP_REPORTS=$(ECO)/synth_ihp/reports \
+	  $(LAYOUT) -log $(ECO)/synth_ihp/timing.log scripts/ihp_timing.tcl > /dev/null \
+	  || { grep 'ihp timing' $(ECO)/synth_ihp/timing.log; exit 1; }
+	@grep 'ihp timing: PASS' $(ECO)/synth_ihp/timing.log
+
+ECO_BENCH := $(addprefix $(ECO_SRC)/,$(filter %.sv %.v,$(shell cat tb/bench.f)))
+
+eco-trace: $(ECO)/synth_ihp/vdec.v $(ECO_FLOW)/eco_restart/vdec.odb
+	TRACE_SKY130=$(ECO_FLOW)/final/vdec.v TRACE_IHP=$(ECO)/synth_ihp/vdec.v TRACE_DIR=$(ECO)/trace \
+	  TRACE_BENCH="$(ECO_BENCH)" TRACE_TESTS="workload lost restart" \
+	  $(MAKE) -f tools/sim.mk -j 6 trace
+
+ECO_OUT_SPEF := $(ECO_OUT)/parasitics
+
+eco-routed-checks: $(ECO_FLOW)/eco_restart/vdec.odb
+	FLOW_BUILD=$(abspath $(ECO_FLOW)) FIGURES_STAGE=eco_restart FIGURES_CORNER=ss FIGURES_LAYERS=1 \
+	  FIGURES_SPEF_DIR=$(ECO_OUT_SPEF) $(LAYOUT) -log $(ECO_FLOW)/figures_ss.log scripts/layout_figures.tcl > /dev/null \
+	  || { grep layout_figures: $(ECO_FLOW)/figures_ss.log; exit 1; }
+	FLOW_BUILD=$(abspath $(ECO_FLOW)) FIGURES_STAGE=eco_restart FIGURES_CORNER=ff \
+	  FIGURES_SPEF_DIR=$(ECO_OUT_SPEF) $(LAYOUT) -log $(ECO_FLOW)/figures_ff.log scripts/layout_figures.tcl > /dev/null \
+	  || { grep layout_figures: $(ECO_FLOW)/figures_ff.log; exit 1; }
+	@cat $(ECO_FLOW)/figures/ss.txt $(ECO_FLOW)/figures/ff.txt
+	FLOW_BUILD=$(abspath $(ECO_FLOW)) CHECK_LAYOUT=$(ECO_FLOW)/final/vdec.def \
+	  $(LAYOUT) -log $(ECO_FLOW)/check_floorplan_final.log scripts/check_floorplan.tcl
+	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_FLOW)/final/vdec.v \
+	  --chains $(ECO_FLOW)/chains --out $(BUILD)/sim_checks/scan_eco
+
+# the hand-off views of release 1.1
+ECO_HANDOFF := $(ECO)/handoff
+
+eco-handoff: $(ECO_FLOW)/eco_restart/vdec.odb
+	$(MAKE) handoff FLOW=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) HANDOFF_STAGE=eco_restart
+
+eco-picture: $(ECO_FLOW)/eco_restart/vdec.odb
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(ECO_FLOW)) PICTURE_STAGE=eco_restart PICTURE_WIDTH=900 \
+	  PICTURE_FILE=$(abspath doc/images/layout.png) openroad -exit -no_splash flow/picture.tcl
+
+eco-signoff: eco $(VIEWS) $(ECO_SRC)/applied
+	$(ECO_SIGNOFF) --out $(ECO_OUT); status=$$?; \
+	  $(MAKE) -k eco-routed-checks eco-ihp-timing eco-trace eco-handoff || status=1; \
+	  exit $$status
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views
+	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO)
 
 FORCE:

@@ -1,0 +1,3 @@
+[frozen]
+start = "build/flow/final/vdec.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
