@@ -313,8 +313,9 @@ The following were not checked:
   checked with ``scan_en`` at 0 and did not compare ``scan_out``.
 - The LEF abstract, the Liberty views and the SDC of section 9 are derived
   from the layout and were not checked by the sign-off run. ``make handoff``
-  reads each back and compares the models with the routed design at ss and
-  ff, and it compared neither shift mode nor the models' clock arcs.
+  reads each back and compares the models, timed without a derate of their
+  own, with the derated routed design at ss and ff. It compared neither shift
+  mode nor the models' minimum period and pulse width checks.
 
 9 Hand-off views
 ================
@@ -322,9 +323,7 @@ The following were not checked:
 ``make handoff`` writes the views below into ``build/handoff/``. The GDS, the
 netlists and the SPEF are those of the signed-off layout. The Liberty views
 hold functional mode only, so scan shift at chip level is timed from the
-netlist, the SPEF and the shift SDC. The models' setup and hold arcs already
-carry the block's 5% derates, and their clock-to-output arcs do not, so the
-chip must apply the 5% late derate to the block's outputs as well.
+netlist, the SPEF and the shift SDC.
 
 =====================  =================================================================
 View                   Contents
@@ -332,8 +331,24 @@ View                   Contents
 GDS                    the routed block
 LEF abstract           outline, signal pins on met2 and met3, ``VPWR`` and ``VGND`` as
                        met5 strap pins
-Liberty                ss_100C_1v60 and ff_n40C_1v95, functional mode
+Liberty                ss_100C_1v60 and ff_n40C_1v95, functional mode, with the block's
+                       OCV derate
 Netlist                with supply pins and without them
 SPEF                   slow (ss_100C_1v60, max RC) and fast (ff_n40C_1v95, min RC)
 SDC                    functional and shift modes, with the clock tree propagated
 =====================  =================================================================
+
+Every arc of the Liberty views carries the 5% OCV derate with which the block
+was signed off. The setup and hold arcs take it from the block's derated
+timing as the view is written.
+The clock-to-output and clock tree delay tables are scaled by 1.05 in their
+late arcs and by 0.95 in their early arcs, and their transition tables are
+not scaled. The chip must therefore keep its own derate off the block's cell,
+or the block is derated twice. For the slow view this is done with the
+commands below, and the fast view takes the same with its own library name.
+The chip's own cells and wires are derated as usual.
+
+::
+
+    set_timing_derate -cell_delay -late  1.0 [get_lib_cells vdec_ss_100C_1v60/vdec]
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells vdec_ss_100C_1v60/vdec]

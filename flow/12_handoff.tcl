@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] stage.tcl]
 set_thread_count 4
 
 set view        [setting_from_env HANDOFF_VIEW abstract]
+set stage       [setting_from_env HANDOFF_STAGE 11_eco]
 set handoff_dir [setting_from_env HANDOFF_DIR $root_dir/build/handoff]
 set run_dir     $handoff_dir/run
 file mkdir $run_dir
@@ -22,7 +23,7 @@ if {$view in {ss ff}} {
 }
 set corner_name [dict get $corner_names $corner]
 
-open_stage 11_eco $corner
+open_stage $stage $corner
 
 # ============================================================================
 # Abstract
@@ -57,7 +58,7 @@ if {$view eq "abstract"} {
   close $output
   puts "handoff: $dropped met5 obstruction sections dropped from the abstract"
 
-  # GDS, netlists and parasitics as the finish of stage 11 wrote them
+  # GDS, netlists and parasitics as the stage's final views hold them
   set copies [list $design_name.gds $design_name.gds $design_name.v $design_name.v \
                 $design_name.pg.v $design_name.pg.v]
   dict for {name full_name} $corner_names {
@@ -108,6 +109,30 @@ puts -nonewline $file [join $kept \n]
 close $file
 
 read_timing $model_sdc $corner
-write_timing_model -library_name ${design_name}_$corner_name \
-  $handoff_dir/${design_name}_$corner_name.lib
-puts "handoff: functional timing model at $corner_name written"
+set raw_model $run_dir/${design_name}_${corner_name}_raw.lib
+write_timing_model -library_name ${design_name}_$corner_name $raw_model
+
+# The model takes the SDC's derates into its checks only, and its
+# clock-to-output and clock tree delays come out without them. Those tables
+# are scaled by the design-wide derates, which must be one factor on cells
+# and nets to hold on a whole path.
+set derates {}
+foreach line $kept {
+  if {[regexp {^\s*set_timing_derate\s+(-\w+)\s+(-\w+)\s+([\d.]+)\s*$} $line -> first second value]} {
+    if {$first in {-early -late}} {
+      dict set derates $first $second $value
+    } else {
+      dict set derates $second $first $value
+    }
+  }
+}
+foreach side {-early -late} {
+  if {![dict exists $derates $side -cell_delay] || ![dict exists $derates $side -net_delay]
+      || [dict get $derates $side -cell_delay] != [dict get $derates $side -net_delay]} {
+    error "handoff: $side derates of cells and nets in $sdc_func are not one factor"
+  }
+}
+set summary [exec python3 $root_dir/scripts/derate_model.py \
+  --late [dict get $derates -late -cell_delay] --early [dict get $derates -early -cell_delay] \
+  $raw_model $handoff_dir/${design_name}_$corner_name.lib]
+puts "handoff: functional timing model at $corner_name written, $summary"

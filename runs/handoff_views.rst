@@ -120,8 +120,8 @@ The 38 figures without a path belong to inputs that no register reads
 The model's setup and hold arcs already carry the block's OCV derates, but its
 clock-to-output arcs do not. With the derates left off the top, every
 setup and hold figure still matched, while all 126 clock-to-output figures
-missed by up to 0.333 ns at ss. The chip must therefore derate the block's
-arcs as the block's own SDC does.
+missed by up to 0.333 ns at ss. Until the change of section 7, the chip
+therefore had to derate the block's clock-to-output arcs itself.
 
 A fast model was also written twice with both corners loaded, once with a
 scene for each corner and once with two delay corners. Both matched the block
@@ -192,7 +192,101 @@ checked the views again on the real build folder (run handoff-2). Every step pas
   check_handoff: vdec.v linked, 233 ports, 69995 instances
   check_handoff: vdec.pg.v linked, 235 ports, 318691 instances
 
-7 Not checked
+7 OCV derate on the timing models
+=================================
+
+The sign-off timing derates every cell and wire of the block by 5% (late 1.05,
+early 0.95), and the models' setup and hold arcs carried that derate while
+their clock-to-output arcs did not. The slow model was written again from the
+same database with the SDC's derates removed, with 10% in their place and
+with 10% on every instance. In each case every setup and hold table moved with
+the derate, and every clock-to-output and clock tree table stayed exactly the
+same. A model written for a scene of its own gave the same tables. The model
+writer therefore takes the derates into its checks only, and none of the
+ways tried carries them into its delay arcs. Its clock tree arcs are the
+block's insertion without derate (``core_clk`` rise 4.636 to 4.903 ns at ss,
+against 4.405 to 5.148 ns derated). The check of section 3 derated the model's top as well as
+the block, which scaled the model's clock-to-output arcs at the top and so hid
+the fault. A chip derate does not reach the clock tree arcs at all.
+
+The stage now keeps the model as written in its run folder and scales its
+delay tables with ``scripts/derate_model.py``. The late clock-to-output and
+the maximum clock tree arcs are multiplied by the SDC's late derate and their
+early counterparts, which the writer marks with an ``sdf_cond``, by its early
+derate. Transition tables and checks are left alone. The factors are read from
+the design-wide ``set_timing_derate`` lines of the SDC, which must give cells
+and nets the same value. The SRAM's 10% derate does not enter, because no
+port path and no clock path passes through a macro. The script writes its
+factors into the library's comment and prints one line, as below.
+
+::
+
+  handoff: functional timing model at ss_100C_1v60 written, 69 late arcs scaled by 1.05 and 69 early arcs by 0.95 (276 tables), 282 check arcs kept
+
+The check now times the model with no derate at all, as a chip that keeps its
+own derate off the block sees it, and compares it with the derated block. It
+also compares the early and late insertion of each clock edge, which the
+model reports through its clock tree arcs. ``make handoff`` was first run on
+a copy of the views with the models as written, without the derate. It
+stopped with error 1 on the check target after 134 failures at each corner,
+every one a clock-to-output or insertion figure, and all 276 setup and hold
+figures matched. The smallest clock-to-output figure, 1.71 ns early at ff,
+moves by 0.09 ns with the derate, so a model without it cannot pass within the
+0.02 ns allowed at either corner.
+
+::
+
+  check_handoff: FAIL s_axis_tready late is 7.547 ns in the block, 7.191 ns in the model
+  check_handoff: FAIL core_clk late_rise is 5.148 ns in the block, 4.903 ns in the model
+  check_handoff: clock to output, 126 figures, largest difference -0.3561 ns (s_axis_tready late)
+  check_handoff: 134 failures in model at ss_100C_1v60
+  check_handoff: clock to output, 126 figures, largest difference -0.1219 ns (s_axis_tready late)
+  check_handoff: 134 failures in model at ff_n40C_1v95
+
+``make handoff`` then wrote and checked the derated views of the release
+layout (run handoff-3, 69,995 instances as in run handoff-2), and every step
+passed with the lines below.
+
+::
+
+  check_handoff: 410 figures compared at ss_100C_1v60, 38 without a path on both sides, largest difference 0.0072 ns (pix_eol late)
+  check_handoff: setup and hold, 276 figures, largest difference 0.0001 ns (ahb_haddr[10] setup)
+  check_handoff: clock to output, 126 figures, largest difference 0.0072 ns (pix_eol late)
+  check_handoff: clock insertion, 8 figures, largest difference 0.0000 ns (core_clk late_fall)
+  check_handoff: 410 figures compared at ff_n40C_1v95, 38 without a path on both sides, largest difference 0.0018 ns (pix_eol late)
+
+The figures of a few arcs are listed below in ns, for the derated block and
+for the model as written and as derated, both timed without a derate.
+
+==================  ==========  ========  ========  ========  ========  ========  ========
+Port                Figure      ss block  ss as     ss        ff block  ff as     ff
+                                          written   derated             written   derated
+==================  ==========  ========  ========  ========  ========  ========  ========
+s_axis_tready       late        7.547     7.191     7.551     2.563     2.441     2.563
+s_axis_tready       early       6.600     6.946     6.598     2.192     2.307     2.191
+pix_valid           late        6.554     6.246     6.558     2.280     2.172     2.281
+pix_valid           early       5.846     6.153     5.845     1.996     2.101     1.996
+ahb_hrdata[0]       late        6.174     5.883     6.178     2.067     1.970     2.068
+ahb_hrdata[0]       early       5.470     5.756     5.468     1.825     1.919     1.824
+core_clk            early rise  4.405     4.636     4.405     1.518     1.598     1.518
+core_clk            late rise   5.148     4.903     5.148     1.805     1.719     1.805
+fabric_clk          late rise   2.943     2.803     2.943     1.027     0.978     1.027
+s_axis_tdata[0]     setup       -2.747    -2.747    -2.747    -1.059    -1.059    -1.059
+==================  ==========  ========  ========  ========  ========  ========  ========
+
+The slow model as written was also timed at a top derated by 5%, where
+``pix_valid`` arrived at 6.558 ns, and with the model's library cell set to a
+derate of 1.0 as well, where it arrived at 6.246 ns, as with no derate at all.
+A chip can therefore keep its own derate off the block by that cell alone.
+
+The stage and its check now also take the stage from ``HANDOFF_STAGE`` and
+the folders from ``FLOW_BUILD``. ``make handoff`` with the build folder set to
+a copy of the ECO's routed database as it stood then, ``HANDOFF_STAGE`` set to
+``eco_restart`` and the ECO's constraints passed every step, with 70,452
+instances in the netlist and the commit bank's restart register in the
+functional SDC. ``make eco-handoff`` itself was not run.
+
+8 Not checked
 =============
 
 The items below were left out.
@@ -202,8 +296,9 @@ The items below were left out.
 - No model was written for shift mode or for the tt corner, and the scan ports,
   the clock ports and ``core_rst_n`` were not compared. Functional timing
   bounds ``core_rst_n`` with a maximum delay, which the model cannot hold.
-- The model's clock arcs (minimum period 11.37 ns at ss, pulse widths and
-  clock tree delay) were not compared.
+- The model's clock checks (minimum period and pulse widths) were not
+  compared. The writer derates them itself (11.46 ns of minimum period for
+  ``core_clk`` at ss in run handoff-3).
 - The SPEF handed over is the flow's extraction. The sign-off run extracts its
   own, which was not taken over.
 - Figures on paths through the SRAMs rest on its typical view and are

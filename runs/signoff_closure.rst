@@ -149,12 +149,13 @@ the routed netlist's trace and the hand-off views included. It exited 0 after
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS vdec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-The lock check had nothing to compare in the clone, because the clone has no
-locked limits beside it. It passed in the release run.
+The lock check compares the project's limits with their locked copy, which a
+clone of the repository does not carry. In the clone it found no locked copy
+and compared nothing, so it was counted as not applicable and not as passed.
+It passed in the release run, with the limits compared.
 
 6 Project checks
 ================

@@ -12,6 +12,7 @@ if {$step ni $steps} {
   puts "check_handoff: FAIL step '$step' is none of $steps"
   exit 1
 }
+set stage       [setting_from_env HANDOFF_STAGE 11_eco]
 set handoff_dir [setting_from_env HANDOFF_DIR $root_dir/build/handoff]
 set check_dir   $handoff_dir/check
 file mkdir $check_dir
@@ -62,18 +63,21 @@ proc require_file {path} {
 # Shared steps
 # ============================================================================
 
-# The comparison needs the same plain constraints on the block and on its
-# model: ideal port timing against each group's clock, the functional SDC's
-# OCV derates, which the model's checks carry, and its output load.
-proc compare_constraints {} {
+# The comparison puts the same plain constraints on the block and on its
+# model: ideal port timing against each group's clock and the functional
+# SDC's output load. Only the block is derated. The model must carry the
+# block's OCV in its own arcs, because the chip adds none to it.
+proc compare_constraints {derated} {
   create_clock -name core_clk   -period 13.333 [get_ports core_clk]
   create_clock -name fabric_clk -period 20.000 [get_ports fabric_clk]
   set_propagated_clock [all_clocks]
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  set_timing_derate -cell_delay -early 0.95
-  set_timing_derate -cell_delay -late  1.05
-  set_timing_derate -net_delay  -early 0.95
-  set_timing_derate -net_delay  -late  1.05
+  if {$derated} {
+    set_timing_derate -cell_delay -early 0.95
+    set_timing_derate -cell_delay -late  1.05
+    set_timing_derate -net_delay  -early 0.95
+    set_timing_derate -net_delay  -late  1.05
+  }
   foreach {interface clock patterns} $::interfaces {
     set inputs  [get_ports -filter "direction == input"  $patterns]
     set outputs [get_ports -filter "direction == output" $patterns]
@@ -83,10 +87,36 @@ proc compare_constraints {} {
   }
 }
 
-# Setup and hold needs at each input, and the late and early clock to
-# output at each output, as {interface port figure value} rows.
+# Setup and hold needs at each input, the late and early clock to output at
+# each output, and the early and late insertion of each clock's rising and
+# falling edge, as {interface port figure value} rows. The model holds its
+# insertion in clock tree arcs, which the latency report shows only with the
+# internal latency included.
 proc port_figures {} {
   set rows {}
+  foreach clock {core_clk fabric_clk} {
+    with_output_to_variable text {report_clock_latency -clocks $clock -include_internal_latency -digits 6}
+    set edge none
+    set found {}
+    foreach line [split $text \n] {
+      if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to]} {
+        set edge $from
+      } elseif {[regexp {^\s*([-\d.]+)\s+([-\d.]+)\s+latency\s*$} $line -> early late] && $edge ne "none"} {
+        dict set found $edge [list $early $late]
+        set edge none
+      }
+    }
+    foreach edge {rise fall} {
+      if {![dict exists $found $edge]} {
+        fail "no $edge insertion of $clock in its latency report"
+        lappend rows [list clock $clock early_$edge none] [list clock $clock late_$edge none]
+        continue
+      }
+      lassign [dict get $found $edge] early late
+      lappend rows [list clock $clock early_$edge [format %.6f $early]]
+      lappend rows [list clock $clock late_$edge [format %.6f $late]]
+    }
+  }
   foreach {interface clock patterns} $::interfaces {
     set period [get_property [get_clocks $clock] period]
     foreach port [get_ports -filter "direction == input" $patterns] {
@@ -187,7 +217,7 @@ proc box_text {box} {
 
 if {$kind eq "abstract"} {
   require_file $handoff_dir/$design_name.lef
-  open_stage 11_eco ss
+  open_stage $stage ss
   read_view read_lef $handoff_dir/$design_name.lef
   set master [abstract_master]
   set block  [ord::get_db_block]
@@ -329,9 +359,9 @@ if {$kind eq "abstract"} {
 
 if {$kind eq "block"} {
   require_file $spef_file
-  open_stage 11_eco $corner
+  open_stage $stage $corner
   check_parasitics $spef_file
-  compare_constraints
+  compare_constraints 1
   set file [open $figure_file w]
   foreach row [port_figures] {
     puts $file $row
@@ -403,7 +433,7 @@ if {$kind eq "model"} {
     fail "the model has $block_pins pins for $top_ports ports of the netlist"
   }
 
-  compare_constraints
+  compare_constraints 0
   set file [open $figure_file]
   set block_rows [split [string trim [read $file]] \n]
   close $file
@@ -413,11 +443,13 @@ if {$kind eq "model"} {
   }
 
   set table [open $check_dir/compare_$corner.txt w]
-  puts $table [format "%-8s %-18s %-6s %10s %10s %10s" Group Port Figure Block Model Difference]
+  puts $table [format "%-8s %-18s %-10s %10s %10s %10s" Group Port Figure Block Model Difference]
   set compared 0
   set absent 0
   set worst 0.0
   set worst_at none
+  set classes [dict create input {setup and hold} output {clock to output} clock {clock insertion}]
+  set class_worst {}
   foreach block_row $block_rows model_row $model_rows {
     lassign $block_row interface port figure block_value
     lassign $model_row model_interface model_port model_figure model_value
@@ -427,7 +459,7 @@ if {$kind eq "model"} {
     }
     if {$block_value eq "none" && $model_value eq "none"} {
       incr absent
-      puts $table [format "%-8s %-18s %-6s %10s %10s %10s" $interface $port $figure none none ""]
+      puts $table [format "%-8s %-18s %-10s %10s %10s %10s" $interface $port $figure none none ""]
       continue
     }
     if {$block_value eq "none" || $model_value eq "none"} {
@@ -435,13 +467,23 @@ if {$kind eq "model"} {
       continue
     }
     set difference [expr {$model_value - $block_value}]
-    puts $table [format "%-8s %-18s %-6s %10.3f %10.3f %10.3f" $interface $port $figure \
+    puts $table [format "%-8s %-18s %-10s %10.3f %10.3f %10.3f" $interface $port $figure \
                    $block_value $model_value [expr {abs($difference) < 0.0005 ? 0.0 : $difference}]]
     incr compared
     if {abs($difference) > abs($worst)} {
       set worst $difference
       set worst_at "$port $figure"
     }
+    set class [expr {$interface eq "clock" ? "clock" : ($figure in {late early} ? "output" : "input")}]
+    lassign {0 0.0 none} count class_difference class_at
+    if {[dict exists $class_worst $class]} {
+      lassign [dict get $class_worst $class] count class_difference class_at
+    }
+    if {abs($difference) >= abs($class_difference)} {
+      set class_difference $difference
+      set class_at "$port $figure"
+    }
+    dict set class_worst $class [list [incr count] $class_difference $class_at]
     if {abs($difference) > $tolerance} {
       fail [format "%s %s is %.3f ns in the block, %.3f ns in the model" $port $figure $block_value $model_value]
     }
@@ -452,6 +494,15 @@ if {$kind eq "model"} {
   }
   puts [format "check_handoff: %d figures compared at %s, %d without a path on both sides,\
     largest difference %.4f ns (%s)" $compared $corner_name $absent $worst $worst_at]
+  dict for {class label} $classes {
+    if {![dict exists $class_worst $class]} {
+      fail "no $label figure compared at $corner_name"
+      continue
+    }
+    lassign [dict get $class_worst $class] count class_difference class_at
+    puts [format "check_handoff: %s, %d figures, largest difference %.4f ns (%s)" $label $count \
+            [expr {abs($class_difference) < 0.00005 ? 0.0 : $class_difference}] $class_at]
+  }
   finish "model at $corner_name"
 }
 
