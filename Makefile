@@ -20,7 +20,7 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
 .PHONY: all views synth synth-ihp place placed-timing floorplan-check early function \
         cases-check unit equiv equiv-placed ihp-timing trace trace-final scan-shift xcheck route picture ci signoff handoff clean FORCE \
         eco-src eco-synth eco-synth-ihp eco eco-function eco-early eco-signoff eco-checks eco-ihp-timing eco-trace \
-        eco-routed-checks eco-handoff eco-picture eco-equiv eco-equiv-routed signoff-1.0
+        eco-routed-checks eco-handoff eco-picture eco-equiv eco-equiv-routed eco-frozen eco-frozen-check signoff-1.0
 .DELETE_ON_ERROR:
 
 all: place
@@ -256,13 +256,16 @@ scan-shift-final: $(FLOW)/11_eco/vdec.odb
 # that a timing model sees one corner only. The checks then read every view
 # back and compare each model with the routed block at its corner.
 HANDOFF       := $(BUILD)/handoff
+HANDOFF_STAGE := 11_eco
 HANDOFF_FILES := $(addprefix $(HANDOFF)/vdec,.gds .lef .v .pg.v _func.sdc _shift.sdc \
                    _ss_100C_1v60.lib _ff_n40C_1v95.lib _ss_100C_1v60.spef _ff_n40C_1v95.spef)
 
-$(HANDOFF_FILES) &: $(FLOW)/11_eco/vdec.odb flow/12_handoff.tcl $(FLOW_COMMON) $(SDC)
+$(HANDOFF_FILES) &: $(FLOW)/$(HANDOFF_STAGE)/vdec.odb flow/12_handoff.tcl scripts/derate_model.py \
+                    $(FLOW_COMMON) $(SDC)
 	@mkdir -p $(HANDOFF)/run
 	@for view in abstract func shift ss ff; do \
 	  HANDOFF_VIEW=$$view HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	    FLOW_BUILD=$(abspath $(FLOW)) HANDOFF_STAGE=$(HANDOFF_STAGE) \
 	    $(LAYOUT) -log $(HANDOFF)/run/$$view.log flow/12_handoff.tcl > /dev/null \
 	    || { tail -40 $(HANDOFF)/run/$$view.log; exit 1; }; \
 	  grep '^handoff:' $(HANDOFF)/run/$$view.log; \
@@ -273,6 +276,7 @@ $(HANDOFF)/check/done: $(HANDOFF_FILES) scripts/check_handoff.tcl $(FLOW_COMMON)
 	@status=0; \
 	for step in abstract block-ss model-ss block-ff model-ff netlist-func netlist-shift; do \
 	  CHECK_STEP=$$step HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	    FLOW_BUILD=$(abspath $(FLOW)) HANDOFF_STAGE=$(HANDOFF_STAGE) \
 	    $(LAYOUT) -log $(HANDOFF)/run/check-$$step.log scripts/check_handoff.tcl > /dev/null \
 	    || status=1; \
 	  grep '^check_handoff:' $(HANDOFF)/run/check-$$step.log || status=1; \
@@ -289,6 +293,7 @@ handoff: $(HANDOFF)/check/done
 # The released RTL and testbench stay as they are. The patch is applied to a
 # copy, which is synthesized and brought into the routed 1.0 database.
 ECO          := $(BUILD)/eco
+RELEASE_FLOW := $(BUILD)/flow
 ECO_SRC      := $(ECO)/src
 ECO_SYNTH    := $(ECO)/synth
 ECO_FLOW     := $(ECO)/flow
@@ -336,22 +341,39 @@ eco-synth-ihp: $(ECO)/synth_ihp/vdec.v
 # patch commands from the new netlist against the routed 1.0 netlist
 LIB_SS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-$(ECO_FLOW)/patch/patch.tcl: $(ECO_SYNTH)/vdec.v $(FLOW)/11_eco/vdec.odb scripts/eco_patch.py
+$(ECO_FLOW)/patch/patch.tcl: $(ECO_SYNTH)/vdec.v $(RELEASE_FLOW)/11_eco/vdec.odb scripts/eco_patch.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco_patch.py --netlist $(ECO_SYNTH)/vdec.v --layout $(FLOW)/final/vdec.v \
-	  --def $(FLOW)/final/vdec.def --chains $(FLOW)/6_scan_stitch.chains --liberty $(LIB_SS) \
+	$(PYTHON) scripts/eco_patch.py --netlist $(ECO_SYNTH)/vdec.v --layout $(RELEASE_FLOW)/final/vdec.v \
+	  --def $(RELEASE_FLOW)/final/vdec.def --chains $(RELEASE_FLOW)/6_scan_stitch.chains --liberty $(LIB_SS) \
 	  --tcl $@ --chains-out $(ECO_FLOW)/chains --report $(@D)/report.txt
 
-$(eval $(call content_stamp,$(ECO_FLOW)/stamps/eco_restart,flow/eco_restart.tcl $(BACK_COMMON) $(ECO_FLOW)/patch/patch.tcl $(FLOW)/11_eco/vdec.odb))
+ECO_SDC_FILES := $(ECO_SRC)/constraints/vdec_func.sdc $(ECO_SRC)/constraints/vdec_shift.sdc
+
+$(ECO_SDC_FILES): $(ECO_SRC)/applied
+
+$(eval $(call content_stamp,$(ECO_FLOW)/stamps/eco_restart,flow/eco_restart.tcl $(BACK_COMMON) $(ECO_FLOW)/patch/patch.tcl $(ECO_SDC_FILES) $(RELEASE_FLOW)/11_eco/vdec.odb))
 
 $(ECO_FLOW)/eco_restart/vdec.odb: $(ECO_FLOW)/stamps/eco_restart
 	@mkdir -p $(ECO_FLOW)/eco_0_start $(ECO_FLOW)/eco_restart
-	cp $(FLOW)/11_eco/vdec.odb $(ECO_FLOW)/eco_0_start/vdec.odb
+	cp $(RELEASE_FLOW)/11_eco/vdec.odb $(ECO_FLOW)/eco_0_start/vdec.odb
 	FLOW_BUILD=$(abspath $(ECO_FLOW)) NETLIST=$(abspath $(ECO_SYNTH)/vdec.v) $(ECO_SDC) \
 	  $(LAYOUT) -log $(ECO_FLOW)/eco_restart/log.txt flow/eco_restart.tcl > /dev/null \
 	  || { tail -40 $(ECO_FLOW)/eco_restart/log.txt; exit 1; }
 
 eco: $(ECO_FLOW)/eco_restart/vdec.odb
+
+# The frozen table lists the start cells that the ECO removed. The committed
+# table must equal the one that the last ECO run gives.
+ECO_FROZEN := signoff/vdec_eco.frozen.toml
+
+FROZEN_ARGS := --start build/flow/final/vdec.def --final $(ECO_FLOW)/final/vdec.def
+
+eco-frozen: $(ECO_FLOW)/eco_restart/vdec.odb scripts/frozen_except.py
+	$(PYTHON) scripts/frozen_except.py $(FROZEN_ARGS) --out $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_FLOW)/eco_restart/vdec.odb scripts/frozen_except.py
+	$(PYTHON) scripts/frozen_except.py $(FROZEN_ARGS) --out $(ECO_FLOW)/frozen.toml
+	cmp $(ECO_FLOW)/frozen.toml $(ECO_FROZEN) || { echo "eco-frozen-check: FAIL, $(ECO_FROZEN) differs from this ECO run"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks of the ECO
@@ -404,7 +426,7 @@ eco-routed-checks: $(ECO_FLOW)/eco_restart/vdec.odb
 ECO_HANDOFF := $(ECO)/handoff
 
 eco-handoff: $(ECO_FLOW)/eco_restart/vdec.odb
-	$(MAKE) handoff FLOW=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) HANDOFF_STAGE=eco_restart
+	$(ECO_SDC) $(MAKE) handoff FLOW=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) HANDOFF_STAGE=eco_restart
 
 eco-picture: $(ECO_FLOW)/eco_restart/vdec.odb
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(ECO_FLOW)) PICTURE_STAGE=eco_restart PICTURE_WIDTH=900 \
@@ -412,7 +434,7 @@ eco-picture: $(ECO_FLOW)/eco_restart/vdec.odb
 
 eco-signoff: eco $(VIEWS) $(ECO_SRC)/applied
 	$(ECO_SIGNOFF) --out $(ECO_OUT); status=$$?; \
-	  $(MAKE) -k eco-routed-checks eco-ihp-timing eco-trace eco-handoff || status=1; \
+	  $(MAKE) -k eco-frozen-check eco-routed-checks eco-equiv-routed eco-ihp-timing eco-trace eco-handoff || status=1; \
 	  exit $$status
 
 clean:

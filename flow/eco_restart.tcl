@@ -210,6 +210,47 @@ proc legalize_new {} {
   }
 }
 
+# Antenna repair as in the stage scripts, with the start cells held in place
+# while the diodes are legalized.
+proc eco_antennas {rounds drc_report} {
+  move_diodes
+  set antennas [check_antennas]
+  for {set round 0} {$round < $rounds && $antennas > 0} {incr round} {
+    repair_antennas $::diode_master -ratio_margin $::antenna_margin
+    move_diodes
+    legalize_new
+    route_detail $drc_report
+    move_diodes
+    set antennas [check_antennas]
+  }
+  return $antennas
+}
+
+# Repair may buffer any net but changes no cell of the start.
+proc hold_start_cells {flag} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::before [$inst getName]]} {
+      $inst setDoNotTouch $flag
+    }
+  }
+}
+
+# The router moves cells beside those it must reach unless they are locked,
+# so the start cells are locked while it runs.
+proc route_detail {report} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_route -output_drc $report -verbose 1
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 legalize_new
 check_placement -verbose
 write_db $folder/placed.odb
@@ -252,7 +293,7 @@ proc route_touched {label reference} {
   global_route -end_incremental -congestion_report_file $::folder/congestion_$label.rpt
   set overflow [global_overflow $::folder/congestion_$label.rpt]
   puts "eco: $label, global overflow $overflow"
-  detailed_route -output_drc $::folder/drc.rpt -verbose 1
+  route_detail $::folder/drc.rpt
   return [list $changed $overflow]
 }
 
@@ -264,20 +305,45 @@ report_stage eco_restart/patched [list changed $changed overflow $overflow]
 # Repair
 # ============================================================================
 
-set patched [snapshot]
-set touched [dict create]
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-legalize_new
+# Rounds of repair on extracted parasitics, each routed and extracted again,
+# until setup and hold are met in every scene.
+proc worst_of_scenes {} {
+  set worst 1e9
+  foreach {scene mode corner} $::scene_list {
+    set worst [expr {min($worst, [worst_slack -max -scene $scene], [worst_slack -min -scene $scene])}]
+  }
+  return $worst
+}
 
-lassign [route_touched repair $patched] changed overflow
-antenna_rounds $antenna_rounds $folder/drc.rpt
+set eco_rounds [setting_from_env ECO_ROUNDS 3]
+set round 0
+set worst [worst_of_scenes]
+puts [format "eco: worst slack %.3f ns after the patch" $worst]
+while {$round < $eco_rounds && ($round == 0 || $worst < 0.0)} {
+  incr round
+  if {$round > 1} {
+    remove_fillers
+  }
+  set reference [snapshot]
+  set touched [dict create]
+  global_route -start_incremental
+  hold_start_cells 1
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  hold_start_cells 0
+  legalize_new
+  lassign [route_touched repair_$round $reference] changed overflow
+  eco_antennas $antenna_rounds $folder/drc.rpt
 
-filler_placement [concat $decap_masters $fill_masters]
-global_connect
-set route_figures [layout_hook after_route]
+  # The finish of the route moves wires, so slack is judged after it.
+  filler_placement [concat $decap_masters $fill_masters]
+  global_connect
+  set route_figures [layout_hook after_route]
+  extract_corners $folder/repair_$round
+  set worst [worst_of_scenes]
+  puts [format "eco: worst slack %.3f ns after repair round %d" $worst $round]
+}
 
 # ============================================================================
 # Checks
@@ -291,7 +357,7 @@ drt::check_drc -output_file $folder/drc.rpt
 set violations [drc_count $folder/drc.rpt]
 
 extract_corners $folder
-report_stage eco_restart [concat [list start_cells $start_cells removed $removed changed $changed \
+report_stage eco_restart [concat [list start_cells $start_cells removed $removed rounds $round \
   overflow $overflow drc $violations antennas $antennas] $route_figures]
 save_stage eco_restart
 

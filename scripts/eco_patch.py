@@ -388,19 +388,23 @@ class Patch:
 
     # a layout net equal to the new netlist's net, made from new cells where
     # the layout has none
-    # a clock pin joins a leaf of the tree: a net that already clocks a
-    # register beside it
+    # A clock pin joins a leaf of the tree, a net that already clocks
+    # flip-flops, and takes the nearest leaf buffer of full strength, so that
+    # its insertion delay stays with its neighbours'.
     def clock_leaf(self, net, near):
         value = self.new_values.value(net)
         leaves = [candidate for candidate in self.by_value.get(value, [])
-                  if any(pin == "CLK" and ANCHOR.match(self.layout.cells[load].master)
-                         for load, pin, _ in self.layout.loads.get(candidate, []))]
+                  if candidate in self.layout.driver
+                  and any(pin == "CLK" and FLOP.match(self.layout.cells[load].master.replace("__s", "__", 1))
+                          for load, pin, _ in self.layout.loads.get(candidate, []))]
         if not leaves:
             raise SystemExit(f"eco_patch: FAIL, no clock leaf for {net}")
-        def distance(candidate):
-            return min(abs(self.location(load)[0] - near[0]) + abs(self.location(load)[1] - near[1])
-                       for load, pin, _ in self.layout.loads[candidate] if pin == "CLK")
-        return min(leaves, key=lambda candidate: (distance(candidate), candidate))
+        def rank(candidate):
+            driver = self.layout.cells[self.layout.driver[candidate][0]]
+            weak = not re.search(r"_(4|8|12|16)$", driver.master)
+            spot = self.location(driver.name)
+            return (weak, abs(spot[0] - near[0]) + abs(spot[1] - near[1]), candidate)
+        return min(leaves, key=rank)
 
     def resolve(self, net, near):
         if net in self.resolved:
