@@ -215,7 +215,7 @@ new gains during a slice                        applied from the next slice
 ``RESTART`` with a commit pending               one commit, which restarts
 ``COMMIT`` alone while a restart is pending     one commit, which restarts
 ``RESTART`` written without ``COMMIT``          ignored
-restart while a line is in output               the line is sent to its last pair, then
+restart after a line's release                  the line is sent to its last pair, then
                                                 nothing more of the old stream
 restart with a slot opened in the cycle before  the slot is cleared
 core reset after a restart commit               the repeated commit restarts again
@@ -304,9 +304,9 @@ The state that the restart leaves is listed below.
 =====================  ============================================================
 State                  Outcome
 =====================  ============================================================
-Slices and decoded     cleared. A line whose output has begun is sent to its last
-lines of the old       pair. No other line of the old stream is sent, and no line
-stream                 carries data of both streams
+Slices and decoded     cleared. A line released before the restart is sent to its
+lines of the old       last pair. No other line of the old stream is sent, and no
+stream                 line carries data of both streams
 Timestamps             every held timestamp is invalid. Line 0 waits for a time of
                        its own
 Period estimate        invalid, and seeded again from the new stream's lines 0 and

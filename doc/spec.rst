@@ -475,8 +475,9 @@ Slots                  both slots are cleared with their arrival maps, also a sl
 Frame in progress      a frame with a beat taken before or in cycle R and not yet ended
                        is dropped to its last beat. Nothing of it is written after
                        cycle R, it opens and merges nothing, passes no timestamp, and
-                       it is counted as foreign at its end. A fragment waiting for a
-                       slot is dropped the same way and the stream no longer waits
+                       it is counted as foreign at its end, unless it was counted at
+                       its header already. A fragment waiting for a slot is dropped the
+                       same way and the stream no longer waits
 Line filter            until a fragment of line 0 at offset 0 with its timestamp (tv
                        set) opens a slot, every other fragment that passes the checks
                        of section 4.2 is dropped and counted as stale. A line 0 whose
