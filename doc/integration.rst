@@ -267,7 +267,11 @@ The chip's driver keeps the rules of *flatbill-vdec interface* listed below.
 - Write the shadow registers, then set ``CTRL.COMMIT`` (Register map, and
   *flatbill-vdec specification*, section 6.3).
 - Expect a new stream ID or line count to apply at the next frame, and new
-  gains at the next slice (Ordering rules).
+  gains at the next slice (Ordering rules), unless the commit restarts the
+  stream.
+- Change the stream with a restart (release 1.1): write the new values, write
+  ``CTRL`` with ``COMMIT`` and ``RESTART`` set, and wait for
+  ``STATUS.RESTART_BUSY`` to fall (Changing the stream).
 - Clear ``IRQ_STATUS`` after either reset, and commit again after a fabric
   reset so that a core reset has a bank to repeat (Status bits).
 - Keep ``ACTIVE_LINES`` between 4 and 2047 (Register map).
@@ -281,12 +285,45 @@ design (*flatbill-vdec design review*, section 4). The talker and the driver
 must keep the rules of *flatbill-vdec interface*, section 5 (Stream rules),
 which also gives what is seen when they are broken.
 
-- R5: a new stream ID flushes no held slot, timestamp or period, so a new
-  stream is started by the sequence of section 5.3 of that document.
+- R5: a new stream ID committed without a restart flushes no held slot,
+  timestamp or period. Release 1.1 settles it at its cause with the restart of
+  section 7.1.
 - R10: the first fragment of every line must arrive before any fragment of a
   later line, or the line is lost.
 - R11: the talker sends no fragment of line L before line L - A/2 has been
   released, which binds only in frames of fewer than 8 lines.
+
+7.1 Stream restart
+------------------
+
+Release 1.1 adds ``CTRL.RESTART`` (bit 1), which acts only in a write that
+also sets ``CTRL.COMMIT``, and ``STATUS.RESTART_BUSY`` (bit 4). A restart
+applies every field of its commit at once and flushes the old stream
+(*flatbill-vdec specification*, section 6.5). What the chip sees at the ports
+is listed below.
+
+=====================  ==================================================================
+Port or register       Seen at a restart
+=====================  ==================================================================
+Pixel port             a line released before the restart is sent to its last pair, with
+                       ``pix_ready`` honoured as ever. Nothing more of the old stream
+                       follows. The first line of the new stream carries ``pix_sof``,
+                       and until it has been sent a lost line goes out as zeros
+Stream port            beats are taken throughout. The frame in progress is dropped to
+                       its last beat and counted as foreign. A fragment waiting for a
+                       slot is dropped and ``s_axis_tready`` rises again. The restart
+                       adds no wait of its own
+``DROP_COUNT``         every fragment before the first fragment of a line 0 counts as
+                       stale, so a talker already in mid-frame is seen there
+``PERIOD``             0 from the second snapshot after ``RESTART_BUSY`` falls, until
+                       the new stream's lines 0 and 1 seed it again
+Other counters         keep counting across the restart
+``RESTART_BUSY``       high from the ``CTRL`` write until the restart has been applied
+=====================  ==================================================================
+
+A core reset after a restart commit repeats that commit, restart bit
+included, so the listener again waits for a line 0. The restart adds no port
+and no crossing, since its bit travels in the commit bank.
 
 8 Estimates and unchecked items
 ===============================

@@ -193,21 +193,19 @@ read_modes
 # Placement
 # ============================================================================
 
-# Cells of the start stay where they are, and only new cells are legalized.
+# Cells of the start stay where they are: they are locked from here to the
+# end of the stage, through repair, routing and its finish, so that only new
+# cells are legalized and no step moves a neighbour.
+set start_locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend start_locked $inst
+  }
+}
+
 proc legalize_new {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
 }
 
 # Antenna repair as in the stage scripts, with the start cells held in place
@@ -235,20 +233,8 @@ proc hold_start_cells {flag} {
   }
 }
 
-# The router moves cells beside those it must reach unless they are locked,
-# so the start cells are locked while it runs.
 proc route_detail {report} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
   detailed_route -output_drc $report -verbose 1
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
 }
 
 legalize_new
@@ -315,11 +301,14 @@ proc worst_of_scenes {} {
   return $worst
 }
 
+# A round ends the loop only with some slack in hand, since the next
+# extraction can move a path by tens of picoseconds.
 set eco_rounds [setting_from_env ECO_ROUNDS 3]
+set eco_margin 0.02
 set round 0
 set worst [worst_of_scenes]
 puts [format "eco: worst slack %.3f ns after the patch" $worst]
-while {$round < $eco_rounds && ($round == 0 || $worst < 0.0)} {
+while {$round < $eco_rounds && ($round == 0 || $worst < $eco_margin)} {
   incr round
   if {$round > 1} {
     remove_fillers
@@ -348,6 +337,10 @@ while {$round < $eco_rounds && ($round == 0 || $worst < 0.0)} {
 # ============================================================================
 # Checks
 # ============================================================================
+
+foreach inst $start_locked {
+  $inst setPlacementStatus PLACED
+}
 
 check_placement -verbose
 check_power_grid -net $power_net

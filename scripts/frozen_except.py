@@ -18,7 +18,7 @@ HEADER = """\
 [frozen]
 start  = "{start}"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "gates of the release 1.0 cones that the patch replaced, left without a load and removed, with the antenna diodes on their nets"
+reason = "gates of the release 1.0 cones that the patch replaced, left without a load and removed, and the antenna diodes of their nets, whose names antenna repair may give to new diodes"
 except = [
 {names}
 ]
@@ -26,6 +26,7 @@ except = [
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 FILL = re.compile(r"__(fill|decap)_\d+$")
+DIODE = re.compile(r"^ANTENNA_\d+$")
 
 
 def components(path):
@@ -54,10 +55,16 @@ def main():
 
     start = components(args.start)
     final = components(args.final)
-    removed = sorted(name for name in start if name not in final)
-    moved = sorted(name for name in start if name in final and start[name] != final[name])
+    removed = [name for name in start if name not in final]
+    moved = [name for name in start if name in final and start[name] != final[name]]
+
+    # Antenna repair numbers its diodes afresh, so a new diode can take the
+    # name of one that went with its net. Any other moved cell is an error.
+    reused = [name for name in moved if DIODE.match(name)]
+    moved = [name for name in moved if name not in reused]
     if moved:
         raise SystemExit(f"frozen_except: FAIL, {len(moved)} start cells moved, first {moved[:5]}")
+    removed = sorted(removed + reused)
     if not removed:
         raise SystemExit("frozen_except: FAIL, the ECO removed no cell")
     body = ",\n".join(f'  "{name}"' for name in removed)
