@@ -6,6 +6,7 @@
 import argparse
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -50,6 +51,7 @@ class Cell:
 
 class Netlist:
     def __init__(self, path):
+        self.source = path
         self.cells = {}
         self.inputs = []
         self.outputs = []
@@ -166,6 +168,9 @@ def bus_range(high, low):
 # Cell functions
 # ============================================================================
 
+TEXT_FUNCTIONS = {}
+
+
 def liberty_functions(path, masters):
     text = Path(path).read_text()
     functions = {}
@@ -194,6 +199,7 @@ def liberty_functions(path, masters):
                 text_form = function.group(1).replace("!", " ~").replace("*", "&").replace("+", "|")
                 text_form = re.sub(r"(\w+)'", r"(~\1)", text_form)
                 pins[pin.group(1)] = compile(text_form, name, "eval")
+                TEXT_FUNCTIONS[(name, pin.group(1))] = function.group(1)
         functions[name] = pins
     return functions
 
@@ -201,6 +207,27 @@ def liberty_functions(path, masters):
 # ============================================================================
 # Simulation
 # ============================================================================
+
+# Each word holds blocks of bits drawn at different densities. Sparse and
+# dense blocks make wide comparisons and wide AND and OR terms come true,
+# which evenly drawn bits almost never do, so that two functions that differ
+# only there are told apart.
+DENSITIES = [(1, 1), (1, 4), (1, 6), (2, 2), (2, 4), (2, 6), (1, 2), (2, 1)]
+
+
+def random_word():
+    block = WIDTH // len(DENSITIES)
+    word = 0
+    for index, (kind, count) in enumerate(DENSITIES):
+        bits = random.getrandbits(block)
+        for _ in range(count - 1):
+            if kind == 1:
+                bits &= random.getrandbits(block)
+            else:
+                bits |= random.getrandbits(block)
+        word |= bits << (index * block)
+    return word
+
 
 # Both netlists are evaluated on the same random words, with every register,
 # latch, clock gate and memory output and every input port as a free
@@ -217,7 +244,7 @@ class Evaluation:
 
     def variable(self, key):
         if key not in self.variables:
-            self.variables[key] = random.getrandbits(WIDTH)
+            self.variables[key] = random_word()
         return self.variables[key]
 
     def value(self, net):
@@ -284,6 +311,149 @@ class Evaluation:
                 pins["D"] = ((enable & pins["D"][0]) | ((enable ^ self.mask) & state),)
             result[base] = (cell, pins)
         return result
+
+
+# ============================================================================
+# Proof of matches
+# ============================================================================
+
+# A Liberty function as an SMT-LIB term over the given pin terms
+def smt_term(text, pins):
+    tokens = re.findall(r"\w+|[!&|^()'*+]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            term = f"(not {primary()})"
+        elif token == "(":
+            term = either()
+            take()
+        elif token in ("0", "1"):
+            term = "false" if token == "0" else "true"
+        else:
+            term = pins[token]
+        while peek() == "'":
+            take()
+            term = f"(not {term})"
+        return term
+
+    def both():
+        terms = [primary()]
+        while peek() in ("&", "*") or (peek() not in (None, "|", "+", "^", ")") and peek() != "'"):
+            if peek() in ("&", "*"):
+                take()
+            terms.append(primary())
+        return terms[0] if len(terms) == 1 else f"(and {' '.join(terms)})"
+
+    def exclusive():
+        terms = [both()]
+        while peek() == "^":
+            take()
+            terms.append(both())
+        term = terms[0]
+        for other in terms[1:]:
+            term = f"(xor {term} {other})"
+        return term
+
+    def either():
+        terms = [exclusive()]
+        while peek() in ("|", "+"):
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else f"(or {' '.join(terms)})"
+
+    return either()
+
+
+class Prover:
+    """Proves candidate pairs of nets equal with an SMT solver, anchors and
+    ports taken as shared free variables."""
+
+    def __init__(self, netlists):
+        self.netlists = netlists
+        self.lines = ["(set-option :produce-models false)", "(set-logic QF_UF)"]
+        self.defined = set()
+        self.declared = set()
+
+    def symbol(self, side, net):
+        return "|" + side + ":" + net.replace("|", "_") + "|"
+
+    def free(self, key):
+        name = "|v:" + key.replace("|", "_") + "|"
+        if name not in self.declared:
+            self.declared.add(name)
+            self.lines.append(f"(declare-const {name} Bool)")
+        return name
+
+    def define(self, side, net):
+        netlist = self.netlists[side]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (side, current) in self.defined:
+                stack.pop()
+                continue
+            symbol = self.symbol(side, current)
+            if current in ("1'b0", "1'b1"):
+                body = "false" if current == "1'b0" else "true"
+            elif current in netlist.inputs:
+                body = self.free("port:" + current)
+            elif current not in netlist.driver:
+                body = self.free("open:" + side + ":" + current)
+            else:
+                name, pin, index = netlist.driver[current]
+                cell = netlist.cells[name]
+                if ANCHOR.match(cell.master):
+                    base = anchor_name(name)
+                    if pin == "Q_N":
+                        body = f"(not {self.free(base + ':Q:0')})"
+                    else:
+                        body = self.free(f"{base}:{pin}:{index}")
+                elif cell.master == TIE:
+                    body = "false" if pin == "LO" else "true"
+                else:
+                    inputs = {input_pin: bits[0] for input_pin, bits in cell.pins.items()
+                              if input_pin not in OUTPUT_PINS}
+                    pending = [bit for bit in inputs.values() if (side, bit) not in self.defined]
+                    if pending:
+                        stack.extend(pending)
+                        continue
+                    if cell.master == "$assign":
+                        body = self.symbol(side, inputs["A"])
+                    else:
+                        body = smt_term(TEXT_FUNCTIONS[(cell.master, pin)],
+                                        {input_pin: self.symbol(side, bit) for input_pin, bit in inputs.items()})
+            self.lines.append(f"(define-fun {symbol} () Bool {body})")
+            self.defined.add((side, current))
+            stack.pop()
+
+    def prove(self, pairs, work):
+        checks = []
+        for new_net, layout_net, inverted in pairs:
+            self.define("new", new_net)
+            self.define("layout", layout_net)
+            left = self.symbol("new", new_net)
+            right = self.symbol("layout", layout_net)
+            if inverted:
+                right = f"(not {right})"
+            checks.append(f"(push 1)(assert (not (= {left} {right})))(check-sat)(pop 1)")
+        script = Path(work)
+        script.write_text("\n".join(self.lines + ["(set-option :timeout 5000)"] + checks) + "\n")
+        result = subprocess.run(["z3", "-smt2", str(script)], capture_output=True, text=True)
+        answers = result.stdout.split()
+        if len(answers) != len(pairs):
+            raise SystemExit(f"eco_patch: FAIL, the solver answered {len(answers)} of {len(pairs)} checks: "
+                             f"{result.stderr.strip()[:200]}")
+        return [answer == "unsat" for answer in answers]
 
 
 # ============================================================================
@@ -364,6 +534,7 @@ class Patch:
                 for pin, bits in cell.pins.items():
                     self.ties.setdefault(pin, bits[0])
         self.resolved = {}
+        self.proven = {}
         self.cells = []
         self.connects = []
         self.new_anchor_nets = {}
@@ -406,22 +577,57 @@ class Patch:
             return (weak, abs(spot[0] - near[0]) + abs(spot[1] - near[1]), candidate)
         return min(leaves, key=rank)
 
+    # Layout nets that simulation finds equal to a net of the new netlist,
+    # or to its complement, each still to be proved
+    def candidates(self, net):
+        value = self.new_values.value(net)
+        if value == 0:
+            return [("1'b0", False)]
+        if value == self.mask:
+            return [("1'b1", False)]
+        direct = sorted(self.by_value.get(value, []))[:6]
+        inverted = sorted(self.by_value.get(value ^ self.mask, []))[:3]
+        return [(candidate, False) for candidate in direct] + [(candidate, True) for candidate in inverted]
+
+    def prove_cones(self, nets, prover, work):
+        pairs = []
+        seen = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for candidate, inverted in self.candidates(net):
+                pairs.append((net, candidate, inverted))
+            driver = self.new.driver.get(net)
+            if driver and not ANCHOR.match(self.new.cells[driver[0]].master):
+                cell = self.new.cells[driver[0]]
+                stack += [bits[0] for pin, bits in cell.pins.items() if pin not in OUTPUT_PINS]
+        verdicts = prover.prove(pairs, work)
+        for (net, candidate, inverted), equal in zip(pairs, verdicts):
+            if equal:
+                self.proven.setdefault(net, []).append((candidate, inverted))
+        return len(pairs), sum(verdicts)
+
     def resolve(self, net, near):
         if net in self.resolved:
             return self.resolved[net]
-        value = self.new_values.value(net)
         driver = self.new.driver.get(net)
+        proven = self.proven.get(net, [])
+        direct = [candidate for candidate, inverted in proven if not inverted]
+        inverted = [candidate for candidate, inverted in proven if inverted]
         if driver and ANCHOR.match(self.new.cells[driver[0]].master) \
                 and anchor_name(driver[0]) in self.new_anchor_nets:
             result = self.new_anchor_nets[anchor_name(driver[0])]
-        elif value == 0:
+        elif direct == ["1'b0"]:
             result = self.ties["LO"]
-        elif value == self.mask:
+        elif direct == ["1'b1"]:
             result = self.ties["HI"]
-        elif self.by_value.get(value):
-            result = self.nearest(self.by_value[value], near)
-        elif self.by_value.get(value ^ self.mask):
-            source = self.nearest(self.by_value[value ^ self.mask], near)
+        elif direct:
+            result = self.nearest(direct, near)
+        elif inverted:
+            source = self.nearest(inverted, near)
             self.inverters += 1
             result = f"eco_net_inv_{self.inverters}"
             self.cells.append((f"eco_inv_{self.inverters}", INVERTER, near,
@@ -455,6 +661,54 @@ def scan_master(master):
     return master.replace(CELL_PREFIX, CELL_PREFIX + "s", 1)
 
 
+def verilog_net(netlist, name):
+    if name.startswith("1'b"):
+        return name
+    base = name.split("[")[0]
+    if base in netlist.buses and name.endswith("]") and "[" in name and name.count("[") == 1:
+        return name
+    if re.fullmatch(r"[A-Za-z_]\w*", name):
+        return name
+    return "\\" + name + " "
+
+
+# The layout netlist with the patch applied, for a quick simulation before
+# the patch is placed. Gates that lose their loads stay, since they change
+# no output.
+def write_patched(layout, patch, created, scan_links, path):
+    text = Path(layout.source).read_text()
+    header = text[:text.index(";", text.index("module")) + 1]
+    declarations = []
+    for line in text.splitlines():
+        if re.match(r"\s*(input|output|inout|wire)\b", line):
+            declarations.append(line)
+    connections = {name: {pin: list(bits) for pin, bits in cell.pins.items()}
+                   for name, cell in layout.cells.items() if cell.master != "$assign"}
+    masters = {name: cell.master for name, cell in layout.cells.items() if cell.master != "$assign"}
+    new_nets = set()
+    for name, master, near, pins in patch.cells + created:
+        masters[name] = master
+        connections[name] = {pin: [net] for pin, net in pins.items()}
+        new_nets.update(pins.values())
+    for instance, pin, net in patch.connects + scan_links:
+        connections[instance][pin] = [net]
+    lines = [header] + declarations
+    for net in sorted(new_nets):
+        if net not in layout.driver and net not in layout.loads and net not in layout.inputs:
+            lines.append(f"  wire {verilog_net(layout, net)};")
+    for name, cell in layout.cells.items():
+        if cell.master == "$assign":
+            lines.append(f"  assign {verilog_net(layout, cell.pins['X'][0])} = {verilog_net(layout, cell.pins['A'][0])};")
+    for name in connections:
+        pins = []
+        for pin, bits in connections[name].items():
+            nets = [verilog_net(layout, bit) for bit in bits]
+            pins.append(f".{pin}({nets[0] if len(nets) == 1 else '{' + ', '.join(nets) + '}'})")
+        lines.append(f"  {masters[name]} {verilog_net(layout, name)} ({', '.join(pins)});")
+    lines.append("endmodule")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def tcl_name(name):
     return "{" + name + "}"
 
@@ -469,6 +723,7 @@ def main():
     parser.add_argument("--tcl", required=True, help="patch commands written here")
     parser.add_argument("--chains-out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--verilog", help="the layout netlist with the patch applied")
     args = parser.parse_args()
 
     random.seed(SEED)
@@ -548,6 +803,23 @@ def main():
         return (sum(spot[0] for spot in spots) // len(spots), sum(spot[1] for spot in spots) // len(spots))
 
     spot_of = {name: estimate(name) for name in added}
+
+    # every net that the patch may need, proved against its candidates
+    wanted = []
+    for name in changed:
+        layout_cell = layout.cells[layout_flops[name]]
+        cell = new_anchors[name][0]
+        for pin, bits in cell.pins.items():
+            if pin in OUTPUT_PINS or pin in SCAN_PINS or len(bits) != 1:
+                continue
+            current = layout_cell.pins.get(pin)
+            if current and layout_values.value(current[0]) != new_values.value(bits[0]):
+                wanted.append(bits[0])
+    for name in added:
+        cell = new_anchors[name][0]
+        wanted += [bits[0] for pin, bits in cell.pins.items() if pin not in OUTPUT_PINS and pin != "CLK"]
+    prover = Prover({"new": new, "layout": layout})
+    checked, equal = patch.prove_cones(wanted, prover, Path(args.tcl).with_suffix(".smt2"))
 
     rewired = []
     for name in changed:
@@ -658,6 +930,8 @@ def main():
         lines.append(f"eco_connect {tcl_name(instance)} {pin} {tcl_name(net)}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
     write_chains(chains, args.chains_out)
+    if args.verilog:
+        write_patched(layout, patch, created, scan_links, args.verilog)
 
     lengths = [sum(1 for entry in chain["entries"] if entry[0] == "flop") for chain in chains]
     report = [
@@ -665,6 +939,7 @@ def main():
         f"registers and gates changed  {len(changed)}",
         f"registers added              {len(added)}",
         f"pins rewired                 {len(rewired)}",
+        f"matches proved               {equal} of {checked}",
         f"logic cells added            {len(patch.cells)}",
         f"inverters added              {patch.inverters}",
         f"scan chain lengths           {' '.join(str(length) for length in lengths)}",
@@ -673,7 +948,7 @@ def main():
         "changed: " + " ".join(changed),
     ]
     Path(args.report).write_text("\n".join(report) + "\n")
-    print("\n".join(report[:7]))
+    print("\n".join(report[:8]))
 
 
 if __name__ == "__main__":
