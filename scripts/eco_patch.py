@@ -15,6 +15,7 @@ sys.setrecursionlimit(200000)
 
 WIDTH = 8192
 SEED = 1
+WEAK_LEAF_DBU = 100000
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bdh][0-9a-fA-FxXzZ_]+|\d+|[=(){},.;:\[\]]")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "LO", "HI", "SUM", "COUT", "dout0", "dout1"}
@@ -462,7 +463,7 @@ class Prover:
 
 def placements(path):
     where = {}
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     inside = False
     for line in Path(path).read_text().splitlines():
         if line.startswith("COMPONENTS"):
@@ -473,6 +474,8 @@ def placements(path):
             match = pattern.match(line)
             if match:
                 where[match.group(1).replace("\\", "")] = (int(match.group(3)), int(match.group(4)))
+    if not where:
+        raise SystemExit(f"eco_patch: FAIL, no placed component in {path}")
     return where
 
 
@@ -560,8 +563,9 @@ class Patch:
     # a layout net equal to the new netlist's net, made from new cells where
     # the layout has none
     # A clock pin joins a leaf of the tree, a net that already clocks
-    # flip-flops, and takes the nearest leaf buffer of full strength, so that
-    # its insertion delay stays with its neighbours'.
+    # flip-flops, and takes the nearest leaf buffer, so that its insertion
+    # delay stays with its neighbours'. A weak buffer counts as 100 um
+    # further away.
     def clock_leaf(self, net, near):
         value = self.new_values.value(net)
         leaves = [candidate for candidate in self.by_value.get(value, [])
@@ -574,7 +578,7 @@ class Patch:
             driver = self.layout.cells[self.layout.driver[candidate][0]]
             weak = not re.search(r"_(4|8|12|16)$", driver.master)
             spot = self.location(driver.name)
-            return (weak, abs(spot[0] - near[0]) + abs(spot[1] - near[1]), candidate)
+            return (abs(spot[0] - near[0]) + abs(spot[1] - near[1]) + (WEAK_LEAF_DBU if weak else 0), candidate)
         return min(leaves, key=rank)
 
     # Layout nets that simulation finds equal to a net of the new netlist,
