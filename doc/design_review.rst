@@ -122,3 +122,53 @@ R11   Frames of 4 to 7 lines never back-pressure   low       The talker sends no
 R12   The FIFO figure did not follow from its      low       The wait is given as max(0, d - 2,550)      none, a document change       closed
       condition                                              cycles (specification 4.3)
 ====  ===========================================  ========  ==========================================  ============================  ========
+
+5 Release 1.1 review
+====================
+
+The stream restart of release 1.1 was read against the requirements and the
+plan before its RTL was written, and once more in an independent read that
+had only the requirements, the plan and the change as specified. Both reads
+hunted faults in ordinary operation, at the limits and mode changes, and
+against the budgets. The findings and their outcome are listed
+below. Findings 11 to 14 came from the first read and were folded into the
+plan. Findings 15 to 19 came from the second read.
+
+====  ===========================================  ========  ==========================================  ============================  ========
+No.   Failing case                                 Severity  Change                                      Covered by                    State
+====  ===========================================  ========  ==========================================  ============================  ========
+11    A restart in mid-line under ``pix_ready``    high      The bank of a line released before the      ``+test=restart``, mid-line   closed
+      backpressure gives the line's bank to the              restart stays with the inverse transform    and backpressure steps
+      decoder, so the rest of the line carries               until its last pair is taken
+      new coefficients
+12    A new talker at line 300 of 1,080 opens a    medium    Until line 0 opens a slot, fragments of     ``+test=restart``, model      closed
+      slot, so lines 0 to 299 go out as zeros and            other lines are dropped as stale            case and mid-frame join
+      the stream waits about 292,000 cycles
+13    The line before the restart and the new      medium    The line before a restart is never paired   ``+test=restart``, model      closed
+      line 0 seed the period, so lines 1 to 3 are            with line 0                                 case and longer period
+      replaced and sent late
+14    A restart in the cycle after an old line 0   low       The restart clears both slots whatever      ``+test=restart``, slot       closed
+      opens a slot is ignored by the rule for a              opens in its cycle or the cycle before      sweep
+      free meeting an open
+15    A restart cuts line 0's first fragment, a    medium    Only a fragment of line 0 at offset 0 with  model tests,                  closed
+      later fragment of line 0 opens a slot that             its timestamp ends the wait, so the stream  ``+test=restart``, stopped
+      never completes, line 0 goes out as zeros              starts at the next frame                    talker
+      and about 11 lines go out late
+16    The ECO method has no mapping from new       medium    The patch keeps every 1.0 cell whose        sign-off ``frozen`` and       closed
+      cells to old ones, so unchanged cells and              function is unchanged, replaces only the    ``goals``
+      the size of the change are undefined                   cones of changed registers, and the frozen
+                                                             table lists the cells it removed
+17    New flops get no clock tree or lockup        low       New flops join a leaf of their own clock    sign-off ``clocks`` and       closed
+      latch, so skew, hold and chain domains are             that clocks flip-flops and follow a flop    ``slack``, scan shift run
+      left to chance                                         of that clock in its chain
+18    In frames of 8 lines a restart empties both  low       The interface's lead rule counts the        none, a document change       closed
+      banks, so the talker's lead rule stated for            restart with the core reset
+      the core reset alone misleads
+19    A timestamp of the old stream in flight at   low       Timestamps passed from cycle R - 2 on are   ``+test=restart``, mid-frame  closed
+      the restart, and ``PERIOD`` read just after            discarded, and ``PERIOD`` reads 0 from the  join
+      ``RESTART_BUSY`` falls, are not defined                second snapshot after the fall
+====  ===========================================  ========  ==========================================  ============================  ========
+
+With the restart, finding R5 of section 4 is closed at its cause: a commit
+with ``CTRL.RESTART`` flushes the old stream, and a commit without it behaves
+as in release 1.0 (``+test=restart``, plain commit).
