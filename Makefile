@@ -297,20 +297,22 @@ RELEASE_FLOW := $(BUILD)/flow
 ECO_SRC      := $(ECO)/src
 ECO_SYNTH    := $(ECO)/synth
 ECO_FLOW     := $(ECO)/flow
-ECO_PATCH    := eco/restart.patch
+ECO_RTL_PATCH := eco/restart_rtl.patch
+ECO_TB_PATCH  := eco/restart_tb.patch
 ECO_SIGNOFF  := signoff run signoff/vdec_eco.toml
 ECO_OUT      := $(BUILD)/signoff/vdec_eco
 ECO_SDC      := SDC_FUNC=$(abspath $(ECO_SRC)/constraints/vdec_func.sdc) \
                 SDC_SHIFT=$(abspath $(ECO_SRC)/constraints/vdec_shift.sdc)
 BENCH_SOURCES := $(wildcard tb/*.sv tb/*.f tb/models/*.v)
 
-$(eval $(call content_stamp,$(STAMP)/eco_src,$(ECO_PATCH) $(RTL_SKY130) $(wildcard rtl/ihp/*.sv) $(BENCH_SOURCES) $(SDC)))
+$(eval $(call content_stamp,$(STAMP)/eco_src,$(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(RTL_SKY130) $(wildcard rtl/ihp/*.sv) $(BENCH_SOURCES) $(SDC)))
 
 $(ECO_SRC)/applied: $(STAMP)/eco_src
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb constraints $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_RTL_PATCH)
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_TB_PATCH)
 	@touch $@
 
 eco-src: $(ECO_SRC)/applied
@@ -322,7 +324,7 @@ $(ECO)/synth_ref/vdec.v: $(BUILD)/synth/vdec.v $(SYNTH_ECO)
 	  > $(ECO)/synth_ref.log 2>&1 || { tail -40 $(ECO)/synth_ref.log; exit 1; }
 	cmp $@ $(BUILD)/synth/vdec.v
 
-$(eval $(call content_stamp,$(STAMP)/eco_synth,$(ECO_PATCH) $(RTL_SKY130) $(SYNTH_ECO) $(SDC)))
+$(eval $(call content_stamp,$(STAMP)/eco_synth,$(ECO_RTL_PATCH) $(RTL_SKY130) $(SYNTH_ECO) $(SDC)))
 
 $(ECO_SYNTH)/vdec.v: $(STAMP)/eco_synth $(ECO_SRC)/applied $(ECO)/synth_ref/vdec.v
 	$(SYNTHESIS) $(SYNTH_ECO) sky130 $(ECO_SYNTH) $(ECO_SRC) $(LANES) $(ECO_SYNTH)/choices.txt \
@@ -341,7 +343,11 @@ eco-synth-ihp: $(ECO)/synth_ihp/vdec.v
 # patch commands from the new netlist against the routed 1.0 netlist
 LIB_SS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-$(ECO_FLOW)/patch/patch.tcl: $(ECO_SYNTH)/vdec.v $(RELEASE_FLOW)/11_eco/vdec.odb scripts/eco_patch.py
+# The proofs take minutes, so the patch is made again only when the content
+# of its inputs changes.
+$(eval $(call content_stamp,$(ECO_FLOW)/stamps/patch,$(ECO_SYNTH)/vdec.v scripts/eco_patch.py $(RELEASE_FLOW)/final/vdec.v $(RELEASE_FLOW)/final/vdec.def))
+
+$(ECO_FLOW)/patch/patch.tcl: $(ECO_FLOW)/stamps/patch $(RELEASE_FLOW)/11_eco/vdec.odb
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_patch.py --netlist $(ECO_SYNTH)/vdec.v --layout $(RELEASE_FLOW)/final/vdec.v \
 	  --def $(RELEASE_FLOW)/final/vdec.def --chains $(RELEASE_FLOW)/6_scan_stitch.chains --liberty $(LIB_SS) \

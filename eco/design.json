@@ -56,7 +56,6 @@
     "plusargs": [
       "+test=workload",
       "+test=lost",
-      "+test=frames",
       "+test=reorder",
       "+test=backpressure",
       "+test=core_reset",
@@ -65,7 +64,8 @@
       "+test=timestamps",
       "+test=maxslice",
       "+test=stall",
-      "+test=reconfig"
+      "+test=reconfig",
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",

@@ -538,6 +538,7 @@ class Patch:
                     self.ties.setdefault(pin, bits[0])
         self.resolved = {}
         self.proven = {}
+        self.branches = {}
         self.cells = []
         self.connects = []
         self.new_anchor_nets = {}
@@ -613,6 +614,21 @@ class Patch:
             if equal:
                 self.proven.setdefault(net, []).append((candidate, inverted))
         return len(pairs), sum(verdicts)
+
+    # New flops get a buffer of their own beside them, a copy of the nearest
+    # leaf buffer on that buffer's input, so that they sit at the depth and
+    # insertion delay of the leaf and load no existing leaf.
+    def clock_branch(self, net, near):
+        leaf = self.clock_leaf(net, near)
+        buffer = self.layout.cells[self.layout.driver[leaf][0]]
+        parent = buffer.pins["A"][0]
+        key = (parent, buffer.master)
+        if key not in self.branches:
+            index = len(self.branches) + 1
+            output = f"eco_clock_{index}"
+            self.cells.append((f"eco_clock_buffer_{index}", buffer.master, near, {"A": parent, "X": output}))
+            self.branches[key] = output
+        return self.branches[key]
 
     def resolve(self, net, near):
         if net in self.resolved:
@@ -759,9 +775,29 @@ def main():
                      if name not in new_anchors and not name.startswith("scan_lockup_"))
     if removed:
         raise SystemExit(f"eco_patch: FAIL, registers removed, which the patch does not handle: {removed[:10]}")
+    # Equal words do not prove a kept pin: a function that differs only when
+    # a wide comparison comes true looks equal. Every pin that simulation
+    # finds unchanged is proved, and one that is not proved counts as changed.
+    kept = []
+    for name, (cell, pins) in new_anchors.items():
+        if name not in layout_anchors:
+            continue
+        layout_cell = layout.cells[layout_anchors[name][0].name]
+        for pin, bits in cell.pins.items():
+            if pin in OUTPUT_PINS or pin in SCAN_PINS or len(bits) != 1:
+                continue
+            current = layout_cell.pins.get(pin)
+            if current and len(current) == 1 and layout_values.value(current[0]) == new_values.value(bits[0]):
+                kept.append((name, pin, bits[0], current[0]))
+    prover = Prover({"new": new, "layout": layout})
+    verdicts = prover.prove([(new_net, layout_net, False) for _, _, new_net, layout_net in kept],
+                            Path(args.tcl).with_suffix(".kept.smt2"))
+    unproved = {(name, pin) for (name, pin, _, _), equal in zip(kept, verdicts) if not equal}
+
     changed = []
     for name, (cell, pins) in new_anchors.items():
-        if name in layout_anchors and layout_anchors[name][1] != pins:
+        if name in layout_anchors and (layout_anchors[name][1] != pins
+                                       or any((name, pin) in unproved for pin in pins)):
             layout_cell = layout_anchors[name][0]
             if scan_master(cell.master).rsplit("_", 1)[0] != layout_cell.master.rsplit("_", 1)[0]:
                 raise SystemExit(f"eco_patch: FAIL, {name} changes from {layout_cell.master} to {cell.master}")
@@ -817,12 +853,12 @@ def main():
             if pin in OUTPUT_PINS or pin in SCAN_PINS or len(bits) != 1:
                 continue
             current = layout_cell.pins.get(pin)
-            if current and layout_values.value(current[0]) != new_values.value(bits[0]):
+            if current and (layout_values.value(current[0]) != new_values.value(bits[0])
+                            or (name, pin) in unproved):
                 wanted.append(bits[0])
     for name in added:
         cell = new_anchors[name][0]
         wanted += [bits[0] for pin, bits in cell.pins.items() if pin not in OUTPUT_PINS and pin != "CLK"]
-    prover = Prover({"new": new, "layout": layout})
     checked, equal = patch.prove_cones(wanted, prover, Path(args.tcl).with_suffix(".smt2"))
 
     rewired = []
@@ -836,8 +872,8 @@ def main():
             current = layout_cell.pins.get(pin)
             if len(bits) != 1 or not current or len(current) != 1:
                 raise SystemExit(f"eco_patch: FAIL, bus pin {name}/{pin}")
-            # a pin whose net already carries the new function keeps it
-            if layout_values.value(current[0]) == new_values.value(bits[0]):
+            # a pin whose net is proved to carry the new function keeps it
+            if layout_values.value(current[0]) == new_values.value(bits[0]) and (name, pin) not in unproved:
                 continue
             target = patch.resolve(bits[0], near)
             if target != current[0]:
@@ -854,7 +890,7 @@ def main():
             if pin in OUTPUT_PINS:
                 pins[pin] = bits[0]
             elif pin == "CLK":
-                pins[pin] = patch.clock_leaf(bits[0], near)
+                pins[pin] = patch.clock_branch(bits[0], near)
             else:
                 pins[pin] = patch.resolve(bits[0], near)
         created.append((cell.name, master, near, pins))
@@ -866,8 +902,14 @@ def main():
         for entry in chain["entries"]:
             if entry[0] == "flop":
                 clock_of[entry[1]] = (chain_index, entry[2])
+    def clock_value_of(net):
+        for (parent, _), output in patch.branches.items():
+            if output == net:
+                return layout_values.value(parent)
+        return layout_values.value(net)
+
     def clock_chains(pins):
-        clock_value = layout_values.value(pins["CLK"])
+        clock_value = clock_value_of(pins["CLK"])
         return {clock_of[flop][0] for flop in clock_of
                 if flop in layout.cells and layout_values.value(layout.cells[flop].pins["CLK"][0]) == clock_value}
 
@@ -876,7 +918,7 @@ def main():
     scan_links = []
     taken = set()
     for name, master, near, pins in sorted(created, key=lambda item: (len(clock_chains(item[3])), item[0])):
-        clock_value = layout_values.value(pins["CLK"])
+        clock_value = clock_value_of(pins["CLK"])
         lengths = [sum(1 for entry in chain["entries"] if entry[0] == "flop") for chain in chains]
         candidates = []
         for flop_name, (chain_index, clock) in clock_of.items():
@@ -943,8 +985,10 @@ def main():
         f"registers and gates changed  {len(changed)}",
         f"registers added              {len(added)}",
         f"pins rewired                 {len(rewired)}",
+        f"kept pins proved             {len(kept) - len(unproved)} of {len(kept)}",
         f"matches proved               {equal} of {checked}",
-        f"logic cells added            {len(patch.cells)}",
+        f"logic cells added            {len(patch.cells) - len(patch.branches)}",
+        f"clock buffers added          {len(patch.branches)}",
         f"inverters added              {patch.inverters}",
         f"scan chain lengths           {' '.join(str(length) for length in lengths)}",
         "",
@@ -952,7 +996,7 @@ def main():
         "changed: " + " ".join(changed),
     ]
     Path(args.report).write_text("\n".join(report) + "\n")
-    print("\n".join(report[:8]))
+    print("\n".join(report[:10]))
 
 
 if __name__ == "__main__":

@@ -18,7 +18,7 @@ HEADER = """\
 [frozen]
 start  = "{start}"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "gates of the release 1.0 cones that the patch replaced, left without a load and removed, and the antenna diodes of their nets, whose names antenna repair may give to new diodes"
+reason = "gates of the release 1.0 cones that the patch replaced, left without a load and removed, with the antenna diodes of their nets"
 except = [
 {names}
 ]
@@ -59,12 +59,12 @@ def main():
     moved = [name for name in start if name in final and start[name] != final[name]]
 
     # Antenna repair numbers its diodes afresh, so a new diode can take the
-    # name of one that went with its net. Any other moved cell is an error.
-    reused = [name for name in moved if DIODE.match(name)]
-    moved = [name for name in moved if name not in reused]
+    # name of one that went with its net. The frozen check does not count
+    # such a diode, and any other moved cell is an error.
+    moved = [name for name in moved if not DIODE.match(name)]
     if moved:
         raise SystemExit(f"frozen_except: FAIL, {len(moved)} start cells moved, first {moved[:5]}")
-    removed = sorted(removed + reused)
+    removed = sorted(removed)
     if not removed:
         raise SystemExit("frozen_except: FAIL, the ECO removed no cell")
     body = ",\n".join(f'  "{name}"' for name in removed)

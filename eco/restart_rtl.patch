@@ -1,6 +1,6 @@
 diff -ruN a/constraints/vdec_func.sdc b/constraints/vdec_func.sdc
---- a/constraints/vdec_func.sdc	2026-12-22 21:10:06.409653441 +0000
-+++ b/constraints/vdec_func.sdc	2026-12-22 21:10:06.419199095 +0000
+--- a/constraints/vdec_func.sdc
++++ b/constraints/vdec_func.sdc
 @@ -127,6 +127,7 @@
    u_regs.commit_lead_limit*
    u_regs.commit_window*
@@ -10,8 +10,8 @@ diff -ruN a/constraints/vdec_func.sdc b/constraints/vdec_func.sdc
  set_max_delay 13.333 -ignore_clock_latency -from $commit_bank -to [get_clocks core_clk]
  set_false_path -hold -from $commit_bank -to [get_clocks core_clk]
 diff -ruN a/rtl/vdec.sv b/rtl/vdec.sv
---- a/rtl/vdec.sv	2026-12-22 21:10:06.407863293 +0000
-+++ b/rtl/vdec.sv	2026-12-22 21:10:06.418248512 +0000
+--- a/rtl/vdec.sv
++++ b/rtl/vdec.sv
 @@ -77,6 +77,7 @@
    logic [31:0]      cfg_lead_limit;
    logic [23:0]      cfg_window;
@@ -45,8 +45,8 @@ diff -ruN a/rtl/vdec.sv b/rtl/vdec.sv
      .ev_foreign       (ev_foreign),
      .ev_stale         (ev_stale),
 diff -ruN a/rtl/vdec_listener.sv b/rtl/vdec_listener.sv
---- a/rtl/vdec_listener.sv	2026-12-22 21:10:06.409061244 +0000
-+++ b/rtl/vdec_listener.sv	2026-12-22 21:10:06.418758543 +0000
+--- a/rtl/vdec_listener.sv
++++ b/rtl/vdec_listener.sv
 @@ -18,6 +18,7 @@
    input  logic             cfg_valid,
    input  logic [63:0]      cfg_stream_id,
@@ -164,8 +164,8 @@ diff -ruN a/rtl/vdec_listener.sv b/rtl/vdec_listener.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 diff -ruN a/rtl/vdec_pacer.sv b/rtl/vdec_pacer.sv
---- a/rtl/vdec_pacer.sv	2026-12-22 21:10:06.409136432 +0000
-+++ b/rtl/vdec_pacer.sv	2026-12-22 21:10:06.419030607 +0000
+--- a/rtl/vdec_pacer.sv
++++ b/rtl/vdec_pacer.sv
 @@ -16,6 +16,7 @@
    input  logic [31:0]      cfg_pres_offset,
    input  logic [31:0]      cfg_lead_limit,
@@ -389,8 +389,8 @@ diff -ruN a/rtl/vdec_pacer.sv b/rtl/vdec_pacer.sv
        if (candidate_replace) begin
          replace_time <= ts_time[candidate_source];
 diff -ruN a/rtl/vdec_regs.sv b/rtl/vdec_regs.sv
---- a/rtl/vdec_regs.sv	2026-12-22 21:10:06.409213975 +0000
-+++ b/rtl/vdec_regs.sv	2026-12-22 21:10:06.418831073 +0000
+--- a/rtl/vdec_regs.sv
++++ b/rtl/vdec_regs.sv
 @@ -33,6 +33,7 @@
    output logic [31:0]     cfg_lead_limit,
    output logic [23:0]     cfg_window,
