@@ -375,6 +375,9 @@ def smt_term(text, pins):
     return either()
 
 
+# Each check gets a fixed amount of the solver's work, not of time, so that
+# the patch is the same on every run. A check that runs out counts as not
+# proved.
 class Prover:
     """Proves candidate pairs of nets equal with an SMT solver, anchors and
     ports taken as shared free variables."""
@@ -448,7 +451,7 @@ class Prover:
                 right = f"(not {right})"
             checks.append(f"(push 1)(assert (not (= {left} {right})))(check-sat)(pop 1)")
         script = Path(work)
-        script.write_text("\n".join(self.lines + ["(set-option :timeout 5000)"] + checks) + "\n")
+        script.write_text("\n".join(self.lines + ["(set-option :rlimit 3000000)"] + checks) + "\n")
         result = subprocess.run(["z3", "-smt2", str(script)], capture_output=True, text=True)
         answers = result.stdout.split()
         if len(answers) != len(pairs):
@@ -539,6 +542,7 @@ class Patch:
         self.resolved = {}
         self.proven = {}
         self.branches = {}
+        self.copied = set()
         self.cells = []
         self.connects = []
         self.new_anchor_nets = {}
@@ -661,6 +665,10 @@ class Patch:
                 raise SystemExit(f"eco_patch: FAIL, anchor {name} of the new netlist is not in the layout")
             result = "eco_net_" + re.sub(r"\W", "_", net)
             self.resolved[net] = result
+            # a cell with two outputs (a full adder) is copied once
+            if name in self.copied:
+                return result
+            self.copied.add(name)
             pins = {}
             for input_pin, bits in cell.pins.items():
                 if input_pin in OUTPUT_PINS:
