@@ -802,10 +802,20 @@ def main():
                             Path(args.tcl).with_suffix(".kept.smt2"))
     unproved = {(name, pin) for (name, pin, _, _), equal in zip(kept, verdicts) if not equal}
 
+    # A register is changed when any input pin differs, its load enable
+    # included, even where the next state looks the same on the words.
+    def pin_differs(name, pin, bits):
+        current = layout.cells[layout_anchors[name][0].name].pins.get(pin)
+        if not current or len(current) != len(bits):
+            return True
+        return any(layout_values.value(old) != new_values.value(bit) for old, bit in zip(current, bits))
+
     changed = []
     for name, (cell, pins) in new_anchors.items():
         if name in layout_anchors and (layout_anchors[name][1] != pins
-                                       or any((name, pin) in unproved for pin in pins)):
+                                       or any((name, pin) in unproved for pin in cell.pins)
+                                       or any(pin_differs(name, pin, bits) for pin, bits in cell.pins.items()
+                                              if pin not in OUTPUT_PINS and pin not in SCAN_PINS)):
             layout_cell = layout_anchors[name][0]
             if scan_master(cell.master).rsplit("_", 1)[0] != layout_cell.master.rsplit("_", 1)[0]:
                 raise SystemExit(f"eco_patch: FAIL, {name} changes from {layout_cell.master} to {cell.master}")
