@@ -15,57 +15,72 @@ again. The patched copy of the RTL is synthesized with the operator choices
 of the released netlist (``synthesize -like``), which the released RTL
 rebuilds byte for byte. The two netlists still differ in most of their gates,
 because synthesis maps the whole flat design afresh, so no structural
-comparison can find the change. ``scripts/eco_patch.py`` therefore compares
-functions. It evaluates the new netlist and the routed 1.0 netlist on 8,192
-shared random words, with every register, clock gate, memory output and
-input port as a free variable, and takes a register as changed when its next
-state differs. For each changed input pin it takes a net of the routed
-netlist that carries the new function, or its complement through one
+comparison can find the change, and ``scripts/eco_patch.py`` compares
+functions instead.
+
+The script evaluates the new netlist and the routed 1.0 netlist on 8,192
+shared random words, drawn at several densities, with every register, clock
+gate, memory output and input port as a free variable. Every register pin
+that the words find unchanged is then proved unchanged with an SMT solver,
+and a register counts as changed when a pin's words differ or its proof
+fails. For each changed pin the patch takes a net of the routed netlist that
+the solver proves to carry the new function, or its complement through one
 inverter, and copies gates from the new netlist only where no such net
-exists. A pin whose net already carries the new function keeps it. The
-sign-off equivalence check then proves the patched layout against the new
-netlist.
+exists. Each proof gets a fixed amount of the solver's work, so the patch
+repeats exactly (two runs gave the same commands byte for byte), and a proof
+that runs out counts as failed. The sign-off equivalence check then proves
+the patched layout against the new netlist.
 
-The patch of the run that stands (restart-7) is listed below.
+The patch of the run that stands (restart-11) is listed below.
 
-=====================================  ========
+=====================================  ===========================
 Figure                                 Value
-=====================================  ========
+=====================================  ===========================
 Registers and clock gates compared     5,906
-Changed (next state or enable)         710
+Changed (next state or enable)         772
 Registers added                        8
-Pins rewired                           774
-Logic cells copied                     785
-Inverters added                        104
-Start cells left without a load        751
+Pins rewired                           836
+Kept pins proved                       15,988 of 16,063
+Matches proved                         5,545 of 5,848
+Gates copied                           1,080
+Inverters added                        138
+Clock buffers added                    6
+Start cells left without a load        908
 Scan chain lengths                     1,465, 1,465, 1,466, 1,466
-=====================================  ========
+=====================================  ===========================
 
-Most of the 710 changed registers are not changed in their data. Their load
-enable now holds off in the restart cycle (the slot and arrival registers
-that a fragment's decision loads, the candidate and prediction registers of
-the pacer, and the banks' timestamps), so their next state differs while
-the data gates stay. The eight new flops are scan flops of the twin that
-the release uses. Each follows the nearest flop of its own clock in the
-shortest chain that holds such a flop, so no lockup latch is added and the
-chains stay within one flop of each other. The three fabric flops join
-chain 3, the only chain with fabric flops. Each new flop is clocked from the
-nearest full-strength leaf buffer of its own clock that already clocks
-flip-flops.
+Most changed registers are not changed in their data. Their load enable now
+holds off in the restart cycle (the slot and arrival registers that a
+fragment's decision loads, the candidate and prediction registers of the
+pacer, and the banks' timestamps), so their next state differs while the
+data gates stay. The proofs added 64 registers to those that the random
+words found changed. Some differ only where random words almost never tell
+them apart, and the rest count as changed because their proof ran out of
+work. Their cones are copied whole. The eight new flops
+are scan flops of the twin that the release uses. Each follows the nearest
+flop of its own clock in the shortest chain that holds such a flop, so no
+lockup latch is added and the chains stay within one flop of each other. The
+three fabric flops join chain 3, the only chain with fabric flops. Each new
+flop gets a clock buffer of its own, a copy of the nearest leaf buffer of its
+clock on that buffer's input, so it sits at the depth of the leaves around
+it.
 
 The stage ``flow/eco_restart.tcl`` starts from the 1.0 database, applies the
-patch, removes the gates left without a load, legalizes the new cells, and
-routes and extracts the patch. It then repairs on extracted parasitics in
-rounds, each routed, finished and extracted, until setup and hold have 20 ps
-in hand. Every start cell is locked from the patch to the end of the stage
-and is never resized, so only new cells are placed.
+patch, removes the gates left without a load, and reads the constraints
+again. It legalizes the new cells, routes and extracts the patch, then
+repairs on extracted parasitics in rounds, each routed, finished and
+extracted, until setup and hold have 20 ps in hand. Every start cell is
+locked from the patch to the end of the stage and is never resized, so only
+new cells are placed.
 
 2 Runs
 ======
 
-The first six runs each failed in a way that changed the stage. Figures are
-at ss in functional mode for setup and at ff for hold, after the last
-extraction of each run.
+Each run below but the last failed in a way that changed the patch or the
+stage. Setup is at ss in functional mode and hold at ff, after the last
+extraction of each run. Changed counts the cells that the stage reports new,
+resized or moved, and Frozen the start cells that the frozen check sees
+removed or moved.
 
 ===========  ==========  ==========  ========  ==========  ===============================================
 Run          Setup (ns)  Hold (ns)   Changed   Frozen      Failure
@@ -81,12 +96,14 @@ restart-4    -0.020      +0.151      1,209     770         slack judged before t
 restart-5    +0.799      +0.151      1,219     19          start cells moved by the route and its finish,
                                                            fabric_clk skew 1.2 ns
 restart-6    +0.000      +0.151      1,229     24          the same moves, loop ended at 0 ps
-restart-7    +0.035      +0.151      1,206     751         none
+restart-7    +0.035      +0.151      1,206     751         gate-level bench runs fail on the layout
+                                                           (sign-off run eco-signoff-1)
+restart-8    +0.139      +0.146      1,290     n/a         new flops on leaves up to 900 um away
+restart-9    +0.472      +0.151      1,151     773         20 registers not equal to the new netlist,
+                                                           clock slew 200 ps (eco-signoff-2)
+restart-10   n/a         n/a         n/a       n/a         a full adder copied twice, stopped at the patch
+restart-11   +0.341      +0.151      1,543     906         none
 ===========  ==========  ==========  ========  ==========  ===============================================
-
-In the table, Changed counts the cells that the stage reports as new,
-resized or moved (patch and repair), and Frozen the start cells that the
-frozen check sees removed or moved.
 
 3 Causes and fixes
 ==================
@@ -103,10 +120,9 @@ moved to other nets of the same clock, the tree root among them::
 
   core_clk   func_ss   insertion 3.547 to 20.092 ns, skew 16.546 ns
 
-A pin is now rewired only when its function changes, and a new flop's clock
-comes from a leaf net that clocks flip-flops.
+A pin is now rewired only when its function changes.
 
-Restart-3 left the worst setup path from the new commit bank bit into the
+Restart-3 left its worst setup path from the new commit bank bit into the
 core, a bounded crossing that the timer saw as a plain path between the two
 clocks, so hold repair had also put two delay cells on it::
 
@@ -119,45 +135,62 @@ at the first read).
 
 Restart-4 ended its repair at +0.086 ns, and the route's finish then left a
 listener path at -0.020 ns. The frozen check counted 750 removed cells, 20
-moved cells and 13 resized ones. The moves came from antenna legalization,
-which ran the legalizer with every cell free. Repair rounds are now judged
-after the finish, and start cells are held from resizing during repair.
+moved cells and 13 resized ones. Repair rounds are now judged after the
+finish, and start cells are held from resizing during repair. Restart-5 and
+restart-6 still moved 19 and 24 start cells by a site or two during routing
+and its finish, in the crowded area of the new register logic, so start
+cells are now locked from the patch to the end of the stage.
 
-Restart-5 and restart-6 still moved 19 and 24 start cells by a site or two,
-in the crowded area of the new register logic, during routing and its
-finish. Its fabric tree also spread to 1.2 ns, because ``commit_restart``
-had been hung on a leaf that feeds clock gates and ``restart_pending`` on a
-weak leaf 136 um away. Start cells are now locked from the patch to the end
-of the stage, and new flops take the nearest full-strength leaf that clocks
-flip-flops.
+Restart-7 met timing with nothing moved, but every gate-level run of the
+bench failed on its netlist (``line 0: first pair valid 1006 cycles after
+its release``). A register-by-register comparison of simulation dumps found
+``u_listener.data_done`` first. The patch had fed it from its own output,
+which the random words had found equal to the new netlist's
+``data_done | (write_word & word_done)``, since the second term needs a
+small remaining count and almost never comes true on random words. The
+solver now proves every match before it is used. It refused 102 of 4,017
+matches, and the patched netlist then passed the bench. Restart-8 also hung
+new flops on leaves up to 900 um away, because the DEF reader missed every
+component marked as placed by timing repair or the clock tree, so those
+buffers seemed to stand at the origin.
 
-Restart-7 met setup (+0.035 ns) and hold (+0.151 ns) in one repair round,
-with no DRC marker and no antenna violation, and no start cell moved. One
-diode, ``ANTENNA_4``, was removed with its net and its name given to a new
-diode, so the frozen table lists it with the removed cells.
+Restart-9 passed the gate-level runs, but the sign-off equivalence check
+found 20 registers that differ from the new netlist (``u_listener.waiting``,
+``u_pacer.decode_line``, ``u_pacer.dec_start`` and others). Their pins had
+been kept because the random words found them unchanged. The solver now
+proves every kept pin too, and 75 of 16,063 are not proved (19 differ, and
+the rest ran out of work). New flops had been hung on an existing leaf, whose
+slew then reached 200 ps at the typical corner against 150 ps. Each now gets
+its own copy of the nearest leaf buffer. Restart-10 stopped when the patch
+created a full adder a second time for its second output.
+
+Restart-11 met setup (+0.341 ns) and hold (+0.151 ns) in one repair round,
+with no DRC marker and no antenna violation, and no start cell moved. Its
+netlist passes the bench in the four-state simulator.
 
 4 Before and after
 ==================
 
-The layout figures of release 1.0 (layout eco-8) and of restart-7 are
+The layout figures of release 1.0 (layout eco-8) and of restart-11 are
 compared below, from the stage reports.
 
-======================================  ==============  ==============
-Figure                                  eco-8 (1.0)     restart-7 (1.1)
-======================================  ==============  ==============
-Setup, func, ss (ns)                    +1.868          +0.035
+======================================  ==============  ===============
+Figure                                  eco-8 (1.0)     restart-11 (1.1)
+======================================  ==============  ===============
+Setup, func, ss (ns)                    +1.868          +0.341
 Hold, func, ff (ns)                     +0.151          +0.151
 SRAM half-cycle read slack, ss (ns)     +4.796          +4.798
-Placed cells                            26,547          27,010
-Cell area (um2)                         346,081         349,698
+Placed cells                            26,547          27,196
+Cell area (um2)                         346,081         350,012
 Utilization (cells, taps, macros)       46.9%           47.0%
-core_clk insertion, ss (ns)             4.699 to 5.473  4.711 to 5.704
-fabric_clk insertion, ss (ns)           2.836 to 3.298  2.853 to 3.690
-======================================  ==============  ==============
+core_clk insertion, ss (ns)             4.699 to 5.473  4.708 to 5.486
+fabric_clk insertion, ss (ns)           2.836 to 3.298  2.847 to 3.410
+======================================  ==============  ===============
 
 5 Not checked here
 ==================
 
-The random words can call two different functions equal. The sign-off
-equivalence check of the patched layout against the new netlist is the
-proof, and the project's equivalence run checks the same against the RTL.
+The solver proves each kept pin and each match with the registers as free
+variables, so the proof is of the next-state functions, not of the states
+that the design can reach. The sign-off equivalence and RTL checks judge the
+whole layout.
