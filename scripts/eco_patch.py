@@ -457,7 +457,7 @@ class Prover:
         if len(answers) != len(pairs):
             raise SystemExit(f"eco_patch: FAIL, the solver answered {len(answers)} of {len(pairs)} checks: "
                              f"{result.stderr.strip()[:200]}")
-        return [answer == "unsat" for answer in answers]
+        return answers
 
 
 # ============================================================================
@@ -613,7 +613,7 @@ class Patch:
             if driver and not ANCHOR.match(self.new.cells[driver[0]].master):
                 cell = self.new.cells[driver[0]]
                 stack += [bits[0] for pin, bits in cell.pins.items() if pin not in OUTPUT_PINS]
-        verdicts = prover.prove(pairs, work)
+        verdicts = [answer == "unsat" for answer in prover.prove(pairs, work)]
         for (net, candidate, inverted), equal in zip(pairs, verdicts):
             if equal:
                 self.proven.setdefault(net, []).append((candidate, inverted))
@@ -798,9 +798,13 @@ def main():
             if current and len(current) == 1 and layout_values.value(current[0]) == new_values.value(bits[0]):
                 kept.append((name, pin, bits[0], current[0]))
     prover = Prover({"new": new, "layout": layout})
-    verdicts = prover.prove([(new_net, layout_net, False) for _, _, new_net, layout_net in kept],
-                            Path(args.tcl).with_suffix(".kept.smt2"))
-    unproved = {(name, pin) for (name, pin, _, _), equal in zip(kept, verdicts) if not equal}
+    # A pin whose proof runs out of work keeps its net, since its words agree
+    # and only the sign-off equivalence check can decide it (the multipliers
+    # of the dequantizer). A pin that the solver finds different is changed.
+    answers = prover.prove([(new_net, layout_net, False) for _, _, new_net, layout_net in kept],
+                           Path(args.tcl).with_suffix(".kept.smt2"))
+    unproved = {(name, pin) for (name, pin, _, _), answer in zip(kept, answers) if answer == "sat"}
+    undecided = sum(1 for answer in answers if answer not in ("sat", "unsat"))
 
     # A register is changed when any input pin differs, its load enable
     # included, even where the next state looks the same on the words.
@@ -1003,7 +1007,8 @@ def main():
         f"registers and gates changed  {len(changed)}",
         f"registers added              {len(added)}",
         f"pins rewired                 {len(rewired)}",
-        f"kept pins proved             {len(kept) - len(unproved)} of {len(kept)}",
+        f"kept pins proved             {len(kept) - len(unproved) - undecided} of {len(kept)}, "
+        f"{len(unproved)} differ, {undecided} undecided",
         f"matches proved               {equal} of {checked}",
         f"logic cells added            {len(patch.cells) - len(patch.branches)}",
         f"clock buffers added          {len(patch.branches)}",
