@@ -102,7 +102,11 @@ restart-8    +0.139      +0.146      1,290     n/a         new flops on leaves u
 restart-9    +0.472      +0.151      1,151     773         20 registers not equal to the new netlist,
                                                            clock slew 200 ps (eco-signoff-2)
 restart-10   n/a         n/a         n/a       n/a         a full adder copied twice, stopped at the patch
-restart-11   +0.341      +0.151      1,543     906         none
+restart-11   +0.341      +0.151      1,543     906         12 registers not equal to the new netlist
+                                                           (eco-signoff-3)
+restart-12   +0.325      +0.151      n/a       923         56 product registers copied whole into a mix
+                                                           that the solver could not close
+restart-13   see 4       see 4       see 4     see 4       none
 ===========  ==========  ==========  ========  ==========  ===============================================
 
 3 Causes and fixes
@@ -165,8 +169,22 @@ its own copy of the nearest leaf buffer. Restart-10 stopped when the patch
 created a full adder a second time for its second output.
 
 Restart-11 met setup (+0.341 ns) and hold (+0.151 ns) in one repair round,
-with no DRC marker and no antenna violation, and no start cell moved. Its
-netlist passes the bench in the four-state simulator.
+with no DRC marker and no antenna violation, and no start cell moved, and its
+netlist passed the bench in the four-state simulator and traced
+cycle-identical to the IHP reference on the workload, lost-slice and restart
+runs. The sign-off equivalence check still found 12 registers
+(``u_pacer.decode_line`` and ``u_pacer.candidate_time[0]``) that differ.
+Their load enable had changed while their next state, folded with the
+enable, looked the same on the words, so no pin was rewired. A register now
+counts as changed when any input pin differs or fails its proof.
+
+A proof of every pin of restart-12 against the new netlist left 56 pins
+undecided, all in the dequantizer's products, whose cones the patch had
+copied because their own proofs had run out of work. The copies joined
+proved nets of the layout into multipliers of mixed structure. A pin whose
+proof runs out now keeps its net and is left to the sign-off equivalence
+check, which proves these registers as it did in release 1.0, and a pin that
+the solver finds different (19 of them) is changed.
 
 4 Before and after
 ==================
