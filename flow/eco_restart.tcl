@@ -303,12 +303,58 @@ proc worst_of_scenes {} {
 
 # A round ends the loop only with some slack in hand, since the next
 # extraction can move a path by tens of picoseconds.
+# Slew and load limits broken at a start cell, which repair may not resize.
+# The new loads on such a net are moved behind a buffer of their own.
+proc electrical_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set drivers {}
+  foreach {match inst pin} [regexp -all -line -inline {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    if {[lsearch -exact $drivers $inst/$pin] < 0} {
+      lappend drivers $inst/$pin
+    }
+  }
+  return $drivers
+}
+
+proc split_new_loads {} {
+  set split 0
+  foreach driver [electrical_violators] {
+    set slash [string last / $driver]
+    set inst [$::block findInst [string range $driver 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || ![dict exists $::before [$inst getName]]} {
+      continue
+    }
+    set term [$inst findITerm [string range $driver [expr {$slash + 1}] end]]
+    if {$term eq "NULL" || ![$term isOutputSignal]} {
+      continue
+    }
+    set loads {}
+    foreach load [[$term getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $::before [[$load getInst] getName]]} {
+        lappend loads [get_pins -of_objects [get_cells [[$load getInst] getName]] -filter "name == [[$load getMTerm] getName]"]
+      }
+    }
+    if {[llength $loads] > 0} {
+      incr split
+      insert_buffer -buffer_cell $::split_buffer -load_pins $loads -buffer_name eco_split -net_name eco_split
+    }
+  }
+  puts "eco: new loads split from $split start drivers"
+  return $split
+}
+
+set split_buffer sky130_fd_sc_hd__buf_4
+
+proc electrical_count {} {
+  return [llength [electrical_violators]]
+}
+
 set eco_rounds [setting_from_env ECO_ROUNDS 3]
 set eco_margin 0.02
 set round 0
 set worst [worst_of_scenes]
 puts [format "eco: worst slack %.3f ns after the patch" $worst]
-while {$round < $eco_rounds && ($round == 0 || $worst < $eco_margin)} {
+while {$round < $eco_rounds && ($round == 0 || $worst < $eco_margin || [electrical_count] > 0)} {
   incr round
   if {$round > 1} {
     remove_fillers
@@ -318,6 +364,7 @@ while {$round < $eco_rounds && ($round == 0 || $worst < $eco_margin)} {
   global_route -start_incremental
   hold_start_cells 1
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  split_new_loads
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   hold_start_cells 0

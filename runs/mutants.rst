@@ -171,3 +171,29 @@ unit testbench builds in about 1 s. The sign-off mutant check was not run again.
 It runs only the top-level testbench and extra benches of the same top, so it
 will still list 23 and 93 as survivors. Its bars allow for survivors in long
 counters.
+
+5 Release 1.1
+=============
+
+The sign-off mutant check of the ECO configuration draws over the patched
+RTL and runs the patched testbench with its restart run. Three survivors are
+those of release 1.0 (the fabric reset synchronizer stuck at 1, and bit 13 of
+an event counter twice). Two are new and sit in the pacer's guard against a
+timestamp of the old stream that is still in flight at a restart.
+
+==========  ===============================================  ===============================================
+Mutant      Change                                           Why no run sees it
+==========  ===============================================  ===============================================
+95          ``~restart_delayed`` stuck at 1 in the           A timestamp that reaches the store in cycle
+            timestamp store                                  R + 1 lands in a slot entry that the restart
+                                                             has left without a line. The entry is cleared
+                                                             again when the slot is next opened, so no
+                                                             release ever reads it
+104         ``restart_delayed`` loses its reset              The register only matters in the cycle after a
+                                                             restart, and a core reset leaves no timestamp
+                                                             in flight
+==========  ===============================================  ===============================================
+
+Both show that the guard repeats what the slot opening already does, so it
+can change no output. No test can catch them, and the design was left as it
+is. The bars are met with them (sign-off run of the ECO, ``mutants``).
