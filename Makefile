@@ -397,8 +397,10 @@ eco-equiv-routed: $(ECO_FLOW)/eco_restart/vdec.odb $(VIEWS)
 	EQUIV_NETLIST=$(ECO_FLOW)/eco_restart/vdec.odb EQUIV_SYNTH=$(ECO_SYNTH) EQUIV_DESIGN=eco/design.json \
 	  EQUIV_NAME=eco_routed $(MAKE) -f tools/equiv.mk equiv
 
-eco-early: $(ECO_SYNTH)/vdec.v $(VIEWS)
-	$(ECO_SIGNOFF) --early $(ECO_SYNTH)/vdec.v --out $(BUILD)/signoff-eco-early
+# on the patched layout, since scan is added in the layout and the
+# constraints of its ports match nothing in the synthesized netlist
+eco-early: $(ECO_FLOW)/eco_restart/vdec.odb $(VIEWS)
+	$(ECO_SIGNOFF) --early $(ECO_FLOW)/eco_restart/vdec.def --out $(BUILD)/signoff-eco-early
 
 eco-ihp-timing: $(ECO)/synth_ihp/vdec.v
 	IHP_NETLIST=$(ECO)/synth_ihp/vdec.v IHP_REPORTS=$(ECO)/synth_ihp/reports \

@@ -169,6 +169,11 @@ No.   Failing case                                 Severity  Change             
       ``RESTART_BUSY`` falls, are not defined                second snapshot after the fall
 ====  ===========================================  ========  ==========================================  ============================  ========
 
+In the bench of release 1.1 the frames case runs inside ``+test=fabric_reset``
+with every check of ``+test=frames``, which gave its place to
+``+test=restart``, so the findings that name ``+test=frames`` are covered
+there in release 1.1.
+
 With the restart, finding R5 of section 4 is closed at its cause: a commit
 with ``CTRL.RESTART`` flushes the old stream, and a commit without it behaves
 as in release 1.0 (``+test=restart``, plain commit).

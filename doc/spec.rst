@@ -623,3 +623,9 @@ slot (R5), a slice whose first fragment trails the next line's loses its line
 was kept, and *flatbill-vdec interface*, section 5, states what is seen at the
 ports in each case and the rules that the talker and software must keep. They
 are recorded in *flatbill-vdec design review*.
+
+Release 1.1 changes the RTL after freeze, for the stream restart of section
+6.5, which review finding R5 and the stopped-talker case called for. The
+change is a functional ECO. The released RTL stays as it is, the change
+stands as a patch that is applied to a copy, and the routed 1.0 design is
+patched in place with its outline, pins and every unchanged cell kept.

@@ -46,10 +46,10 @@ step "four-state outputs after reset" make -s xcheck
 step "IHP reference timing"       make -s ihp-timing
 step "IHP and sky130 pixel traces" make -s trace
 
-# release 1.1, the restart ECO, up to its synthesized netlist
+# release 1.1, the restart ECO on the routed release 1.0 layout
 step "restart patch, sign-off function checks" make -s eco-function
-step "restart patch, synthesis and early checks" make -s eco-early
 step "restart patch, equivalence to RTL"   make -s eco-equiv
+step "restart patch, ECO layout and early checks" make -s eco-early
 step "restart patch, IHP reference timing" make -s eco-ihp-timing
 
 echo

@@ -8,7 +8,45 @@ locked to gPTP time. It runs at 75 MHz on sky130_fd_sc_hd with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, and is the second-source port of a
 block first built for IHP SG13G2, whose pixel output it matches cycle for cycle.
 
-![Routed layout of vdec, run eco-8, with standard cells colored by unit](doc/images/layout.png)
+![Routed layout of vdec, release 1.1 (ECO run restart-13), with standard cells colored by unit](doc/images/layout.png)
+
+## Release 1.1
+
+Release 1.1 adds a restart of the stream (*flatbill-vdec specification*,
+section 6.5). A commit written with `CTRL.RESTART` applies every field at
+once, lets a line already released finish, flushes the old stream's slices,
+decoded lines and timestamps, and returns the pacer to line 0, so that a
+camera can be replaced in mid-frame and the 1.0 case of a talker stopped in
+mid-frame no longer needs a core reset. A commit without the bit behaves as
+in release 1.0. Review finding R5 is closed at its cause
+(`doc/design_review.rst`, section 5).
+
+The change is a functional ECO on the signed-off 1.0 database. The released
+RTL, constraints, testbench and flow are kept, and `make` still rebuilds the
+1.0 database. The RTL and constraint change is `eco/restart_rtl.patch` and
+the testbench change `eco/restart_tb.patch`, which make applies to a copy in
+`build/eco/src`. The patched RTL is synthesized, and `scripts/eco_patch.py`
+brings only the registers whose inputs changed into the 1.0 layout, each
+rewired pin proved with an SMT solver, with every other cell locked in place
+(`flow/eco_restart.tcl`, `runs/eco_restart.rst`). The ECO has its own
+sign-off configuration, `signoff/vdec_eco.toml`, with the same locked limits
+and a frozen table against the 1.0 layout.
+
+RELEASE_STATUS
+
+### Targets and results of release 1.1
+
+The table gives each target against the figure of release 1.1, with the run
+(see `runs/table.rst`) and the commit of the layout that made it.
+
+TARGETS_TABLE
+
+### Change against release 1.0
+
+The change to the layout is listed below, from the frozen check of the
+sign-off run.
+
+FROZEN_TABLE
 
 ## Release 1.0
 
@@ -99,12 +137,14 @@ layout. The views and their use are described in `doc/integration.rst`.
 - The router's antenna check and the sign-off's differ on a net that returns
   through met3 to a met4 pin. Only the SRAM clock nets were seen to break the
   rule that way, and only they are mended (`runs/signoff_closure.rst`).
-- The Liberty models carry the block's 5% OCV derate on their setup and hold
-  arcs but not on their clock-to-output arcs, so the chip derates the block's
-  outputs itself (`doc/integration.rst`, section 9).
-- Review findings R5, R10 and R11 are settled by rules that the talker and
+- The Liberty models of release 1.0 carried the block's 5% OCV derate on their
+  setup and hold arcs but not on their clock-to-output arcs. The hand-off flow
+  now carries it in every arc, for the views of both releases, so the chip
+  keeps its own derate off the block's cell (`doc/integration.rst`,
+  section 9).
+- Review findings R10 and R11 are settled by rules that the talker and
   software keep, not by a change of the design (`doc/interface.rst`,
-  section 5).
+  section 5). R5 is closed at its cause by the restart of release 1.1.
 
 ## RTL freeze
 
@@ -142,6 +182,13 @@ clone. Other targets are listed below.
 | `make signoff` | the whole sign-off run, then the project's checks of the routed design |
 | `make routed-checks` | figures at ss and ff, floorplan targets and scan shift on the final views |
 | `make handoff` | GDS, LEF, Liberty at ss and ff, netlists, SPEF and SDC in `build/handoff/`, read back and compared with the routed design |
+| `make signoff` | release 1.0 (`make signoff-1.0`), then release 1.1 (`make eco-signoff`) |
+| `make eco` | release 1.1: the patched copy, its synthesis, the patch and the ECO layout in `build/eco/` |
+| `make eco-function`, `eco-early`, `eco-equiv` | sign-off of the patched bench, early checks and proof of the ECO's synthesized netlist |
+| `make eco-signoff` | the sign-off of release 1.1, then the project's checks of the ECO layout |
+| `make eco-trace`, `eco-ihp-timing` | IHP reference of the patched RTL, its timing and its pixel trace against the ECO layout |
+| `make eco-handoff` | the hand-off views of release 1.1 in `build/eco/handoff/` |
+| `make eco-frozen` | the frozen table of the ECO sign-off, from the start and final DEF |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from
 the committed files.
@@ -153,7 +200,8 @@ synthesis, layout, simulation and equivalence tools listed with their
 versions in `tools/README.rst`. Every file that names those tools or holds
 their commands is in `tools/`. Verilator, OpenROAD and KLayout, and the
 sky130 and IHP SG13G2 kits under `$PDK_ROOT`, are also needed. Python 3 with
-the standard library runs the reference model.
+the standard library runs the reference model, and the ECO patch proves its
+nets with the Z3 solver (`z3` on the path).
 
 ## Documents
 
