@@ -128,3 +128,32 @@ input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 10
+
+# ============================================================================
+# Size of the change
+# ============================================================================
+
+# The patch of the ECO run restart-13 adds 995 cells (981 gates and inverters,
+# six clock buffers and eight flops), touches 2,131 nets and leaves 807 start
+# cells without a load (runs/eco_restart.rst). Repair may add a quarter more
+# cells, the router rewires about twice the patch's nets, and no start cell
+# may move or change its size.
+[[goal]]
+figure = "cells_added"
+max    = 1244
+
+[[goal]]
+figure = "cells_removed"
+max    = 888
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 6393
