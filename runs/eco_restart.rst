@@ -31,21 +31,21 @@ repeats exactly (two runs gave the same commands byte for byte), and a proof
 that runs out counts as failed. The sign-off equivalence check then proves
 the patched layout against the new netlist.
 
-The patch of the run that stands (restart-11) is listed below.
+The patch of the run that stands (restart-14) is listed below.
 
 =====================================  ===========================
 Figure                                 Value
 =====================================  ===========================
 Registers and clock gates compared     5,906
-Changed (next state or enable)         772
+Changed (any input pin)                728
 Registers added                        8
-Pins rewired                           836
-Kept pins proved                       15,988 of 16,063
-Matches proved                         5,545 of 5,848
-Gates copied                           1,080
-Inverters added                        138
+Pins rewired                           792
+Kept pins proved                       15,988 of 16,063 (19 differ, 56 undecided)
+Matches proved                         3,918 of 4,043
+Gates copied                           876
+Inverters added                        105
 Clock buffers added                    6
-Start cells left without a load        908
+Start cells left without a load        807
 Scan chain lengths                     1,465, 1,465, 1,466, 1,466
 =====================================  ===========================
 
@@ -53,10 +53,10 @@ Most changed registers are not changed in their data. Their load enable now
 holds off in the restart cycle (the slot and arrival registers that a
 fragment's decision loads, the candidate and prediction registers of the
 pacer, and the banks' timestamps), so their next state differs while the
-data gates stay. The proofs added 64 registers to those that the random
-words found changed. Some differ only where random words almost never tell
-them apart, and the rest count as changed because their proof ran out of
-work. Their cones are copied whole. The eight new flops
+data gates stay. The proofs added the registers whose pins differ only
+where random words almost never tell them apart. The 56 pins whose proofs
+ran out of work, all in the dequantizer's products, keep their nets and are
+left to the sign-off equivalence check. The eight new flops
 are scan flops of the twin that the release uses. Each follows the nearest
 flop of its own clock in the shortest chain that holds such a flop, so no
 lockup latch is added and the chains stay within one flop of each other. The
@@ -106,7 +106,9 @@ restart-11   +0.341      +0.151      1,543     906         12 registers not equa
                                                            (eco-signoff-3)
 restart-12   +0.325      +0.151      n/a       923         56 product registers copied whole into a mix
                                                            that the solver could not close
-restart-13   see 4       see 4       see 4     see 4       none
+restart-13   +0.505      +0.151      1,182     805         one net over its slew and load limits at ss
+                                                           (eco-signoff-5)
+restart-14   +0.504      +0.151      1,187     805         none
 ===========  ==========  ==========  ========  ==========  ===============================================
 
 3 Causes and fixes
@@ -186,23 +188,31 @@ proof runs out now keeps its net and is left to the sign-off equivalence
 check, which proves these registers as it did in release 1.0, and a pin that
 the solver finds different (19 of them) is changed.
 
+Restart-13 passed the equivalence check, and the sign-off run then found
+one net over its slew limit at ss (``max_cap7396/X``, 1.646 ns against
+1.5 ns, and 89.6 fF against 81.5 fF). Its driver is a start cell, which
+repair may not resize, and the repair rounds ended on slack alone. The
+rounds now go on while any slew or load limit is broken, and new loads of a
+start driver that breaks one can be moved behind a buffer of their own.
+Restart-14 cleared the net in a second round by buffering alone.
+
 4 Before and after
 ==================
 
-The layout figures of release 1.0 (layout eco-8) and of restart-11 are
+The layout figures of release 1.0 (layout eco-8) and of restart-14 are
 compared below, from the stage reports.
 
 ======================================  ==============  ===============
-Figure                                  eco-8 (1.0)     restart-11 (1.1)
+Figure                                  eco-8 (1.0)     restart-14 (1.1)
 ======================================  ==============  ===============
-Setup, func, ss (ns)                    +1.868          +0.341
+Setup, func, ss (ns)                    +1.868          +0.504
 Hold, func, ff (ns)                     +0.151          +0.151
-SRAM half-cycle read slack, ss (ns)     +4.796          +4.798
-Placed cells                            26,547          27,196
-Cell area (um2)                         346,081         350,012
+SRAM half-cycle read slack, ss (ns)     +4.796          +4.797
+Placed cells                            26,547          26,936
+Cell area (um2)                         346,081         348,667
 Utilization (cells, taps, macros)       46.9%           47.0%
-core_clk insertion, ss (ns)             4.699 to 5.473  4.708 to 5.486
-fabric_clk insertion, ss (ns)           2.836 to 3.298  2.847 to 3.410
+core_clk insertion, ss (ns)             4.699 to 5.473  4.710 to 5.484
+fabric_clk insertion, ss (ns)           2.836 to 3.298  2.854 to 3.408
 ======================================  ==============  ===============
 
 5 Not checked here

@@ -8,7 +8,7 @@ locked to gPTP time. It runs at 75 MHz on sky130_fd_sc_hd with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, and is the second-source port of a
 block first built for IHP SG13G2, whose pixel output it matches cycle for cycle.
 
-![Routed layout of vdec, release 1.1 (ECO run restart-13), with standard cells colored by unit](doc/images/layout.png)
+![Routed layout of vdec, release 1.1 (ECO run restart-14), with standard cells colored by unit](doc/images/layout.png)
 
 ## Release 1.1
 
