@@ -47,4 +47,19 @@ release-1            2026-12-22  sign-off      +2.059    0         +0.134     0 
 signoff-6            2026-12-22  sign-off      +2.059    0         +0.134     0         0      26,547     83b0021  ``signoff_closure.rst``
 handoff-1            2026-12-22  hand-off      n/a       n/a       n/a        n/a       n/a    26,369     ef664c8  ``handoff_views.rst``
 handoff-2            2026-12-22  hand-off      n/a       n/a       n/a        n/a       n/a    26,547     2dcb442  ``handoff_views.rst``
+synth-eco-1          2026-12-22  synthesis     n/a       n/a       n/a        n/a       n/a    18,996     bcdc6cc  ``eco_restart.rst``
+ihp-5                2026-12-22  synthesis     +2.007    0         n/a        n/a       n/a    31,538     bcdc6cc  ``eco_restart.rst``
+restart-3            2026-12-22  ECO           -0.447    n/a       +0.151     n/a       0      26,993     none     ``eco_restart.rst``
+restart-4            2026-12-22  ECO           -0.020    -0.020    +0.151     11        0      27,004     e29a7f5  ``eco_restart.rst``
+restart-5            2026-12-22  ECO           +0.799    0         +0.151     13        0      27,022     bdcfebc  ``eco_restart.rst``
+restart-7            2026-12-22  ECO           +0.035    0         +0.151     12        0      27,010     a3612f8  ``eco_restart.rst``
+eco-signoff-1        2026-12-22  sign-off      n/a       n/a       n/a        n/a       n/a    27,010     a3612f8  ``eco_restart.rst``
+restart-9            2026-12-22  ECO           +0.472    0         +0.151     -3        0      n/a        c743b23  ``eco_restart.rst``
+eco-signoff-2        2026-12-22  sign-off      n/a       n/a       n/a        n/a       n/a    n/a        c743b23  ``eco_restart.rst``
+restart-11           2026-12-22  ECO           +0.341    0         +0.151     -22       0      27,196     cf05c4f  ``eco_restart.rst``
+trace-3              2026-12-22  trace         n/a       n/a       n/a        n/a       n/a    27,196     cf05c4f  ``eco_restart.rst``
+eco-signoff-3        2026-12-22  sign-off      n/a       n/a       n/a        n/a       n/a    27,196     cf05c4f  ``eco_restart.rst``
+restart-13           2026-12-23  ECO           +0.505    0         +0.151     6         0      26,932     33e6c53  ``eco_restart.rst``
+eco-signoff-5        2026-12-23  sign-off      n/a       n/a       n/a        n/a       n/a    26,932     33e6c53  ``eco_restart.rst``
+restart-14           2026-12-23  ECO           +0.504    0         +0.151     6         0      26,936     fa3cb8f  ``eco_restart.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================
