@@ -343,6 +343,10 @@ eco-synth-ihp: $(ECO)/synth_ihp/vdec.v
 # patch commands from the new netlist against the routed 1.0 netlist
 LIB_SS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
+# the final views that stage 11 writes beside its database
+$(RELEASE_FLOW)/final/vdec.v $(RELEASE_FLOW)/final/vdec.def: $(RELEASE_FLOW)/11_eco/vdec.odb
+	@test -f $@ || { echo "no $@ after stage 11"; exit 1; }
+
 # The proofs take minutes, so the patch is made again only when the content
 # of its inputs changes.
 $(eval $(call content_stamp,$(ECO_FLOW)/stamps/patch,$(ECO_SYNTH)/vdec.v scripts/eco_patch.py $(RELEASE_FLOW)/final/vdec.v $(RELEASE_FLOW)/final/vdec.def))
