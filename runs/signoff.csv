@@ -14,3 +14,18 @@ vdec,setup_slack_ns,2.05851
 vdec,synth_cells,18907
 vdec,timed_endpoints,40254
 vdec,wire_length_um,2.47339e+06
+vdec_eco,bench_line_cycles,999
+vdec_eco,bench_release_latency_cycles,26
+vdec_eco,cell_area_um2,348667
+vdec_eco,core_area_um2,5.70625e+06
+vdec_eco,die_area_um2,5.9978e+06
+vdec_eco,excepted_endpoints,988
+vdec_eco,exceptions,15
+vdec_eco,hold_slack_ns,0.132059
+vdec_eco,max_delays_ns,13.333
+vdec_eco,period_ns,13.333
+vdec_eco,power_mw,104.665
+vdec_eco,setup_slack_ns,0.895968
+vdec_eco,synth_cells,19008
+vdec_eco,timed_endpoints,40310
+vdec_eco,wire_length_um,2.52265e+06

@@ -32,21 +32,51 @@ rewired pin proved with an SMT solver, with every other cell locked in place
 sign-off configuration, `signoff/vdec_eco.toml`, with the same locked limits
 and a frozen table against the 1.0 layout.
 
-RELEASE_STATUS
+The whole sign-off run of the ECO configuration on layout restart-14
+(run eco-signoff-7, at commit ff964d5) ended in SIGNOFF PASS, 30 checks passed,
+and wrote its figures to `runs/signoff.csv`. A clean clone rebuilt the 1.0
+and 1.1 final DEF byte for byte. `signoff run --release` on the ECO
+configuration and one `make signoff` from a clean clone through both
+releases have not been run yet, so **release 1.1 is not signed off** and the
+tag `v1.1` is not set.
 
 ### Targets and results of release 1.1
 
 The table gives each target against the figure of release 1.1, with the run
 (see `runs/table.rst`) and the commit of the layout that made it.
 
-TARGETS_TABLE
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock, ss 1.60 V 100 C, OCV | 13.333 ns, setup WNS >= 0 | +0.896 ns | eco-signoff-7 | ff964d5 |
+| Scan shift, both clocks | 50 ns | +20.21 ns setup, +0.132 ns hold | eco-signoff-7 | ff964d5 |
+| Hold, ss, tt and ff | >= 0 | +0.132 ns (ff), +0.207 ns (tt), +0.385 ns (ss) | eco-signoff-7 | ff964d5 |
+| Line time, sustained | <= 1,024 cycles | 999 cycles | eco-signoff-7 (bench) | ff964d5 |
+| Release to first pixel pair | <= 64 cycles | 26 cycles | eco-signoff-7 (bench) | ff964d5 |
+| Size | about 27,000 placed cells | 19,008 synthesized, 26,936 placed | eco-signoff-7 | ff964d5 |
+| Outline | frozen at release 1.0 | die 5,997,802 um2 unchanged, 46.95% | eco-signoff-7 | ff964d5 |
+| Scan | four balanced chains | 1,465, 1,465, 1,466, 1,466 flops | restart-14 | ff964d5 |
+| Clock trees | skew at port registers | port skew 0.202 ns, clock slew 107 ps | eco-signoff-7 | ff964d5 |
+| IR drop per rail | <= 3% | 0.397% (estimate, typical SRAM view) | eco-signoff-7 | ff964d5 |
+| Power, tt, workload | none | 104.7 mW, 73.3 mW of it in the SRAMs (estimate) | eco-signoff-7 | ff964d5 |
+| DRC, LVS, antennas, layers | no marker, met1 to met4 | 0 DRC markers, LVS clean, no antenna violation | eco-signoff-7 | ff964d5 |
+| Equivalence | proved | final netlist against synthesis and against the RTL | eco-signoff-7 | ff964d5 |
+| Coverage | 90% of lines and branches | 99.82% lines, 99.52% branches | eco-signoff-7 | ff964d5 |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3% and 85% | eco-signoff-7 | ff964d5 |
+| IHP reference, slow 1.08 V 125 C | meets 75 MHz before layout | +2.007 ns | ihp-5 | ff964d5 |
+| IHP against sky130 pixel trace | cycle-identical | identical on workload, lost-slice and restart runs, routed ECO netlist | trace-3 | ff964d5 |
 
 ### Change against release 1.0
 
 The change to the layout is listed below, from the frozen check of the
 sign-off run.
 
-FROZEN_TABLE
+| Figure | Goal | Measured |
+|---|---|---|
+| Cells added | at most 1,244 | 1,170 |
+| Cells removed | at most 888 | 805 |
+| Cells resized or moved | 0 | 0 and 0 |
+| Nets rerouted | at most 6,393 | 5,275 |
+| Outline, pins, pin order, ports | unchanged | unchanged |
 
 ## Release 1.0
 
