@@ -96,6 +96,20 @@ fabric_clk  ss      2.823 to 3.282  0.459      3.045            0.079
 fabric_clk  ff      0.975 to 1.145  0.171      1.065            0.039
 ==========  ======  ==============  =========  ===============  =========
 
+Release 1.1 adds eight flops on six new leaf buffers, and its clock
+figures are those of run eco-signoff-8 (layout restart-14), listed below. A
+chip that takes the 1.1 views balances its tree to these.
+
+==========  ======  ==============  =========  ===============  =========
+Clock       Corner  Insertion (ns)  Skew (ns)  Port registers,  Port skew
+                                               mean (ns)        (ns)
+==========  ======  ==============  =========  ===============  =========
+core_clk    ss      4.722 to 5.542  0.820      5.089            0.102
+core_clk    ff      1.638 to 1.947  0.309      1.789            0.049
+fabric_clk  ss      2.844 to 3.425  0.581      3.059            0.202
+fabric_clk  ff      0.981 to 1.204  0.223      1.069            0.078
+==========  ======  ==============  =========  ===============  =========
+
 3.2 Port budgets
 ----------------
 

@@ -61,9 +61,10 @@ are scan flops of the twin that the release uses. Each follows the nearest
 flop of its own clock in the shortest chain that holds such a flop, so no
 lockup latch is added and the chains stay within one flop of each other. The
 three fabric flops join chain 3, the only chain with fabric flops. Each new
-flop gets a clock buffer of its own, a copy of the nearest leaf buffer of its
-clock on that buffer's input, so it sits at the depth of the leaves around
-it.
+flop hangs on a new clock buffer, a copy of the nearest leaf buffer of its
+clock on that buffer's input, so it sits at the depth of the leaves around it
+and loads no existing leaf. Flops whose nearest leaf is the same share one
+copy, so the eight flops hang on six new buffers.
 
 The stage ``flow/eco_restart.tcl`` starts from the 1.0 database, applies the
 patch, removes the gates left without a load, and reads the constraints
@@ -166,8 +167,9 @@ found 20 registers that differ from the new netlist (``u_listener.waiting``,
 been kept because the random words found them unchanged. The solver now
 proves every kept pin too, and 75 of 16,063 are not proved (19 differ, and
 the rest ran out of work). New flops had been hung on an existing leaf, whose
-slew then reached 200 ps at the typical corner against 150 ps. Each now gets
-its own copy of the nearest leaf buffer. Restart-10 stopped when the patch
+slew then reached 200 ps at the typical corner against 150 ps. They now hang
+on new copies of the nearest leaf buffer, one copy for each leaf chosen.
+Restart-10 stopped when the patch
 created a full adder a second time for its second output.
 
 Restart-11 met setup (+0.341 ns) and hold (+0.151 ns) in one repair round,
@@ -222,3 +224,73 @@ The solver proves each kept pin and each match with the registers as free
 variables, so the proof is of the next-state functions, not of the states
 that the design can reach. The sign-off equivalence and RTL checks judge the
 whole layout.
+
+6 Sign-off of release 1.1
+=========================
+
+Four sign-off runs were made on layout restart-14. Each ended in SIGNOFF PASS
+with the same figures line (setup +0.896 ns, hold +0.132 ns, 19,008
+synthesized cells, 104.67 mW). Times are wall clock.
+
+=============  ========  ============================================  =======================  =======
+Run            Commit    Command                                       Verdict                  Time
+=============  ========  ============================================  =======================  =======
+eco-signoff-7  ff964d5   ``signoff run signoff/vdec_eco.toml           PASS, 30 passed, record  48 min
+                         --record``                                    written
+eco-release-1  ef7bbef   ``signoff run signoff/vdec_eco.toml           PASS, 31 passed, record  54 min
+                         --release``                                   17 of 17 compared
+signoff-7      ef7bbef   ``make signoff`` in a clean clone, release    PASS, 30 passed, record  1 h 54
+                         1.0 part                                      17 of 17 compared        min for
+eco-signoff-8  ef7bbef   the same ``make signoff``, release 1.1 part   PASS, 31 passed, record  both
+                                                                       17 of 17 compared
+=============  ========  ============================================  =======================  =======
+
+Eco-release-1 ran with nothing open and no pending file. It ran beside the
+clean clone's build, which is why it took longer than eco-signoff-7. Its
+closing lines::
+
+    PASS  frozen       6 of 6 items passed, 502 s
+    PASS  rtl          7 of 7 items passed, 862 s
+    PASS  lvs          10 of 10 items passed, 1779 s
+    PASS  drc          3 of 3 items passed, 3240 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vdec_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The clean clone of commit ef7bbef was built by one ``make signoff`` with an
+empty home folder. It built release 1.0 from the RTL to GDS, signed it off
+(signoff-7, ``SIGNOFF PASS vdec: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``) and ran the project's checks of release 1.0, then applied the
+patch, synthesized it, ran the ECO stage, signed release 1.1 off
+(eco-signoff-8) and ran the project's checks of the ECO layout. ``make``
+ended with status 0. The 1.0 final DEF, the 1.1 final DEF and netlist, the
+patched synthesis and the frozen table came out byte-identical to those of
+the working tree. The project's checks of release 1.1 gave::
+
+    check_floorplan: chain 0 has 1465 flops, ends at scan_out[0]
+    check_floorplan: chain 3 has 1466 flops, ends at scan_out[3]
+    check_floorplan: pass (build/eco/flow/final/vdec.def)
+    scan_shift: PASS, 4 chains after 2 s
+    equiv: build/eco/flow/eco_restart/vdec.odb exit 0 after 9 s
+    ihp timing: PASS, worst setup slack 2.007 ns at slow_1p08V_125C
+    run         transfers  transfers  lines    first     last  differ
+    workload        38400      38400     40     2746    42666       0
+    lost            11520      11520     12     3686    17845       0
+    restart        108480     108480    113     3686   285976       0
+    compare_traces: PASS, pixel traces are cycle-identical
+    check_handoff: pass, model at ss_100C_1v60
+    check_handoff: pass, model at ff_n40C_1v95
+
+The frozen-table check (``cmp`` of the regenerated table with
+``signoff/vdec_eco.frozen.toml``) passed too. Those of release 1.0 (layout
+figures, floorplan, scan shift, gate-level cross check, placed equivalence,
+IHP timing at +2.104 ns, both trace comparisons and the hand-off views)
+passed as well.
+
+The sign-off's comparison of the final netlist with the RTL is not a full
+proof in any of these runs. The number of compare points left to 20,000
+random cycles, all in the dequantizer's products, changed from run to run
+on the same netlists: 58 of 18,122 in eco-signoff-7, 170 in eco-release-1
+and eco-signoff-8, and for release 1.0, 177 of 18,098 in signoff-7 against
+59 in signoff-5. The equivalence of the final netlist with synthesis is a
+full proof in each.

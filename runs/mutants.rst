@@ -172,13 +172,14 @@ It runs only the top-level testbench and extra benches of the same top, so it
 will still list 23 and 93 as survivors. Its bars allow for survivors in long
 counters.
 
-5 Release 1.1
+7 Release 1.1
 =============
 
 The sign-off mutant check of the ECO configuration draws over the patched
-RTL and runs the patched testbench with its restart run. Three survivors are
-those of release 1.0 (the fabric reset synchronizer stuck at 1, and bit 13 of
-an event counter twice). Two are new and sit in the pacer's guard against a
+RTL and runs the patched testbench with its restart run (run eco-signoff-7).
+Three survivors are of the kinds that section 4 explains (the fabric reset
+synchronizer stuck at 1 as mutant 11, and bit 13 of an event counter as
+mutants 24 and 92). Two are new and sit in the pacer's guard against a
 timestamp of the old stream that is still in flight at a restart.
 
 ==========  ===============================================  ===============================================

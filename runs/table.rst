@@ -62,4 +62,8 @@ eco-signoff-3        2026-12-22  sign-off      n/a       n/a       n/a        n/
 restart-13           2026-12-23  ECO           +0.505    0         +0.151     6         0      26,932     33e6c53  ``eco_restart.rst``
 eco-signoff-5        2026-12-23  sign-off      n/a       n/a       n/a        n/a       n/a    26,932     33e6c53  ``eco_restart.rst``
 restart-14           2026-12-23  ECO           +0.504    0         +0.151     6         0      26,936     fa3cb8f  ``eco_restart.rst``
+eco-signoff-7        2026-12-23  sign-off      +0.896    0         +0.132     n/a       0      26,936     ff964d5  ``eco_restart.rst``
+eco-release-1        2026-12-23  sign-off      +0.896    0         +0.132     n/a       0      26,936     ef7bbef  ``eco_restart.rst``
+signoff-7            2026-12-23  sign-off      +2.059    0         +0.134     n/a       0      26,547     ef7bbef  ``eco_restart.rst``
+eco-signoff-8        2026-12-23  sign-off      +0.896    0         +0.132     n/a       0      26,936     ef7bbef  ``eco_restart.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================

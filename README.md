@@ -32,13 +32,20 @@ rewired pin proved with an SMT solver, with every other cell locked in place
 sign-off configuration, `signoff/vdec_eco.toml`, with the same locked limits
 and a frozen table against the 1.0 layout.
 
-The whole sign-off run of the ECO configuration on layout restart-14
-(run eco-signoff-7, at commit ff964d5) ended in SIGNOFF PASS, 30 checks passed,
-and wrote its figures to `runs/signoff.csv`. A clean clone rebuilt the 1.0
-and 1.1 final DEF byte for byte. `signoff run --release` on the ECO
-configuration and one `make signoff` from a clean clone through both
-releases have not been run yet, so **release 1.1 is not signed off** and the
-tag `v1.1` is not set.
+Release 1.1 is signed off. Its layout is restart-14, and its RTL, patch,
+constraints and scripts are those of commit ef7bbef; the commits after it
+change only documents and run records, and the tag `v1.1` marks the last of
+them where tags are carried. On commit ef7bbef, `signoff run signoff/vdec_eco.toml --release` ended
+in SIGNOFF PASS with nothing open and the record compared (run
+eco-release-1), and one `make signoff` in a clean clone built release 1.0
+from the RTL to GDS, signed it off, built the ECO on it, signed that off,
+and passed every project check of both releases, with status 0 in 1 hour 54
+minutes (runs signoff-7 and eco-signoff-8). The clone's 1.0 and 1.1 final
+DEF came out byte for byte equal to the working tree's. The figures below
+come from run eco-signoff-7 (`signoff run --record`, at commit ff964d5 on
+the same layout), which wrote the ECO's rows of `runs/signoff.csv`; the
+three later runs gave the same figures line. The runs are recorded in
+`runs/eco_restart.rst`, section 6.
 
 ### Targets and results of release 1.1
 
@@ -59,7 +66,7 @@ The table gives each target against the figure of release 1.1, with the run
 | IR drop per rail | <= 3% | 0.397% (estimate, typical SRAM view) | eco-signoff-7 | ff964d5 |
 | Power, tt, workload | none | 104.7 mW, 73.3 mW of it in the SRAMs (estimate) | eco-signoff-7 | ff964d5 |
 | DRC, LVS, antennas, layers | no marker, met1 to met4 | 0 DRC markers, LVS clean, no antenna violation | eco-signoff-7 | ff964d5 |
-| Equivalence | proved | final netlist against synthesis and against the RTL | eco-signoff-7 | ff964d5 |
+| Equivalence | proved | final netlist against synthesis proved; against the RTL, 58 of 18,122 compare points rest on 20,000 random cycles (170 in eco-release-1) | eco-signoff-7 | ff964d5 |
 | Coverage | 90% of lines and branches | 99.82% lines, 99.52% branches | eco-signoff-7 | ff964d5 |
 | Mutants | 26 of 30, 14 of 20 in control | 93.3% and 85% | eco-signoff-7 | ff964d5 |
 | IHP reference, slow 1.08 V 125 C | meets 75 MHz before layout | +2.007 ns | ihp-5 | ff964d5 |
@@ -80,9 +87,13 @@ sign-off run.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints, scripts and
-layout are those of commit 83b0021, and the commits after it change only
-documents and run records. On commit 83b0021 the release run of the sign-off
+Release 1.0 is commit acb16f9, tagged `v1.0` where tags are carried. Its RTL, constraints, scripts and
+layout are those of commit 83b0021, and the commits from there to the tag
+change only documents and run records. Later commits keep its RTL,
+constraints, testbench and flow for the layout, and `make` (`make
+signoff-1.0`) still builds the same final DEF byte for byte (run signoff-7);
+they changed the scripts of the hand-off views, whose Liberty models now
+carry the derate in every arc (see the known limits). On commit 83b0021 the release run of the sign-off
 command ended in SIGNOFF PASS with nothing open (run release-1), and `make
 signoff` in a clean clone rebuilt the design to GDS, passed the whole sign-off
 with the record compared, and passed every check of the project (run
@@ -161,9 +172,25 @@ layout. The views and their use are described in `doc/integration.rst`.
   and its tables stop at 0.04 ns of input transition.
 - DRC did not check density, and the SRAMs are black boxes in DRC and LVS.
 - The comparison of the final netlist with the RTL rests on random cycles for
-  59 of 18,098 compare points, in the dequantizer's product registers.
+  some compare points in the dequantizer's product registers, and their
+  number moves from run to run on the same netlists: 59 to 177 of 18,098 in
+  release 1.0 (runs signoff-5 and signoff-7), 58 to 170 of 18,122 in release
+  1.1 (runs eco-signoff-7 and eco-release-1). The final netlist's
+  equivalence with synthesis is a full proof.
 - Mutants 23 and 93 (bit 13 of an event counter) survive the top-level bench
   and are caught by the register unit testbench (`runs/mutants.rst`).
+- In release 1.1, mutants 95 and 104 (the pacer's guard against a timestamp
+  of the old stream in flight at a restart) survive: the guard repeats what
+  the slot opening already does, so no port shows them (`runs/mutants.rst`,
+  section 7). The patch's solver left 56 pins of the dequantizer's products
+  undecided; they are proved only by the sign-off equivalence check of the
+  final netlist against synthesis.
+- A fabric reset clears `RESTART_BUSY`, so after one, software cannot tell
+  from `STATUS` whether a restart applied (*flatbill-vdec interface*,
+  section 3.1).
+- The statement's bound on the longest `s_axis_tready` stall after a restart
+  has no figure of release 1.0 to compare with; the bench checks that a
+  restart adds no wait to the stream port.
 - The router's antenna check and the sign-off's differ on a net that returns
   through met3 to a met4 pin. Only the SRAM clock nets were seen to break the
   rule that way, and only they are mended (`runs/signoff_closure.rst`).
@@ -209,7 +236,7 @@ clone. Other targets are listed below.
 | `make early` | sign-off of constraints and taps on the placed design |
 | `make cases` | test cases regenerated from the reference model |
 | `make unit` | the unit testbenches |
-| `make signoff` | the whole sign-off run, then the project's checks of the routed design |
+| `make signoff-1.0` | the whole sign-off run of release 1.0, then the project's checks of its routed design |
 | `make routed-checks` | figures at ss and ff, floorplan targets and scan shift on the final views |
 | `make handoff` | GDS, LEF, Liberty at ss and ff, netlists, SPEF and SDC in `build/handoff/`, read back and compared with the routed design |
 | `make signoff` | release 1.0 (`make signoff-1.0`), then release 1.1 (`make eco-signoff`) |
