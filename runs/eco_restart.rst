@@ -265,7 +265,9 @@ patch, synthesized it, ran the ECO stage, signed release 1.1 off
 (eco-signoff-8) and ran the project's checks of the ECO layout. ``make``
 ended with status 0. The 1.0 final DEF, the 1.1 final DEF and netlist, the
 patched synthesis and the frozen table came out byte-identical to those of
-the working tree. The project's checks of release 1.1 gave::
+the working tree. The project's checks of release 1.1 gave the following,
+with the IHP synthesis of the patched copy (31,546 cells) as run ihp-6 and
+its trace comparison as run trace-4::
 
     check_floorplan: chain 0 has 1465 flops, ends at scan_out[0]
     check_floorplan: chain 3 has 1466 flops, ends at scan_out[3]

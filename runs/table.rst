@@ -66,4 +66,6 @@ eco-signoff-7        2026-12-23  sign-off      +0.896    0         +0.132     n/
 eco-release-1        2026-12-23  sign-off      +0.896    0         +0.132     n/a       0      26,936     ef7bbef  ``eco_restart.rst``
 signoff-7            2026-12-23  sign-off      +2.059    0         +0.134     n/a       0      26,547     ef7bbef  ``eco_restart.rst``
 eco-signoff-8        2026-12-23  sign-off      +0.896    0         +0.132     n/a       0      26,936     ef7bbef  ``eco_restart.rst``
+ihp-6                2026-12-23  synthesis     +2.007    0         n/a        n/a       n/a    31,546     ef7bbef  ``eco_restart.rst``
+trace-4              2026-12-23  trace         n/a       n/a       n/a        n/a       n/a    26,936     ef7bbef  ``eco_restart.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================

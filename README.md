@@ -50,7 +50,7 @@ three later runs gave the same figures line. The runs are recorded in
 ### Targets and results of release 1.1
 
 The table gives each target against the figure of release 1.1, with the run
-(see `runs/table.rst`) and the commit of the layout that made it.
+(see `runs/table.rst`) and the commit that the run was made on.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -69,8 +69,8 @@ The table gives each target against the figure of release 1.1, with the run
 | Equivalence | proved | final netlist against synthesis proved; against the RTL, 58 of 18,122 compare points rest on 20,000 random cycles (170 in eco-release-1) | eco-signoff-7 | ff964d5 |
 | Coverage | 90% of lines and branches | 99.82% lines, 99.52% branches | eco-signoff-7 | ff964d5 |
 | Mutants | 26 of 30, 14 of 20 in control | 93.3% and 85% | eco-signoff-7 | ff964d5 |
-| IHP reference, slow 1.08 V 125 C | meets 75 MHz before layout | +2.007 ns | ihp-5 | ff964d5 |
-| IHP against sky130 pixel trace | cycle-identical | identical on workload, lost-slice and restart runs, routed ECO netlist | trace-3 | ff964d5 |
+| IHP reference, slow 1.08 V 125 C | meets 75 MHz before layout | +2.007 ns, 31,546 cells | ihp-6 (clean clone) | ef7bbef |
+| IHP against sky130 pixel trace | cycle-identical | identical on workload, lost-slice and restart runs, routed ECO netlist | trace-4 (clean clone) | ef7bbef |
 
 ### Change against release 1.0
 
