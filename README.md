@@ -61,7 +61,7 @@ The table gives each target against the figure of release 1.1, with the run
 | Release to first pixel pair | <= 64 cycles | 26 cycles | eco-signoff-7 (bench) | ff964d5 |
 | Size | about 27,000 placed cells | 19,008 synthesized, 26,936 placed | eco-signoff-7 | ff964d5 |
 | Outline | frozen at release 1.0 | die 5,997,802 um2 unchanged, 46.95% | eco-signoff-7 | ff964d5 |
-| Scan | four balanced chains | 1,465, 1,465, 1,466, 1,466 flops | restart-14 | ff964d5 |
+| Scan | four balanced chains | 1,465, 1,465, 1,466, 1,466 flops | restart-14 | fa3cb8f |
 | Clock trees | skew at port registers | port skew 0.202 ns, clock slew 107 ps | eco-signoff-7 | ff964d5 |
 | IR drop per rail | <= 3% | 0.397% (estimate, typical SRAM view) | eco-signoff-7 | ff964d5 |
 | Power, tt, workload | none | 104.7 mW, 73.3 mW of it in the SRAMs (estimate) | eco-signoff-7 | ff964d5 |
