@@ -17,6 +17,10 @@ UNIT_TIMEOUT  ?= 300
 REGS_TB       ?= tests/unit/regs_tb.sv
 REGS_RTL      ?= rtl/vdec_regs.sv
 
+# the gated SRAM wrapper exists only in the release 1.2 copy of the tree
+LP_SRAM_RTL   ?= build/lp/src/rtl/sky130/sram_512x32.sv
+LP_GATE_RTL   ?= build/lp/src/rtl/sky130/clock_gate.sv
+
 # ============================================================================
 # Benches
 # ============================================================================
@@ -53,7 +57,14 @@ listener_FILES   := tests/unit/listener_tb.sv rtl/vdec_listener.sv rtl/vdec_slic
                     $(SRAM_MODELS) $(GATE_MODELS)
 listener_PASS    := ^PASS listener_tb$$
 
-.PHONY: unit $(UNITS)
+# not in UNITS, since it needs the patched copy (make lp-src)
+sram_gating_ARGS  := --top sram_gating_tb
+sram_gating_FILES := tests/unit/sram_gating_tb.sv $(LP_SRAM_RTL) $(LP_GATE_RTL) \
+                     tb/models/sky130_fd_sc_hd__sdlclkp_1.v \
+                     tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+sram_gating_PASS  := ^PASS sram_gating_tb, [0-9]+ requests, [0-9]+ clk0 edges$$
+
+.PHONY: unit $(UNITS) sram_gating
 
 unit: $(UNITS)
 	@echo "unit: $(words $(UNITS)) benches passed"
@@ -64,7 +75,7 @@ unit: $(UNITS)
 
 # A run passes on exit status 0, its pass line and no FAIL anywhere in its log.
 # Anything else fails, a time-out too.
-$(UNITS):
+$(UNITS) sram_gating:
 	@rm -rf $(UNIT_DIR)/$@
 	@mkdir -p $(UNIT_DIR)/$@
 	@start=$$EPOCHREALTIME; \
