@@ -188,19 +188,71 @@ proc report_stage {stage {figures {}}} {
   close $file
 }
 
-# Tracks over capacity, summed over the gcells of a global route's
-# congestion report; 0 when the report lists none.
+# Tracks over the adjusted capacity left by the global route just run, the
+# sum of the congestion figure of each gcell edge in its report. That figure
+# adds up the layers that overflow. The capacity and usage of an edge are
+# totals over its layers, so they can show room where one layer has none.
+#
+# A route that finds congestion replaces the "Global route" markers of the
+# database with its own, and a route that finds none keeps those of an
+# earlier route and writes them into its report. The markers are therefore
+# removed once counted, so that any found here are the last route's own.
 proc global_overflow {report} {
-  if {![file exists $report]} {
+  set block [ord::get_db_block]
+  set category [$block findMarkerCategory "Global route"]
+
+  # no markers since the last count
+  if {$category eq "NULL" || [$category getMarkerCount] == 0} {
+    if {$category ne "NULL"} {
+      odb::dbMarkerCategory_destroy $category
+    }
+    # A report under this name can only be left from an earlier run, and it
+    # is removed so that its markers are not read as this route's.
+    if {[file exists $report]} {
+      file delete $report
+      puts "global_overflow: deleted $report, which an earlier run left"
+    }
     return 0
   }
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set overflow 0
-  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
-    incr overflow [expr {$usage - $capacity}]
+  if {![file exists $report]} {
+    error "global_overflow: the route stored [$category getMarkerCount] markers and wrote no report $report"
   }
+
+  # every marker of the report
+  set file [open $report]
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  if {[llength $lines] % 4 != 0} {
+    error "global_overflow: $report has [llength $lines] lines, not four for each marker"
+  }
+  set overflow 0
+  set listed {}
+  set line 1
+  foreach {type sources comment box} $lines {
+    if {![regexp {^violation type: ((?:Horizontal|Vertical) congestion)$} $type -> kind]
+        || ![string match "\tsrcs:*" $sources]
+        || ![regexp {^\tcomment: (capacity:\d+ usage:\d+ congestion:([1-9]\d*))$} $comment -> text tracks]
+        || ![regexp {^\tbbox = (\([\d.]+, [\d.]+\) - \([\d.]+, [\d.]+\)) on Layer \S+$} $box -> corners]} {
+      error "global_overflow: $report: the marker at line $line cannot be read"
+    }
+    incr overflow $tracks
+    lappend listed [list $kind $text $corners]
+    incr line 4
+  }
+
+  # the report must list exactly the markers that the route stored
+  set stored {}
+  foreach marker [$category getAllMarkers] {
+    set rect [$marker getBBox]
+    set corners [format "(%.4f, %.4f) - (%.4f, %.4f)" [um [$rect xMin]] [um [$rect yMin]] \
+                   [um [$rect xMax]] [um [$rect yMax]]]
+    lappend stored [list [[$marker getCategory] getName] [$marker getComment] $corners]
+  }
+  if {[lsort $listed] ne [lsort $stored]} {
+    error "global_overflow: $report lists [llength $listed] markers that differ from the [llength $stored] the route stored"
+  }
+
+  odb::dbMarkerCategory_destroy $category
   return $overflow
 }
 

@@ -39,12 +39,12 @@ signoff-2            2026-12-22  sign-off      +1.890    0         +0.125     0 
 signoff-3            2026-12-22  sign-off      +1.890    0         +0.125     0         0      26,369     13c2398  ``signoff_whole.rst``
 eco-7                2026-12-22  ECO           +1.715    0         +0.146     0         0      26,697     b7b2a58  ``signoff_closure.rst``
 signoff-4            2026-12-22  sign-off      +1.928    0         +0.119     0         0      26,844     b7b2a58  ``signoff_closure.rst``
-eco-8                2026-12-22  ECO           +1.868    0         +0.151     0         0      26,547     2dcb442  ``signoff_closure.rst``
-signoff-5            2026-12-22  sign-off      +2.059    0         +0.134     0         0      26,547     2dcb442  ``signoff_closure.rst``
+eco-8                2026-12-22  ECO           +1.868    0         +0.151     49        0      26,547     2dcb442  ``signoff_closure.rst``
+signoff-5            2026-12-22  sign-off      +2.059    0         +0.134     49        0      26,547     2dcb442  ``signoff_closure.rst``
 ihp-4                2026-12-22  synthesis     +2.104    0         n/a        n/a       n/a    31,400     2dcb442  ``signoff_closure.rst``
 trace-2              2026-12-22  trace         n/a       n/a       n/a        n/a       n/a    26,547     2dcb442  ``trace_compare.rst``
-release-1            2026-12-22  sign-off      +2.059    0         +0.134     0         0      26,547     83b0021  ``signoff_closure.rst``
-signoff-6            2026-12-22  sign-off      +2.059    0         +0.134     0         0      26,547     83b0021  ``signoff_closure.rst``
+release-1            2026-12-22  sign-off      +2.059    0         +0.134     49        0      26,547     83b0021  ``signoff_closure.rst``
+signoff-6            2026-12-22  sign-off      +2.059    0         +0.134     49        0      26,547     83b0021  ``signoff_closure.rst``
 handoff-1            2026-12-22  hand-off      n/a       n/a       n/a        n/a       n/a    26,369     ef664c8  ``handoff_views.rst``
 handoff-2            2026-12-22  hand-off      n/a       n/a       n/a        n/a       n/a    26,547     2dcb442  ``handoff_views.rst``
 synth-eco-1          2026-12-22  synthesis     n/a       n/a       n/a        n/a       n/a    18,996     bcdc6cc  ``eco_restart.rst``
@@ -61,7 +61,7 @@ trace-3              2026-12-22  trace         n/a       n/a       n/a        n/
 eco-signoff-3        2026-12-22  sign-off      n/a       n/a       n/a        n/a       n/a    27,196     cf05c4f  ``eco_restart.rst``
 restart-13           2026-12-23  ECO           +0.505    0         +0.151     6         0      26,932     33e6c53  ``eco_restart.rst``
 eco-signoff-5        2026-12-23  sign-off      n/a       n/a       n/a        n/a       n/a    26,932     33e6c53  ``eco_restart.rst``
-restart-14           2026-12-23  ECO           +0.504    0         +0.151     6         0      26,936     fa3cb8f  ``eco_restart.rst``
+restart-14           2026-12-23  ECO           +0.504    0         +0.151     0         0      26,936     fa3cb8f  ``eco_restart.rst``
 eco-signoff-7        2026-12-23  sign-off      +0.896    0         +0.132     n/a       0      26,936     ff964d5  ``eco_restart.rst``
 eco-release-1        2026-12-23  sign-off      +0.896    0         +0.132     n/a       0      26,936     ef7bbef  ``eco_restart.rst``
 signoff-7            2026-12-23  sign-off      +2.059    0         +0.134     n/a       0      26,547     ef7bbef  ``eco_restart.rst``
@@ -69,3 +69,14 @@ eco-signoff-8        2026-12-23  sign-off      +0.896    0         +0.132     n/
 ihp-6                2026-12-23  synthesis     +2.007    0         n/a        n/a       n/a    31,546     ef7bbef  ``eco_restart.rst``
 trace-4              2026-12-23  trace         n/a       n/a       n/a        n/a       n/a    26,936     ef7bbef  ``eco_restart.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================
+
+Overflow is the number of tracks by which the last global route of the stage
+exceeds the router's adjusted capacity, counted on each layer of every gcell
+edge and summed. The figures of eco-8 and restart-14, and of the sign-off runs
+made on layout eco-8, are restated from the congestion reports and logs of
+those runs. In restart-14 the route of the patch left 228 tracks over and that
+of the first repair round 59, and the last route, that of the second round,
+left none. The other figures are not restated, because the reports of those
+runs are gone. The count used before took usage less capacity over all layers
+of an edge and could read the markers of an earlier route, so the figures
+made with it can be negative or too high.
