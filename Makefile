@@ -20,7 +20,10 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
 .PHONY: all views synth synth-ihp place placed-timing floorplan-check early function \
         cases-check unit equiv equiv-placed ihp-timing trace trace-final scan-shift xcheck route picture ci signoff handoff clean FORCE \
         eco-src eco-synth eco-synth-ihp eco eco-function eco-early eco-signoff eco-checks eco-ihp-timing eco-trace \
-        eco-routed-checks eco-handoff eco-picture eco-equiv eco-equiv-routed eco-frozen eco-frozen-check signoff-1.0
+        eco-routed-checks eco-handoff eco-picture eco-equiv eco-equiv-routed eco-frozen eco-frozen-check signoff-1.0 \
+        lp-src lp-synth lp-eco lp-frozen lp-frozen-check lp-function lp-equiv lp-equiv-routed lp-early \
+        lp-unit lp-ihp-tree lp-trace lp-routed-checks lp-handoff lp-picture lp-signoff signoff-1.1 \
+        clock-slack routed-checks layout-figures floorplan-check-final scan-shift-final
 .DELETE_ON_ERROR:
 
 all: place
@@ -93,7 +96,7 @@ FLOW_STAGES := 1_floorplan 2_pins 3_power 4_scan_swap 5_place 6_scan_stitch 7_de
 # stage_rule STAGE, PREVIOUS OUTPUT: one layout stage and its content stamp
 define stage_rule
 $(eval $(call content_stamp,$(FLOW)/stamps/$(1),flow/$(1).tcl $(FLOW_COMMON) $(2)))
-$(FLOW)/$(1)/vdec.odb: $(FLOW)/stamps/$(1) $(2)
+$(FLOW)/$(1)/vdec.odb: $(FLOW)/stamps/$(1)
 	@mkdir -p $(FLOW)/$(1)
 	$(LAYOUT) -log $(FLOW)/$(1)/log.txt flow/$(1).tcl > /dev/null \
 	  || { tail -40 $(FLOW)/$(1)/log.txt; exit 1; }
@@ -114,7 +117,7 @@ place: $(FLOW)/7_detail/vdec.odb
 BACK_COMMON := $(FLOW_COMMON) flow/scenes.tcl flow/stream_gds.py
 define back_rule
 $(eval $(call content_stamp,$(FLOW)/stamps/$(1),flow/$(1).tcl $(BACK_COMMON) $(2)))
-$(FLOW)/$(1)/vdec.odb: $(FLOW)/stamps/$(1) $(2)
+$(FLOW)/$(1)/vdec.odb: $(FLOW)/stamps/$(1)
 	@mkdir -p $(FLOW)/$(1)
 	$(LAYOUT) -log $(FLOW)/$(1)/log.txt flow/$(1).tcl > /dev/null \
 	  || { tail -40 $(FLOW)/$(1)/log.txt; exit 1; }
@@ -218,18 +221,21 @@ picture: $(FLOW)/11_eco/vdec.odb
 # parasitics and the final netlist, so they follow it.
 SIGNOFF_OUT := $(BUILD)/signoff/vdec
 
+# The newest release is signed off after the 1.0 and 1.1 databases that it
+# starts from are built. Each earlier release keeps a target that signs it
+# off with its own checks.
 signoff:
-	status=0; \
-	  $(MAKE) signoff-1.0 || status=1; \
-	  $(MAKE) eco-signoff || status=1; \
-	  exit $$status
+	$(MAKE) route eco
+	$(MAKE) lp-signoff
+
+signoff-1.1: eco-signoff
 
 signoff-1.0: route $(VIEWS)
 	$(SIGNOFF) --out $(SIGNOFF_OUT); status=$$?; \
 	  $(MAKE) -k routed-checks floorplan-check xcheck equiv-placed ihp-timing trace trace-final handoff || status=1; \
 	  exit $$status
 
-routed-checks: layout-figures floorplan-check-final scan-shift-final
+routed-checks: layout-figures clock-slack floorplan-check-final scan-shift-final
 
 layout-figures: $(FLOW)/11_eco/vdec.odb
 	FIGURES_CORNER=ss FIGURES_LAYERS=1 FIGURES_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
@@ -239,6 +245,13 @@ layout-figures: $(FLOW)/11_eco/vdec.odb
 	  $(LAYOUT) -log $(FLOW)/figures_ff.log scripts/layout_figures.tcl > /dev/null \
 	  || { grep layout_figures: $(FLOW)/figures_ff.log; exit 1; }
 	@cat $(FLOW)/figures/ss.txt $(FLOW)/figures/ff.txt
+
+# setup and recovery slack of each clock, with the sign-off run's parasitics
+clock-slack: $(FLOW)/11_eco/vdec.odb
+	FIGURES_CORNER=ss FIGURES_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	  $(LAYOUT) -log $(FLOW)/slack_ss.log scripts/clock_slack.tcl > /dev/null \
+	  || { grep clock_slack: $(FLOW)/slack_ss.log; exit 1; }
+	@cat $(FLOW)/figures/ss.slack.txt
 
 floorplan-check-final: $(FLOW)/11_eco/vdec.odb
 	CHECK_LAYOUT=$(FLOW)/final/vdec.def \
@@ -319,7 +332,9 @@ eco-src: $(ECO_SRC)/applied
 
 # The released RTL is synthesized again to record its operator choices,
 # and must give the released netlist byte for byte.
-$(ECO)/synth_ref/vdec.v: $(BUILD)/synth/vdec.v $(SYNTH_ECO)
+$(eval $(call content_stamp,$(STAMP)/eco_synth_ref,$(BUILD)/synth/vdec.v $(SYNTH_ECO)))
+
+$(ECO)/synth_ref/vdec.v: $(STAMP)/eco_synth_ref
 	$(SYNTHESIS) $(SYNTH_ECO) sky130 $(ECO)/synth_ref . $(LANES) $(ECO)/synth_ref/choices.txt \
 	  > $(ECO)/synth_ref.log 2>&1 || { tail -40 $(ECO)/synth_ref.log; exit 1; }
 	cmp $@ $(BUILD)/synth/vdec.v
@@ -351,7 +366,7 @@ $(RELEASE_FLOW)/final/vdec.v $(RELEASE_FLOW)/final/vdec.def: $(RELEASE_FLOW)/11_
 # of its inputs changes.
 $(eval $(call content_stamp,$(ECO_FLOW)/stamps/patch,$(ECO_SYNTH)/vdec.v scripts/eco_patch.py $(RELEASE_FLOW)/final/vdec.v $(RELEASE_FLOW)/final/vdec.def))
 
-$(ECO_FLOW)/patch/patch.tcl: $(ECO_FLOW)/stamps/patch $(RELEASE_FLOW)/11_eco/vdec.odb
+$(ECO_FLOW)/patch/patch.tcl: $(ECO_FLOW)/stamps/patch
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_patch.py --netlist $(ECO_SYNTH)/vdec.v --layout $(RELEASE_FLOW)/final/vdec.v \
 	  --def $(RELEASE_FLOW)/final/vdec.def --chains $(RELEASE_FLOW)/6_scan_stitch.chains --liberty $(LIB_SS) \
@@ -423,12 +438,16 @@ ECO_OUT_SPEF := $(ECO_OUT)/parasitics
 
 eco-routed-checks: $(ECO_FLOW)/eco_restart/vdec.odb
 	FLOW_BUILD=$(abspath $(ECO_FLOW)) FIGURES_STAGE=eco_restart FIGURES_CORNER=ss FIGURES_LAYERS=1 \
-	  FIGURES_SPEF_DIR=$(ECO_OUT_SPEF) $(LAYOUT) -log $(ECO_FLOW)/figures_ss.log scripts/layout_figures.tcl > /dev/null \
+	  FIGURES_SPEF_DIR=$(ECO_OUT_SPEF) $(ECO_SDC) $(LAYOUT) -log $(ECO_FLOW)/figures_ss.log scripts/layout_figures.tcl > /dev/null \
 	  || { grep layout_figures: $(ECO_FLOW)/figures_ss.log; exit 1; }
 	FLOW_BUILD=$(abspath $(ECO_FLOW)) FIGURES_STAGE=eco_restart FIGURES_CORNER=ff \
-	  FIGURES_SPEF_DIR=$(ECO_OUT_SPEF) $(LAYOUT) -log $(ECO_FLOW)/figures_ff.log scripts/layout_figures.tcl > /dev/null \
+	  FIGURES_SPEF_DIR=$(ECO_OUT_SPEF) $(ECO_SDC) $(LAYOUT) -log $(ECO_FLOW)/figures_ff.log scripts/layout_figures.tcl > /dev/null \
 	  || { grep layout_figures: $(ECO_FLOW)/figures_ff.log; exit 1; }
 	@cat $(ECO_FLOW)/figures/ss.txt $(ECO_FLOW)/figures/ff.txt
+	FLOW_BUILD=$(abspath $(ECO_FLOW)) FIGURES_STAGE=eco_restart FIGURES_CORNER=ss \
+	  FIGURES_SPEF_DIR=$(ECO_OUT_SPEF) $(ECO_SDC) $(LAYOUT) -log $(ECO_FLOW)/slack_ss.log scripts/clock_slack.tcl > /dev/null \
+	  || { grep clock_slack: $(ECO_FLOW)/slack_ss.log; exit 1; }
+	@cat $(ECO_FLOW)/figures/ss.slack.txt
 	FLOW_BUILD=$(abspath $(ECO_FLOW)) CHECK_LAYOUT=$(ECO_FLOW)/final/vdec.def \
 	  $(LAYOUT) -log $(ECO_FLOW)/check_floorplan_final.log scripts/check_floorplan.tcl
 	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_FLOW)/final/vdec.v \
@@ -449,7 +468,142 @@ eco-signoff: eco $(VIEWS) $(ECO_SRC)/applied
 	  $(MAKE) -k eco-frozen-check eco-routed-checks eco-equiv-routed eco-ihp-timing eco-trace eco-handoff || status=1; \
 	  exit $$status
 
+# ============================================================================
+# Release 1.2: SRAM clock gating as a power ECO on the release 1.1 layout
+# ============================================================================
+
+# The 1.1 patches stay as released. The gating patch is applied after them to
+# a copy, and the ECO stage brings its gates and ties into the routed 1.1
+# database by its own commands.
+LP           := $(BUILD)/lp
+LP_SRC       := $(LP)/src
+LP_SYNTH     := $(LP)/synth
+LP_FLOW      := $(LP)/flow
+LP_RTL_PATCH := eco/gating_rtl.patch
+LP_SIGNOFF   := signoff run signoff/vdec_lp.toml
+LP_OUT       := $(BUILD)/signoff/vdec_lp
+LP_SDC       := SDC_FUNC=$(abspath $(LP_SRC)/constraints/vdec_func.sdc) \
+                SDC_SHIFT=$(abspath $(LP_SRC)/constraints/vdec_shift.sdc)
+
+$(eval $(call content_stamp,$(STAMP)/lp_src,$(LP_RTL_PATCH) $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(RTL_SKY130) $(wildcard rtl/ihp/*.sv) $(BENCH_SOURCES) $(SDC)))
+
+$(LP_SRC)/applied: $(STAMP)/lp_src
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r rtl tb constraints $(LP_SRC)/
+	patch -p1 -s -d $(LP_SRC) < $(ECO_RTL_PATCH)
+	patch -p1 -s -d $(LP_SRC) < $(ECO_TB_PATCH)
+	patch -p1 -s -d $(LP_SRC) < $(LP_RTL_PATCH)
+	@touch $@
+
+lp-src: $(LP_SRC)/applied
+
+# synthesis of the 1.2 tree, with the operators that release 1.1 chose
+$(eval $(call content_stamp,$(STAMP)/lp_synth,$(LP_RTL_PATCH) $(ECO_RTL_PATCH) $(RTL_SKY130) $(SYNTH_ECO) $(SDC)))
+
+$(LP_SYNTH)/vdec.v: $(STAMP)/lp_synth $(LP_SRC)/applied $(ECO_SYNTH)/vdec.v
+	$(SYNTHESIS) $(SYNTH_ECO) sky130 $(LP_SYNTH) $(LP_SRC) $(LANES) $(LP_SYNTH)/choices.txt \
+	  $(ECO_SYNTH)/choices.txt > $(LP)/synth.log 2>&1 || { tail -40 $(LP)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area)' $(LP)/synth.log
+
+lp-synth: $(LP_SYNTH)/vdec.v
+
+# The stage starts from the routed 1.1 database and its own extraction.
+LP_SDC_FILES := $(LP_SRC)/constraints/vdec_func.sdc $(LP_SRC)/constraints/vdec_shift.sdc
+
+$(LP_SDC_FILES): $(LP_SRC)/applied
+
+$(eval $(call content_stamp,$(LP_FLOW)/stamps/eco_gating,flow/eco_gating.tcl $(BACK_COMMON) $(LP_SDC_FILES) $(ECO_FLOW)/eco_restart/vdec.odb))
+
+$(LP_FLOW)/eco_gating/vdec.odb: $(LP_FLOW)/stamps/eco_gating
+	@mkdir -p $(LP_FLOW)/eco_0_start $(LP_FLOW)/eco_gating
+	cp $(ECO_FLOW)/eco_restart/vdec.odb $(ECO_FLOW)/eco_restart/vdec.ss.spef $(ECO_FLOW)/eco_restart/vdec.ff.spef \
+	  $(LP_FLOW)/eco_0_start/
+	FLOW_BUILD=$(abspath $(LP_FLOW)) NETLIST=$(abspath $(LP_SYNTH)/vdec.v) $(LP_SDC) \
+	  $(LAYOUT) -log $(LP_FLOW)/eco_gating/log.txt flow/eco_gating.tcl > /dev/null \
+	  || { tail -40 $(LP_FLOW)/eco_gating/log.txt; exit 1; }
+
+lp-eco: $(LP_FLOW)/eco_gating/vdec.odb
+
+# The frozen table lists the 1.1 cells that the ECO removed. The committed
+# table must equal the one that the last ECO run gives.
+LP_FROZEN      := signoff/vdec_lp.frozen.toml
+LP_FROZEN_ARGS := --release gating --start build/eco/flow/final/vdec.def --final $(LP_FLOW)/final/vdec.def
+
+lp-frozen: $(LP_FLOW)/eco_gating/vdec.odb scripts/frozen_except.py
+	$(PYTHON) scripts/frozen_except.py $(LP_FROZEN_ARGS) --out $(LP_FROZEN)
+
+lp-frozen-check: $(LP_FLOW)/eco_gating/vdec.odb scripts/frozen_except.py
+	$(PYTHON) scripts/frozen_except.py $(LP_FROZEN_ARGS) --out $(LP_FLOW)/frozen.toml
+	cmp $(LP_FLOW)/frozen.toml $(LP_FROZEN) || { echo "lp-frozen-check: FAIL, $(LP_FROZEN) differs from this ECO run"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks of the gating ECO
+# ----------------------------------------------------------------------------
+
+lp-function: $(VIEWS) $(LP_SRC)/applied
+	$(LP_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-lp-function
+
+lp-equiv: $(LP_SYNTH)/vdec.v $(VIEWS)
+	EQUIV_NETLIST=$(LP_SYNTH)/vdec.v EQUIV_DESIGN=eco/gating_design.json EQUIV_NAME=lp_synth \
+	  $(MAKE) -f tools/equiv.mk equiv
+
+lp-equiv-routed: $(LP_FLOW)/eco_gating/vdec.odb $(VIEWS)
+	EQUIV_NETLIST=$(LP_FLOW)/eco_gating/vdec.odb EQUIV_SYNTH=$(LP_SYNTH) EQUIV_DESIGN=eco/gating_design.json \
+	  EQUIV_NAME=lp_routed $(MAKE) -f tools/equiv.mk equiv
+
+lp-early: $(LP_FLOW)/eco_gating/vdec.odb $(VIEWS)
+	$(LP_SIGNOFF) --early $(LP_FLOW)/eco_gating/vdec.def --out $(BUILD)/signoff-lp-early
+
+# the gate's edges against the requests, in the wrapper alone
+lp-unit: $(LP_SRC)/applied
+	$(MAKE) -f tools/unit.mk sram_gating
+
+# The IHP reference of release 1.1 stays the reference: the 1.2 tree may
+# differ from the 1.1 tree in the sky130 wrappers alone.
+lp-ihp-tree: $(LP_SRC)/applied $(ECO_SRC)/applied
+	@diff -r -q -x applied -x sky130 $(ECO_SRC) $(LP_SRC) \
+	  && echo "lp-ihp-tree: the 1.2 tree equals the 1.1 tree outside rtl/sky130" \
+	  || { echo "lp-ihp-tree: FAIL, the 1.2 tree differs from the 1.1 tree outside rtl/sky130"; exit 1; }
+
+lp-trace: $(ECO)/synth_ihp/vdec.v $(LP_FLOW)/eco_gating/vdec.odb
+	TRACE_SKY130=$(LP_FLOW)/final/vdec.v TRACE_IHP=$(ECO)/synth_ihp/vdec.v TRACE_DIR=$(LP)/trace \
+	  TRACE_BENCH="$(addprefix $(LP_SRC)/,$(filter %.sv %.v,$(shell cat tb/bench.f)))" \
+	  TRACE_TESTS="workload lost restart" $(MAKE) -f tools/sim.mk -j 6 trace
+
+LP_OUT_SPEF := $(LP_OUT)/parasitics
+
+lp-routed-checks: $(LP_FLOW)/eco_gating/vdec.odb
+	FLOW_BUILD=$(abspath $(LP_FLOW)) FIGURES_STAGE=eco_gating FIGURES_CORNER=ss FIGURES_LAYERS=1 \
+	  FIGURES_SPEF_DIR=$(LP_OUT_SPEF) $(LP_SDC) $(LAYOUT) -log $(LP_FLOW)/figures_ss.log scripts/layout_figures.tcl > /dev/null \
+	  || { grep layout_figures: $(LP_FLOW)/figures_ss.log; exit 1; }
+	FLOW_BUILD=$(abspath $(LP_FLOW)) FIGURES_STAGE=eco_gating FIGURES_CORNER=ff \
+	  FIGURES_SPEF_DIR=$(LP_OUT_SPEF) $(LP_SDC) $(LAYOUT) -log $(LP_FLOW)/figures_ff.log scripts/layout_figures.tcl > /dev/null \
+	  || { grep layout_figures: $(LP_FLOW)/figures_ff.log; exit 1; }
+	@cat $(LP_FLOW)/figures/ss.txt $(LP_FLOW)/figures/ff.txt
+	FLOW_BUILD=$(abspath $(LP_FLOW)) FIGURES_STAGE=eco_gating FIGURES_CORNER=ss \
+	  FIGURES_SPEF_DIR=$(LP_OUT_SPEF) $(LP_SDC) $(LAYOUT) -log $(LP_FLOW)/slack_ss.log scripts/clock_slack.tcl > /dev/null \
+	  || { grep clock_slack: $(LP_FLOW)/slack_ss.log; exit 1; }
+	@cat $(LP_FLOW)/figures/ss.slack.txt
+	FLOW_BUILD=$(abspath $(LP_FLOW)) CHECK_LAYOUT=$(LP_FLOW)/final/vdec.def \
+	  $(LAYOUT) -log $(LP_FLOW)/check_floorplan_final.log scripts/check_floorplan.tcl
+	$(PYTHON) scripts/scan_shift.py --netlist $(LP_FLOW)/final/vdec.v \
+	  --chains $(ECO_FLOW)/chains --out $(BUILD)/sim_checks/scan_lp
+
+# the hand-off views of release 1.2
+lp-handoff: $(LP_FLOW)/eco_gating/vdec.odb
+	$(LP_SDC) $(MAKE) handoff FLOW=$(LP_FLOW) HANDOFF=$(LP)/handoff HANDOFF_STAGE=eco_gating
+
+lp-picture: $(LP_FLOW)/eco_gating/vdec.odb
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(LP_FLOW)) PICTURE_STAGE=eco_gating PICTURE_WIDTH=900 \
+	  PICTURE_FILE=$(abspath doc/images/layout.png) openroad -exit -no_splash flow/picture.tcl
+
+lp-signoff: lp-eco $(VIEWS) $(LP_SRC)/applied
+	$(LP_SIGNOFF) --out $(LP_OUT); status=$$?; \
+	  $(MAKE) -k lp-frozen-check lp-routed-checks lp-equiv-routed lp-ihp-tree lp-unit lp-trace lp-handoff || status=1; \
+	  exit $$status
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO)
+	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO) $(LP)
 
 FORCE:
