@@ -52,6 +52,13 @@ step "restart patch, equivalence to RTL"   make -s eco-equiv
 step "restart patch, ECO layout and early checks" make -s eco-early
 step "restart patch, IHP reference timing" make -s eco-ihp-timing
 
+# release 1.2, the SRAM clock gating ECO on the routed release 1.1 layout
+step "gating patch, sign-off function checks" make -s lp-function
+step "gating patch, unit testbench"       make -s lp-unit
+step "gating patch, IHP tree unchanged"   make -s lp-ihp-tree
+step "gating patch, equivalence to RTL"   make -s lp-equiv
+step "gating patch, ECO layout and early checks" make -s lp-early
+
 echo
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
