@@ -198,3 +198,35 @@ Mutant      Change                                           Why no run sees it
 Both show that the guard repeats what the slot opening already does, so it
 can change no output. No test can catch them, and the design was left as it
 is. The bars are met with them (sign-off run of the ECO, ``mutants``).
+
+8 Release 1.2
+=============
+
+The sign-off mutant check of the ``vdec_lp`` configuration draws over the
+RTL with the gating patch and runs the 1.1 testbench unchanged (runs
+lp-function-1 and lp-signoff-1). It gave the same 28 of 30 and 17 of 20 as
+release 1.1, with the same five survivors (11, 24, 92, 95 and 104, explained
+in sections 4 and 7). None of the drawn mutants falls in the memory
+wrapper's gate.
+
+A gate left enabled, or enabled by the request of the wrong cycle, changes
+power only, so no port of ``vdec`` can show it. The unit testbench
+``tests/unit/sram_gating_tb.sv`` counts the rising edges of each macro's
+``clk0`` against the registered requests and was run on copies of the
+wrapper with one line changed. Each copy failed, and the 1.2 wrapper passed
+(``make lp-unit``, 2,458 requests, 2,454 edges, 0.1 s).
+
+==========================================  ===================================================
+Copy of the wrapper                         First failure
+==========================================  ===================================================
+gate enable tied to 1                       ``1 clk0 rising edges, expected 0 (no registered
+                                            request of cycle 2)``, 4,233 edges against 2,454
+gate enable on ``req`` in place of          ``1 clk0 rising edges, expected 0``, then a read of
+``req_q``                                   the last request of a burst returns the old word
+release 1.1 wrapper, both clocks running    ``clk1 rose`` and the edge count of the first case
+capture one cycle early                     ``read of cycle 1047 at word 511 gave 244f5d88,
+                                            expected 1401111a``
+byte mask tied to 4'hf                      ``read of cycle 1237 at word 456 gave a919f440,
+                                            expected bf55a3bd``
+``req_q`` reset made synchronous            an edge in the cycle after a core reset
+==========================================  ===================================================

@@ -29,3 +29,18 @@ vdec_eco,setup_slack_ns,0.895968
 vdec_eco,synth_cells,19008
 vdec_eco,timed_endpoints,40310
 vdec_eco,wire_length_um,2.52265e+06
+vdec_lp,bench_line_cycles,999
+vdec_lp,bench_release_latency_cycles,26
+vdec_lp,cell_area_um2,348761
+vdec_lp,core_area_um2,5.70625e+06
+vdec_lp,die_area_um2,5.9978e+06
+vdec_lp,excepted_endpoints,988
+vdec_lp,exceptions,15
+vdec_lp,hold_slack_ns,0.132063
+vdec_lp,max_delays_ns,13.333
+vdec_lp,period_ns,13.333
+vdec_lp,power_mw,76.2436
+vdec_lp,setup_slack_ns,0.895859
+vdec_lp,synth_cells,18878
+vdec_lp,timed_endpoints,40334
+vdec_lp,wire_length_um,2.52022e+06

@@ -68,6 +68,13 @@ signoff-7            2026-12-23  sign-off      +2.059    0         +0.134     n/
 eco-signoff-8        2026-12-23  sign-off      +0.896    0         +0.132     n/a       0      26,936     ef7bbef  ``eco_restart.rst``
 ihp-6                2026-12-23  synthesis     +2.007    0         n/a        n/a       n/a    31,546     ef7bbef  ``eco_restart.rst``
 trace-4              2026-12-23  trace         n/a       n/a       n/a        n/a       n/a    26,936     ef7bbef  ``eco_restart.rst``
+gating-1             2026-12-23  ECO           +0.505    0         +0.151     n/a       0      26,937     none     ``eco_gating.rst``
+gating-2             2026-12-23  ECO           +0.504    0         +0.151     0         0      26,937     a401db5  ``eco_gating.rst``
+lp-function-1        2026-12-23  sign-off      n/a       n/a       n/a        n/a       n/a    n/a        none     ``eco_gating.rst``
+lp-signoff-1         2026-12-23  sign-off      +0.896    0         +0.132     n/a       0      26,937     e572c48  ``eco_gating.rst``
+trace-5              2026-12-23  trace         n/a       n/a       n/a        n/a       n/a    26,937     e572c48  ``eco_gating.rst``
+handoff-3            2026-12-23  hand-off      n/a       n/a       n/a        n/a       n/a    26,937     e572c48  ``eco_gating.rst``
+lp-signoff-2         2026-12-23  sign-off      +0.896    0         +0.132     n/a       0      26,937     e572c48  ``eco_gating.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================
 
 Overflow is the number of tracks by which the last global route of the stage
@@ -79,4 +86,5 @@ of the first repair round 59, and the last route, that of the second round,
 left none. The other figures are not restated, because the reports of those
 runs are gone. The count used before took usage less capacity over all layers
 of an edge and could read the markers of an earlier route, so the figures
-made with it can be negative or too high.
+made with it can be negative or too high. Gating-1 was counted that way and
+is not restated.
