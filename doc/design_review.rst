@@ -177,3 +177,44 @@ there in release 1.1.
 With the restart, finding R5 of section 4 is closed at its cause: a commit
 with ``CTRL.RESTART`` flushes the old stream, and a commit without it behaves
 as in release 1.0 (``+test=restart``, plain commit).
+
+6 Release 1.2 review
+====================
+
+The SRAM clock gating of release 1.2 was read once against the requirements,
+the plan, the memory wrappers of both kits, the macro's model and view, the
+memory owners, the constraints and the sign-off's power and clock checks. The
+read hunted faults in ordinary operation, at resets and mode changes, and
+against the budgets. The findings and their outcome are listed below.
+
+====  ===========================================  ========  ==========================================  ============================  ============
+No.   Failing case                                 Severity  Change                                      Covered by                    State
+====  ===========================================  ========  ==========================================  ============================  ============
+20    The first draft's goal of 55 mW counts all   high      Estimate of 72 + 16.6 d mW (75 to 82 mW),   ``power_mw`` goal of run      closed
+      73.3 mW of the SRAMs as clock-pin energy.              goal of 82 mW, which holding port 1's       lp-signoff-1 (76.2 mW), d of
+      The sign-off adds the specification's 5 mW             clock low alone does not meet               each macro in the 1.2 ECO
+      to each macro, so 40 mW is fixed and a                                                             record
+      clock pin is 2.07 mW. With every SRAM clock
+      stopped the workload still draws about
+      71.5 mW, so the goal can't be met
+21    The wrapper has no ``scan_en``, so a gate    low       The RTL ties the test enable low, and the   scan shift through the 1.2    closed
+      on ``scan_en`` needs new ports through both            ECO stage joins it to the ``scan_en`` tree  netlist, each gate's test-
+      kits' wrappers and their owners and the IHP            as the main flow's scan step does           enable net in the 1.2 ECO
+      reference leaves the common tree, while a                                                          record
+      test enable left tied low breaks the rule
+      for every gate
+22    The 1.1 patch script stops at any new cell   low       The ECO stage adds the gates and ties by    ``frozen`` check and size     closed
+      that is not a flip-flop, and ``clk0`` needs            its own commands, and the size goals come   goals of run lp-signoff-1
+      the new gate as its driver, so no size goal            from the stage's counts
+      can be derived from the patch
+====  ===========================================  ========  ==========================================  ============================  ============
+
+The same read found the gate's enable sound against the macro's sampling
+edge, with a request in cycle k clocking the macro at the edge that starts
+cycle k+2 and its data captured at the edge after it. It left two points
+unconfirmed. Hold at the macro pins at ff had no per-pin figure. The ECO
+stage now records it for each macro, +0.154 ns at the worst with no delay
+cell (run gating-2), and the hold check of run lp-signoff-1 passed. The
+macro's state with a stopped clock is not defined by its view or model, so it
+stays unconfirmed, and *flatbill-vdec integration notes*, section 8, lists it
+as an assumption.

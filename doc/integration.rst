@@ -75,6 +75,26 @@ Static IR drop, ``VGND``            0.372% (6.70 mV), at slice RAM 3
 The currents are the power divided by the supply and by the strap ends.
 Power at ss or ff and the peak current were not measured.
 
+Release 1.2 holds port 1's clock of every SRAM low and clocks port 0 only in
+request cycles (*flatbill-vdec specification*, section 2.1). Its supply figures
+are those of run lp-signoff-1 (layout gating-2), listed below, and they are
+estimates on the same grounds.
+
+==================================  =========================================
+Figure                              Value (estimate)
+==================================  =========================================
+Power, tt_025C_1v80, workload       76.2 mW, of which 45.0 mW in the SRAMs
+Current in each net at 1.80 V       42.4 mA
+Static IR drop, ``VPWR``            0.273% (4.92 mV), at coefficient RAM 1
+Static IR drop, ``VGND``            0.252% (4.53 mV), at coefficient RAM 1
+==================================  =========================================
+
+The goal of release 1.2 is 82 mW, against 104.7 mW in release 1.1
+(*flatbill-vdec specification*, section 8.1). On the workload the share of
+cycles with an SRAM request (d), taken over the eight macros, is 0.292 (0.420
+for each coefficient RAM, 0.164 to 0.165 for each slice RAM). The IR drop still
+takes each SRAM at 5 mW.
+
 3 Clocks
 ========
 
@@ -109,6 +129,26 @@ core_clk    ff      1.638 to 1.947  0.309      1.789            0.049
 fabric_clk  ss      2.844 to 3.425  0.581      3.059            0.202
 fabric_clk  ff      0.981 to 1.204  0.223      1.069            0.078
 ==========  ======  ==============  =========  ===============  =========
+
+In release 1.2 the port-0 clock of each SRAM passes through a clock gate in
+place of its ``clk0`` leaf buffer, and ``clk1`` is tied low with its leaf
+buffer removed (*flatbill-vdec specification*, section 8). The arrival of
+``core_clk`` at the eight ``clk0`` pins is listed below for release 1.1 and
+for run lp-signoff-1 (layout gating-2). The change must stay
+within 0.15 ns at ss.
+
+======  =====================  =====================  =====================
+Corner  Release 1.1 (ns)       Release 1.2 (ns)       Largest change (ns)
+======  =====================  =====================  =====================
+ss      5.246 to 5.399         5.310 to 5.463         0.086
+ff      1.823 to 1.896         1.828 to 1.893         0.050
+======  =====================  =====================  =====================
+
+Hold at the SRAM inputs is met at ff with no delay cell added by the ECO's
+repair. The worst hold slack at the macro pins is +0.154 ns, against +0.161 ns
+in release 1.1. The arrivals are the stage's own figures, late arrival from
+the capture side of each pin's worst hold check (*SRAM clock-gating ECO of
+release 1.2*, section 3).
 
 3.2 Port budgets
 ----------------
@@ -214,7 +254,9 @@ Capture     1              0            both 50 ns, in phase                from
 ==========  =============  ===========  ==================================  ===================
 
 ``scan_en`` is the test enable of all clock gates, so shift clocks all
-flops. ``scan_mode`` bypasses the core reset synchronizer, so ``core_rst_n``
+flops. In release 1.2 this includes the SRAM clock gates, whose test enable
+the ECO joins to ``scan_en``, so shift clocks the macros as in release 1.1.
+``scan_mode`` bypasses the core reset synchronizer, so ``core_rst_n``
 acts directly in both scan modes and is timed there as a 10 ns input. Capture
 is timed at 50 ns only. The SRAM input registers are in the chains, so shift
 can write the macros, and the macros themselves are not tested. Outside scan,
@@ -345,13 +387,21 @@ and no crossing, since its bit travels in the commit bank.
 The SRAM macro has a typical Liberty view only, so power, current, IR drop
 and the timing paths through an SRAM are estimates. The SRAM paths were
 timed with a 10% derate on the macro, and the half-cycle read path kept the
-slack below in run signoff-5.
+slack below in run signoff-5. In release 1.2 the read path starts at the gated
+clock, and its slack is that of run lp-signoff-1.
 
-==========================  ==========  ==========
-Figure (estimate)           ss (ns)     ff (ns)
-==========================  ==========  ==========
-SRAM half-cycle read slack  +4.803      +5.513
-==========================  ==========  ==========
+=======================================  ===================  ===================
+Figure (estimate)                        ss (ns)              ff (ns)
+=======================================  ===================  ===================
+SRAM half-cycle read slack               +4.803               +5.513
+SRAM half-cycle read slack, release 1.2  +4.606    +5.453
+=======================================  ===================  ===================
+
+Release 1.2 assumes that an SRAM port whose clock is held low (port 1
+always, port 0 between requests) rests as it does between the edges of a
+running clock. The macro's view and model define no state for a stopped
+clock, so neither the sign-off nor the testbench can confirm it. The power
+saving of release 1.2 also rests on the clock-pin energy of the typical view.
 
 The following were not checked:
 

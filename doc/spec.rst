@@ -73,6 +73,23 @@ slice read at address k returns slice words 2k (bits 31:0) and 2k+1 (bits
 63:32). A coefficient read at address g returns the four coefficients of group
 g, coefficient i in bits 16i+15:16i.
 
+Release 1.2 clocks the sky130 macros only where they are used. Port 1's clock
+(``clk1``) is held low by a tie cell, and ``csb1`` stays inactive with its
+address tied, as in release 1.1. Port 0's clock (``clk0``) passes through a
+``clock_gate`` (sky130_fd_sc_hd__sdlclkp, the _4 size in the layout) beside the
+macro. The gate is enabled by the wrapper's registered request (``req_q``), so
+the gated clock rises in the cycles in which the macro samples an active
+``csb0`` and in no others. A request in cycle k is held in ``req_q`` in cycle
+k+1, the gated clock rises at the edge that starts cycle k+2 and falls to drive
+read data, and the capture register takes that data at the edge that ends cycle
+k+2. The input registers and the capture register stay on the ungated clock, so
+read data is still valid three cycles after the request cycle in both kits. The
+IHP wrapper is unchanged.
+
+The macro's view and model define no state for a stopped clock. A port whose
+clock is held low is taken to rest as it does between the edges of a running
+clock (*flatbill-vdec integration notes*, section 8).
+
 2.2 Internal interfaces
 -----------------------
 
@@ -396,6 +413,13 @@ Scan is full scan in four balanced chains, stitched after placement, with a
 lockup latch where a chain passes between clocks. No chain ends on a
 synchronizer's first stage.
 
+In release 1.2 each sky130 memory wrapper has one more ``clock_gate``, on port
+0's clock (section 2.1). The wrapper has no ``scan_en``, so its RTL ties the
+gate's test enable low, as synthesis does for the gates that it infers. The
+ECO stage of the layout joins that test enable to the ``scan_en`` tree, as the
+scan step of the main flow does for every gate, so scan shift clocks the
+macros as in release 1.1.
+
 6.2 Resets
 ----------
 
@@ -566,6 +590,15 @@ SRAMs, which have a typical view only. The SRAM read data path has half a cycle
 at least 3 ns of slack on it. Every SRAM input and output is registered next to
 its macro, so the long runs along the channel are register to register.
 
+In release 1.2 the port-0 clock reaches each macro through its clock gate,
+which takes the place of the ``clk0`` leaf buffer beside the pin. Where that
+place can't be used, the gate goes to the nearest place that keeps the clock
+arrival at the pin within 0.15 ns of its release 1.1 arrival at ss. The
+half-cycle read path keeps at least 3 ns of slack at ss, and hold at the
+macro's inputs is met at ff with few delay cells, whose count is given in
+*flatbill-vdec integration notes*, section 3.1. The ``clk1`` leaf buffers and
+any clock branch that then drives nothing are removed.
+
 The unpacker's bit-pointer update is a loop fixed at one cycle. The pointer
 counts nibbles, b is selected by a 33-to-1 nibble multiplexer, and all sixteen
 sums of pointer and group length are formed in parallel and selected by b.
@@ -584,6 +617,28 @@ pin's net in the kit's SPICE netlist of the macro. Every address, data, mask,
 chip select and write enable pin drives one register input of 0.60 um2 (an
 nfet of 1 x 0.15 um and a pfet of 3 x 0.15 um), and the clock pin drives
 0.222 um2.
+
+8.1 Power
+---------
+
+Release 1.1 draws 104.7 mW on the sustained workload at tt, and 73.3 mW of it
+is counted in the eight SRAMs. Of that, 40.0 mW is the fixed 5 mW that the
+sign-off takes for each SRAM. The rest is the clock-pin energy of the macro's
+typical view, 13.81 pJ on each edge of each clock pin whether its chip select
+is active or not, which is 2.07 mW a pin at 75 MHz and 16.6 mW for each port
+over the eight macros.
+
+Release 1.2 saves 16.6 mW by holding port 1's clock low, and a further
+16.6 x (1 - d) mW by clocking port 0 only in request cycles, where d is the
+share of cycles with a request, taken over the eight macros. Its estimate is
+therefore
+
+    power = 72 + 16.6 d mW
+
+which gives 75 to 82 mW for d between 0.2 and 0.6 on the sustained workload.
+The goal of the release 1.2 sign-off configuration ``vdec_lp`` is 82 mW on
+``power_mw``, which port 1's clock alone (about 88 mW) does not meet. The
+IR-drop analysis still takes each SRAM at 5 mW.
 
 9 RTL freeze
 ============
@@ -629,3 +684,19 @@ Release 1.1 changes the RTL after freeze, for the stream restart of section
 change is a functional ECO. The released RTL stays as it is, the change
 stands as a patch that is applied to a copy, and the routed 1.0 design is
 patched in place with its outline, pins and every unchanged cell kept.
+
+Release 1.2 changes only the sky130 memory wrapper, to gate the SRAM clocks
+of section 2.1. In release 1.1 both clock pins of every macro toggle in every
+cycle, whether a request is made or not, which falls short of clock gating
+throughout. The change is a power ECO on the signed-off 1.1 database. The two
+patches of release 1.1 stay as released, and the gating change is a further
+patch that is applied after them to a copy. The ECO stage adds the eight gates
+and the ties by its own commands, removes the ``clk1`` leaf buffers and any
+clock branch that then drives nothing, and places only the new cells, with
+every other cell fixed. It then routes incrementally and repairs setup, hold,
+slew and antennas. The scan chains and their lengths, the outline, the pins
+and the ports are unchanged. The IHP wrapper and every other module stay as in
+release 1.1, so the IHP reference of release 1.1 stays the reference. Release
+1.2 is signed off in its own configuration, ``vdec_lp``, with the same limits,
+the power goal of section 8.1 and a frozen table against the 1.1 final
+database.
