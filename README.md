@@ -8,7 +8,89 @@ locked to gPTP time. It runs at 75 MHz on sky130_fd_sc_hd with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, and is the second-source port of a
 block first built for IHP SG13G2, whose pixel output it matches cycle for cycle.
 
-![Routed layout of vdec, release 1.1 (ECO run restart-14), with standard cells colored by unit](doc/images/layout.png)
+![Routed layout of vdec, release 1.2 (ECO run gating-2), with standard cells colored by unit](doc/images/layout.png)
+
+## Release 1.2
+
+Release 1.2 gates the SRAM clocks. In release 1.1 both clock pins of every
+macro toggle in every cycle, though port 1 is never used and port 0 is used
+only in request cycles, and the macro's view counts 13.81 pJ on each edge of
+each clock pin. Port 1's clock is now tied low, and port 0's clock passes
+through a clock gate beside the macro, enabled by the wrapper's registered
+request, so it rises in exactly the cycles in which the macro samples an
+active chip select (*flatbill-vdec specification*, sections 2.1 and 8.1).
+The function is unchanged cycle for cycle, and read data is still valid three
+cycles after the request in both kits.
+
+The change is a power ECO on the signed-off 1.1 database. Only the sky130
+memory wrapper changes, by `eco/gating_rtl.patch`, which make applies after
+the two 1.1 patches to a copy in `build/lp/src`. The IHP wrapper and every
+other module are those of release 1.1, so the 1.1 IHP reference stays the
+reference. The stage `flow/eco_gating.tcl` starts from the 1.1 final
+database, puts a gate in place of each `clk0` leaf buffer and a tie at each
+`clk1` leaf buffer, removes what then drives nothing, places only the new
+cells and routes and repairs incrementally, with every 1.1 cell fixed
+(`runs/eco_gating.rst`). Its sign-off configuration is
+`signoff/vdec_lp.toml`, with the locked limits of release 1.2 (those of
+`vdec` and a goal of 82 mW on `power_mw`) and a frozen table against the 1.1
+layout.
+
+Release 1.2 passed its sign-off on layout gating-2: run lp-signoff-1 passed
+every check but the record, which had no row yet, and run lp-signoff-2
+(`signoff run signoff/vdec_lp.toml --record`) ended in SIGNOFF PASS and wrote
+the release's rows of `runs/signoff.csv`. The release run and one `make
+signoff` in a clean clone are still to be made, so release 1.2 is not yet
+signed off. The runs are recorded in `runs/eco_gating.rst`.
+
+### Targets and results of release 1.2
+
+The table gives each target against the figure of release 1.2, with the run
+(see `runs/table.rst`) and the commit that the run was made on.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Power, tt, workload | at most 82 mW (release 1.2 goal) | 76.2 mW, 45.0 mW of it in the SRAMs (estimate); 104.7 mW in 1.1 | lp-signoff-1 | e572c48 |
+| Share of cycles with an SRAM request | 72 + 16.6 d mW (plan) | d 0.420 for each coefficient RAM, 0.164 to 0.165 for each slice RAM, estimate 76.9 mW | lp-signoff-1 (activity) | e572c48 |
+| Core clock, ss 1.60 V 100 C, OCV | 13.333 ns, setup WNS >= 0 | +0.896 ns | lp-signoff-1 | e572c48 |
+| Fabric clock | 20 ns | +3.284 ns setup, +3.756 ns recovery from `fabric_rst_n` | lp-signoff-1 (clock slack) | e572c48 |
+| Scan shift, both clocks | 50 ns | +20.37 ns setup, +0.132 ns hold | lp-signoff-1 | e572c48 |
+| Hold, ss, tt and ff | >= 0 | +0.132 ns (ff), +0.207 ns (tt), +0.385 ns (ss) | lp-signoff-1 | e572c48 |
+| SRAM half-cycle read slack | >= 3 ns | +4.606 ns at ss, +5.453 ns at ff (estimate) | lp-signoff-1 (layout figures) | e572c48 |
+| SRAM input transition | 0.5 ns, the macro's default | 0.345 ns at ss, 0.145 ns at ff; clk0 0.121 ns at ss | lp-signoff-1 (layout figures) | e572c48 |
+| SRAM clock arrival, ss | within 0.15 ns of 1.1 | 5.310 to 5.463 ns, largest move 0.086 ns | gating-2 | a401db5 |
+| Hold at the SRAM pins, ff | met, delay cells recorded | +0.154 ns, no delay cell | gating-2 | a401db5 |
+| Line time, sustained | <= 1,024 cycles | 999 cycles | lp-signoff-1 (bench) | e572c48 |
+| Release to first pixel pair | <= 64 cycles | 26 cycles | lp-signoff-1 (bench) | e572c48 |
+| Size | about 27,000 placed cells | 18,878 synthesized, 26,937 placed | lp-signoff-1 | e572c48 |
+| Outline | frozen at release 1.0 | die 5,997,802 um2 unchanged, 46.96% | lp-signoff-1 | e572c48 |
+| Scan | four balanced chains | 1,465, 1,465, 1,466, 1,466 flops, shift through each | lp-signoff-1 (routed checks) | e572c48 |
+| Clock trees | skew at port registers | port skew 0.104 ns core_clk, 0.214 ns fabric_clk; clock slew 107 ps | lp-signoff-1 | e572c48 |
+| IR drop per rail | <= 3% | 0.273% VPWR, 0.252% VGND (estimate) | lp-signoff-1 | e572c48 |
+| DRC, LVS, antennas, layers | no marker, met1 to met4 | 0 DRC markers, LVS clean, no antenna violation | lp-signoff-1 | e572c48 |
+| Equivalence | proved | final netlist against synthesis proved; against the RTL, 170 of 18,130 compare points rest on 20,000 random cycles (58 in lp-signoff-2) | lp-signoff-1 | e572c48 |
+| Coverage | 90% of lines and branches | 99.82% lines, 99.52% branches | lp-signoff-1 | e572c48 |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3% and 85% | lp-signoff-1 | e572c48 |
+| Gated clock edges | one edge for each request, none otherwise | 2,454 edges for 2,454 registered requests, fails on a gate left enabled | unit testbench (`make lp-unit`) | e572c48 |
+| IHP against sky130 pixel trace | cycle-identical | identical on workload, lost-slice and restart runs, routed 1.2 netlist against the 1.1 IHP reference | trace-5 | e572c48 |
+
+The worst setup path is that of release 1.1, `u_listener.arrival[66]` to
+`u_listener.arrival[36]`, which the change does not touch. The half-cycle
+read slack fell by 0.20 ns, because the gated clock's falling edge leaves the
+gate later than it left the leaf buffer and the worst read moved to another
+bit of coefficient RAM 3 (`runs/eco_gating.rst`, section 5).
+
+### Change against release 1.1
+
+The change to the layout is listed below, from the frozen check of the
+sign-off run.
+
+| Figure | Goal | Measured |
+|---|---|---|
+| Cells added | at most 20 | 17 (8 gates, 8 ties, 1 buffer) |
+| Cells removed | at most 16 | 16 (8 clk0 and 8 clk1 leaf buffers) |
+| Cells resized or moved | 0 | 0 and 0 |
+| Nets rerouted | at most 245 | 158 |
+| Outline, pins, pin order, ports | unchanged | unchanged |
 
 ## Release 1.1
 
@@ -55,14 +137,17 @@ The table gives each target against the figure of release 1.1, with the run
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock, ss 1.60 V 100 C, OCV | 13.333 ns, setup WNS >= 0 | +0.896 ns | eco-signoff-7 | ff964d5 |
+| Fabric clock | 20 ns | +3.284 ns setup, +3.756 ns recovery from `fabric_rst_n` | eco-signoff-7 (clock slack) | baf2baf |
 | Scan shift, both clocks | 50 ns | +20.21 ns setup, +0.132 ns hold | eco-signoff-7 | ff964d5 |
 | Hold, ss, tt and ff | >= 0 | +0.132 ns (ff), +0.207 ns (tt), +0.385 ns (ss) | eco-signoff-7 | ff964d5 |
 | Line time, sustained | <= 1,024 cycles | 999 cycles | eco-signoff-7 (bench) | ff964d5 |
 | Release to first pixel pair | <= 64 cycles | 26 cycles | eco-signoff-7 (bench) | ff964d5 |
+| SRAM half-cycle read slack | >= 3 ns (plan) | +4.803 ns at ss, +5.513 ns at ff (estimate, typical SRAM view) | eco-signoff-7 (layout figures) | ff964d5 |
+| SRAM input transition | 0.5 ns, the macro's default | 0.345 ns at ss, 0.145 ns at ff, worst of all inputs | eco-signoff-7 (layout figures) | ff964d5 |
 | Size | about 27,000 placed cells | 19,008 synthesized, 26,936 placed | eco-signoff-7 | ff964d5 |
 | Outline | frozen at release 1.0 | die 5,997,802 um2 unchanged, 46.95% | eco-signoff-7 | ff964d5 |
 | Scan | four balanced chains | 1,465, 1,465, 1,466, 1,466 flops | restart-14 | fa3cb8f |
-| Clock trees | skew at port registers | port skew 0.202 ns, clock slew 107 ps | eco-signoff-7 | ff964d5 |
+| Clock trees, ss | skew at port registers | port skew 0.102 ns core_clk, 0.202 ns fabric_clk; clock slew 107 ps | eco-signoff-7 | ff964d5 |
 | IR drop per rail | <= 3% | 0.397% (estimate, typical SRAM view) | eco-signoff-7 | ff964d5 |
 | Power, tt, workload | none | 104.7 mW, 73.3 mW of it in the SRAMs (estimate) | eco-signoff-7 | ff964d5 |
 | DRC, LVS, antennas, layers | no marker, met1 to met4 | 0 DRC markers, LVS clean, no antenna violation | eco-signoff-7 | ff964d5 |
@@ -71,6 +156,25 @@ The table gives each target against the figure of release 1.1, with the run
 | Mutants | 26 of 30, 14 of 20 in control | 93.3% and 85% | eco-signoff-7 | ff964d5 |
 | IHP reference, slow 1.08 V 125 C | meets 75 MHz before layout | +2.007 ns, 31,546 cells | ihp-6 (clean clone) | ef7bbef |
 | IHP against sky130 pixel trace | cycle-identical | identical on workload, lost-slice and restart runs, routed ECO netlist | trace-4 (clean clone) | ef7bbef |
+
+The fabric clock's figures come from `scripts/clock_slack.tcl` on the final
+database with the sign-off run's parasitics, and the SRAM rows from
+`scripts/layout_figures.tcl` on the same parasitics, as for release 1.0.
+The fabric port skew rose from 0.079 ns in 1.0 at the new register
+`u_regs.restart_pending`.
+
+The worst setup path of release 1.1 is `u_listener.arrival[66]` to
+`u_listener.arrival[36]` at +0.896 ns. In release 1.0 the same endpoint had
++3.252 ns, and the worst path was +2.059 ns elsewhere. The restart changed
+the load enable of slot 0's arrival map and slice length (`open_slot[0]`,
+which gained the restart and frame-cut terms), and no net of the 1.0 layout
+carried the new function, so the patch copied its gates from the new netlist
+and hung all 88 loads on one `inv_8`. The ECO's repair works only on paths
+short of the margin and keeps the 1.0 cells as they are, and it stopped with
+the path at +0.5 ns on its own extraction, so the enable tree was not
+rebuffered. From the slot's AND tree to the D pin the path takes 6.90 ns in
+1.1 against 4.64 ns in 1.0. 119 core endpoints, 95 of them arrival bits, lie
+below 1.0's worst slack.
 
 ### Change against release 1.0
 
@@ -110,7 +214,7 @@ figure, with the run (see `runs/table.rst`) and the commit that made it.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock, ss 1.60 V 100 C, OCV | 13.333 ns, setup WNS >= 0 | +2.059 ns | signoff-5 | 2dcb442 |
-| Fabric clock | 20 ns | +3.46 ns setup, +3.804 ns recovery from `fabric_rst_n` | signoff-5 | 2dcb442 |
+| Fabric clock | 20 ns | +3.487 ns setup, +3.803 ns recovery from `fabric_rst_n` | signoff-7 (clock slack) | baf2baf |
 | Scan shift, both clocks | 50 ns | +20.20 ns setup, +0.134 ns hold | signoff-5 | 2dcb442 |
 | Hold, ss, tt and ff | >= 0 | +0.134 ns (ff), +0.239 ns (tt), +0.495 ns (ss) | signoff-5 | 2dcb442 |
 | Line time, sustained | <= 1,024 cycles | 999 cycles | signoff-5 (bench) | 2dcb442 |
@@ -131,8 +235,12 @@ figure, with the run (see `runs/table.rst`) and the commit that made it.
 | Coverage | 90% of lines and branches | 99.61% lines, 99.24% branches | signoff-5 | 2dcb442 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-5 | 2dcb442 |
 
-The fabric clock's setup figure is the project's own report on the final
-database with the sign-off run's parasitics.
+The fabric clock's figures are the project's own report on the final
+database with the sign-off run's parasitics (`scripts/clock_slack.tcl`). The
+earlier figure of +3.46 ns setup was made with the constraints read before
+the parasitics, which put the port budgets' reference clock arrival 27 ps
+off. Read in the sign-off's order, the same layout gives +3.487 ns, and the
+recovery from `fabric_rst_n` matches the sign-off's 3.8036 ns.
 
 ### Remap from IHP SG13G2
 
@@ -199,6 +307,19 @@ layout. The views and their use are described in `doc/integration.rst`.
   now carries it in every arc, for the views of both releases, so the chip
   keeps its own derate off the block's cell (`doc/integration.rst`,
   section 9).
+- In release 1.2 the macro's view and model define no state for a stopped
+  clock. That a port whose clock is held low (port 1 always, port 0 between
+  requests) rests as between the edges of a running clock is an assumption,
+  which no run can confirm (*flatbill-vdec integration notes*, section 8).
+  The power saving rests on the clock-pin energy of the typical view.
+- In release 1.2 none of the mutants that the sign-off draws falls in the
+  memory wrapper's gate, and a gate left enabled changes power only. The
+  wrapper's unit testbench counts the gated clock's edges against the
+  requests and fails on such a gate (`runs/mutants.rst`, section 8). The
+  comparison of the final netlist with the RTL leaves 58 to 170 of 18,130
+  compare points to random cycles (runs lp-signoff-2 and lp-signoff-1).
+- The fabric clock's port skew rose by 12 ps from release 1.1 to 1.2, at a
+  register that the change did not touch, and its cause was not traced.
 - Review findings R10 and R11 are settled by rules that the talker and
   software keep, not by a change of the design (`doc/interface.rst`,
   section 5). R5 is closed at its cause by the restart of release 1.1.
@@ -237,15 +358,22 @@ clone. Other targets are listed below.
 | `make cases` | test cases regenerated from the reference model |
 | `make unit` | the unit testbenches |
 | `make signoff-1.0` | the whole sign-off run of release 1.0, then the project's checks of its routed design |
-| `make routed-checks` | figures at ss and ff, floorplan targets and scan shift on the final views |
+| `make signoff-1.1` | the same for release 1.1 (`make eco-signoff`) |
+| `make routed-checks` | figures at ss and ff, clock slack, floorplan targets and scan shift on the final views |
 | `make handoff` | GDS, LEF, Liberty at ss and ff, netlists, SPEF and SDC in `build/handoff/`, read back and compared with the routed design |
-| `make signoff` | release 1.0 (`make signoff-1.0`), then release 1.1 (`make eco-signoff`) |
+| `make signoff` | the 1.0 and 1.1 databases, then the sign-off of release 1.2 and its project checks (`make lp-signoff`) |
 | `make eco` | release 1.1: the patched copy, its synthesis, the patch and the ECO layout in `build/eco/` |
 | `make eco-function`, `eco-early`, `eco-equiv` | sign-off of the patched bench, early checks and proof of the ECO's synthesized netlist |
 | `make eco-signoff` | the sign-off of release 1.1, then the project's checks of the ECO layout |
 | `make eco-trace`, `eco-ihp-timing` | IHP reference of the patched RTL, its timing and its pixel trace against the ECO layout |
 | `make eco-handoff` | the hand-off views of release 1.1 in `build/eco/handoff/` |
 | `make eco-frozen` | the frozen table of the ECO sign-off, from the start and final DEF |
+| `make lp-eco` | release 1.2: the patched copy, its synthesis and the gating ECO layout in `build/lp/` |
+| `make lp-function`, `lp-early`, `lp-equiv` | sign-off of the 1.2 bench, early checks of the ECO layout and proof of its synthesized netlist |
+| `make lp-unit`, `lp-ihp-tree` | the gated wrapper's unit testbench, and the check that the 1.2 tree differs from 1.1's only in `rtl/sky130` |
+| `make lp-signoff` | the sign-off of release 1.2, then the frozen-table, routed, equivalence, unit, IHP tree, trace and hand-off checks |
+| `make lp-trace`, `lp-handoff`, `lp-picture` | the 1.2 routed netlist's pixel trace against the 1.1 IHP reference, the 1.2 hand-off views in `build/lp/handoff/`, and the README picture |
+| `make lp-frozen` | the frozen table of the 1.2 sign-off |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from
 the committed files.
