@@ -548,7 +548,7 @@ lp-equiv: $(LP_SYNTH)/vdec.v $(VIEWS)
 	EQUIV_NETLIST=$(LP_SYNTH)/vdec.v EQUIV_DESIGN=eco/gating_design.json EQUIV_NAME=lp_synth \
 	  $(MAKE) -f tools/equiv.mk equiv
 
-lp-equiv-routed: $(LP_FLOW)/eco_gating/vdec.odb $(VIEWS)
+lp-equiv-routed: $(LP_FLOW)/eco_gating/vdec.odb $(LP_SYNTH)/vdec.v $(VIEWS)
 	EQUIV_NETLIST=$(LP_FLOW)/eco_gating/vdec.odb EQUIV_SYNTH=$(LP_SYNTH) EQUIV_DESIGN=eco/gating_design.json \
 	  EQUIV_NAME=lp_routed $(MAKE) -f tools/equiv.mk equiv
 
@@ -598,7 +598,9 @@ lp-picture: $(LP_FLOW)/eco_gating/vdec.odb
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(LP_FLOW)) PICTURE_STAGE=eco_gating PICTURE_WIDTH=900 \
 	  PICTURE_FILE=$(abspath doc/images/layout.png) openroad -exit -no_splash flow/picture.tcl
 
-lp-signoff: lp-eco $(VIEWS) $(LP_SRC)/applied
+# The stage takes nothing from the 1.2 synthesis, which the sign-off reads as
+# its synthesized netlist, so it is built here.
+lp-signoff: lp-eco $(LP_SYNTH)/vdec.v $(VIEWS) $(LP_SRC)/applied
 	$(LP_SIGNOFF) --out $(LP_OUT); status=$$?; \
 	  $(MAKE) -k lp-frozen-check lp-routed-checks lp-equiv-routed lp-ihp-tree lp-unit lp-trace lp-handoff || status=1; \
 	  exit $$status
