@@ -232,7 +232,39 @@ passed (run handoff-3, largest model difference 0.0072 ns at ss)::
   restart        108480     108480    113     3686   285976       0
   compare_traces: PASS, pixel traces are cycle-identical
 
-7 Not checked here
+7 Release run and clean clone
+============================
+
+Run lp-release-1 (``signoff run signoff/vdec_lp.toml --release``, commit
+80b4fd9, layout gating-2) ran with nothing open and no pending file, and
+compared the record, in 50 minutes::
+
+  PASS  power        4 of 4 items passed, 329 s
+  PASS  frozen       6 of 6 items passed, 386 s
+  PASS  drc          3 of 3 items passed, 2653 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS vdec_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+The first ``make signoff`` in a clean clone (commit 80b4fd9, empty home
+folder, run lp-signoff-3) built releases 1.0, 1.1 and 1.2 to GDS, with every
+final DEF byte for byte equal to the working tree's, but its sign-off failed
+in 56 minutes::
+
+  ERROR size         0 of 1 items passed, 0 s
+  ERROR equiv        0 of 1 items passed, 22 s
+  ERROR gatesim      12 of 13 items passed, 203 s
+          error synth/build: files.synth: there is no file build/lp/synth/vdec.v
+  SIGNOFF FAIL vdec_lp (not signed off): 27 passed; failed: gatesim, size, equiv, record
+
+The ECO stage takes nothing from the 1.2 synthesis, so nothing in the
+clone had built it, and ``make lp-equiv-routed``, which reads it too, failed
+for the same cause. Every other project check of that run passed (frozen
+table, floorplan, scan shift, unit testbench, IHP tree, trace, hand-off
+views). Commit c8ff8a4 makes ``lp-signoff`` and ``lp-equiv-routed`` build the
+synthesis first, and a second clean clone of that commit was started (run
+lp-signoff-4).
+
+8 Not checked here
 ==================
 
 The macro's view and model define no state for a stopped clock, so that a

@@ -35,12 +35,16 @@ cells and routes and repairs incrementally, with every 1.1 cell fixed
 `vdec` and a goal of 82 mW on `power_mw`) and a frozen table against the 1.1
 layout.
 
-Release 1.2 passed its sign-off on layout gating-2: run lp-signoff-1 passed
-every check but the record, which had no row yet, and run lp-signoff-2
+Release 1.2 passed its sign-off on layout gating-2: run lp-signoff-2
 (`signoff run signoff/vdec_lp.toml --record`) ended in SIGNOFF PASS and wrote
-the release's rows of `runs/signoff.csv`. The release run and one `make
-signoff` in a clean clone are still to be made, so release 1.2 is not yet
-signed off. The runs are recorded in `runs/eco_gating.rst`.
+the release's rows of `runs/signoff.csv`, and the release run lp-release-1
+(`--release`, commit 80b4fd9) ended in SIGNOFF PASS with nothing open and the
+record compared. The first `make signoff` in a clean clone (lp-signoff-3)
+rebuilt all three releases byte for byte but failed its sign-off, because
+nothing built the 1.2 synthesis that the sign-off reads. Commit c8ff8a4
+mends the target, and a clean-clone `make signoff` of that commit is still to
+pass, so release 1.2 is not yet signed off. The runs are recorded in
+`runs/eco_gating.rst`.
 
 ### Targets and results of release 1.2
 
