@@ -233,7 +233,7 @@ passed (run handoff-3, largest model difference 0.0072 ns at ss)::
   compare_traces: PASS, pixel traces are cycle-identical
 
 7 Release run and clean clone
-============================
+=============================
 
 Run lp-release-1 (``signoff run signoff/vdec_lp.toml --release``, commit
 80b4fd9, layout gating-2) ran with nothing open and no pending file, and
