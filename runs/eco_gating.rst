@@ -262,7 +262,11 @@ for the same cause. Every other project check of that run passed (frozen
 table, floorplan, scan shift, unit testbench, IHP tree, trace, hand-off
 views). Commit c8ff8a4 makes ``lp-signoff`` and ``lp-equiv-routed`` build the
 synthesis first, and a second clean clone of that commit was started (run
-lp-signoff-4).
+lp-signoff-4). When this record was written, that run had passed every
+check up to the RTL comparison, with layout and routing DRC still running,
+and its verdict is not recorded here. ``.ci/run`` in a separate clean clone
+of commit c8ff8a4 with an empty home folder passed, 21 passed and 0 failed in
+31 minutes, the new release 1.2 steps included.
 
 8 Not checked here
 ==================
