@@ -177,9 +177,28 @@ The worst read stays in coefficient RAM 3. Its falling clock edge now leaves
 the gate 0.07 ns later than it left the leaf buffer (11.888 ns against
 11.815 ns at the pin), and the worst path moved from ``rdata[4]`` to
 ``rdata[31]``, whose capture register's clock comes 0.13 ns earlier, so the
-read slack fell by 0.20 ns to +4.606 ns. The fabric port skew rose by 12 ps at
-``u_regs.restart_pending``, a register that the change did not touch. Its
-cause was not traced.
+read slack fell by 0.20 ns to +4.606 ns.
+
+The fabric port skew rose by 12 ps (0.202 to 0.214 ns at ss), because the
+clock of ``u_regs.restart_pending``, a register that the change did not
+touch, arrives 13 ps later (3.261 to 3.274 ns). The ss parasitics that the
+sign-off extracted from the 1.1 and 1.2 final layouts show the cause. On the
+register's clock path, the fabric trunk net ``clknet_5_0_0_fabric_clk`` has
+the same wiring in both DEFs, but its capacitance rose from 87.9 to 92.5 fF.
+It has 10.3 fF of new coupling to ``clknet_12_22__f_core_clk``, partly in
+place of 4.4 fF to ground. That core-clock branch fed
+``clkbuf_leaf_101_core_clk``, one of the removed ``clk1`` leaf buffers. Its
+wires were destroyed with the lost sink and rerouted beside the fabric trunk,
+and its own capacitance fell from 62.7 to 49.1 fF. The mean arrival of the
+fabric port registers moved by 1 ps, and the skew stays within its limit of
+0.6 ns. The figures come from ``scripts/spef_coupling.py``, run on the two
+parasitic files for each of the two nets::
+
+  net clknet_5_0_0_fabric_clk
+  total (pF)     0.087935  0.092547
+  ground (pF)    0.057699  0.053331
+  coupling (pF)  before    after     neighbour
+                 0.000000  0.010345  clknet_12_22__f_core_clk
 
 6 Sign-off of release 1.2
 =========================

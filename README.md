@@ -322,8 +322,12 @@ layout. The views and their use are described in `doc/integration.rst`.
   requests and fails on such a gate (`runs/mutants.rst`, section 8). The
   comparison of the final netlist with the RTL leaves 58 to 170 of 18,130
   compare points to random cycles (runs lp-signoff-2 and lp-signoff-1).
-- The fabric clock's port skew rose by 12 ps from release 1.1 to 1.2, at a
-  register that the change did not touch, and its cause was not traced.
+- The fabric clock's port skew rose by 12 ps from release 1.1 to 1.2, at
+  `u_regs.restart_pending`, a register that the change did not touch. The
+  wiring of the fabric trunk net above it is unchanged, but the core-clock
+  branch that fed a removed `clk1` leaf buffer was rerouted beside it and adds
+  10.3 fF of coupling at ss (`runs/eco_gating.rst`, section 5). The skew
+  stays within its limit of 0.6 ns, and no fabric path was repaired for it.
 - Review findings R10 and R11 are settled by rules that the talker and
   software keep, not by a change of the design (`doc/interface.rst`,
   section 5). R5 is closed at its cause by the restart of release 1.1.
