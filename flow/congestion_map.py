@@ -25,11 +25,30 @@ def read_def(path):
 
 
 def read_report(path):
+    """Tracks over the router's adjusted capacity in each pixel.
+
+    Each marker of the report takes four lines. Its congestion field is the
+    number of tracks over the adjusted capacity, which is what the stage logs
+    count; usage less capacity reads the raw capacity and can be negative.
+    A marker that does not parse stops the script.
+    """
     overflow = Counter()
-    pattern = re.compile(r"capacity:(\d+) usage:(\d+).*?bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", re.S)
-    for capacity, usage, x0, y0, x1, y1 in pattern.findall(open(path).read()):
-        cell = (int(float(x0) / PIXEL_UM), int(float(y0) / PIXEL_UM))
-        overflow[cell] += int(usage) - int(capacity)
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit(f"congestion map: FAIL, {error}")
+    lines = text.rstrip("\n").split("\n") if text.strip() else []
+    if len(lines) % 4:
+        sys.exit(f"congestion map: FAIL, {path} has {len(lines)} lines, not four for each marker")
+    for first in range(0, len(lines), 4):
+        kind, sources, comment, box = lines[first:first + 4]
+        congestion = re.fullmatch(r"\tcomment: capacity:\d+ usage:\d+ congestion:([1-9]\d*)", comment)
+        corners = re.fullmatch(r"\tbbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer \S+", box)
+        if (not re.fullmatch(r"violation type: (Horizontal|Vertical) congestion", kind)
+                or not sources.startswith("\tsrcs:") or not congestion or not corners):
+            sys.exit(f"congestion map: FAIL, {path}: the marker at line {first + 1} cannot be read")
+        x0, y0 = float(corners.group(1)), float(corners.group(2))
+        overflow[(int(x0 / PIXEL_UM), int(y0 / PIXEL_UM))] += int(congestion.group(1))
     return overflow
 
 
