@@ -280,12 +280,48 @@ clone had built it, and ``make lp-equiv-routed``, which reads it too, failed
 for the same cause. Every other project check of that run passed (frozen
 table, floorplan, scan shift, unit testbench, IHP tree, trace, hand-off
 views). Commit c8ff8a4 makes ``lp-signoff`` and ``lp-equiv-routed`` build the
-synthesis first, and a second clean clone of that commit was started (run
-lp-signoff-4). When this record was written, that run had passed every
-check up to the RTL comparison, with layout and routing DRC still running,
-and its verdict is not recorded here. ``.ci/run`` in a separate clean clone
-of commit c8ff8a4 with an empty home folder passed, 21 passed and 0 failed in
-31 minutes, the new release 1.2 steps included.
+synthesis first. A second clean clone of that commit (lp-signoff-4) had
+passed every check up to the RTL comparison when the session that ran it
+ended, which stopped it, so it decided nothing. ``.ci/run`` in a separate
+clean clone of commit c8ff8a4 with an empty home folder passed, 21 passed and
+0 failed in 31 minutes, the new release 1.2 steps included.
+
+Run lp-signoff-5 is one ``make signoff`` in a clean clone of commit 92516dd,
+whose files that make reads are those of c8ff8a4, with an empty home folder.
+It built release 1.0 from the RTL to GDS and the 1.1 ECO on it, then the 1.2
+copy, its synthesis and the gating stage, signed release 1.2 off and ran its
+project checks, and ended with status 0 in 57 minutes (3,390 s)::
+
+  PASS  power        4 of 4 items passed, 285 s
+  PASS  frozen       6 of 6 items passed, 406 s
+  PASS  lvs          10 of 10 items passed, 1579 s
+  PASS  drc          3 of 3 items passed, 2734 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS vdec_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal those of lp-signoff-1 (power 76.244 mW, setup +0.896 ns,
+hold +0.132 ns, 18,878 synthesized cells). The final DEFs of the three
+releases came out byte for byte equal to the working tree's (SHA-256
+``0f85b09dfe6e...`` for 1.0, ``a433bf247204...`` for 1.1 and
+``37a83f36366d...`` for 1.2), and the frozen table equal to the committed one.
+Every project check of release 1.2 passed: the floorplan check, scan shift
+through all four chains (1,465, 1,465, 1,466 and 1,466 flops), the proof of
+the routed netlist against the 1.2 synthesis, the IHP tree check, the unit
+testbench of the gated wrapper, the pixel trace against the 1.1 IHP
+reference (cycle-identical on the workload, lost-slice and restart runs) and
+the hand-off views, read back and compared::
+
+  equiv: build/lp/flow/eco_gating/vdec.odb exit 0 after 9 s
+  lp-ihp-tree: the 1.2 tree equals the 1.1 tree outside rtl/sky130
+  sram_gating: passed, 0.1 s, log build/unit/sram_gating/sim.log
+  compare_traces: PASS, pixel traces are cycle-identical
+  check_handoff: pass, vdec.pg.v with vdec_shift.sdc
+  make signoff exit 0 after 3390 s
+
+``.ci/run`` in a clean clone of commit b9beff0, which adds a parasitics
+script that no target runs, passed with an empty home folder: 21 passed and
+0 failed in 1,683 s.
 
 8 Not checked here
 ==================

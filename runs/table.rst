@@ -77,6 +77,7 @@ handoff-3            2026-12-23  hand-off      n/a       n/a       n/a        n/
 lp-signoff-2         2026-12-23  sign-off      +0.896    0         +0.132     n/a       0      26,937     e572c48  ``eco_gating.rst``
 lp-release-1         2026-12-23  sign-off      +0.896    0         +0.132     n/a       0      26,937     80b4fd9  ``eco_gating.rst``
 lp-signoff-3         2026-12-23  sign-off      +0.896    0         +0.132     n/a       0      26,937     80b4fd9  ``eco_gating.rst``
+lp-signoff-5         2026-12-23  sign-off      +0.896    0         +0.132     n/a       0      26,937     92516dd  ``eco_gating.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================
 
 Overflow is the number of tracks by which the last global route of the stage

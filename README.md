@@ -35,16 +35,23 @@ cells and routes and repairs incrementally, with every 1.1 cell fixed
 `vdec` and a goal of 82 mW on `power_mw`) and a frozen table against the 1.1
 layout.
 
-Release 1.2 passed its sign-off on layout gating-2: run lp-signoff-2
-(`signoff run signoff/vdec_lp.toml --record`) ended in SIGNOFF PASS and wrote
-the release's rows of `runs/signoff.csv`, and the release run lp-release-1
-(`--release`, commit 80b4fd9) ended in SIGNOFF PASS with nothing open and the
-record compared. The first `make signoff` in a clean clone (lp-signoff-3)
-rebuilt all three releases byte for byte but failed its sign-off, because
-nothing built the 1.2 synthesis that the sign-off reads. Commit c8ff8a4
-mends the target, and a clean-clone `make signoff` of that commit is still to
-pass, so release 1.2 is not yet signed off. The runs are recorded in
-`runs/eco_gating.rst`.
+Release 1.2 is signed off. Its layout is gating-2, and its RTL, patches,
+constraints and scripts are those of commit c8ff8a4. The commits after it
+change only documents, run records and two analysis scripts that no target
+runs, and the tag `v1.2` marks the last of them where tags are carried. One
+`make signoff` in a clean clone of commit 92516dd, whose build files equal
+c8ff8a4's, with an empty home folder (run lp-signoff-5) built releases 1.0
+and 1.1 from the RTL, built the 1.2 ECO on them, ended in `SIGNOFF PASS
+vdec_lp: 31 passed` with the power goal and the record compared, and passed
+every project check of release 1.2, with status 0 in 57 minutes. The final
+DEFs of all three releases came out byte for byte equal to the working
+tree's. On commit 80b4fd9, whose Makefile differs only in the order in which
+make builds the 1.2 synthesis, `signoff run signoff/vdec_lp.toml --release`
+ended in SIGNOFF PASS with nothing open and the record compared (run
+lp-release-1), and run lp-signoff-2 (`--record`) wrote the release's rows of
+`runs/signoff.csv`. The first clean clone (lp-signoff-3, commit 80b4fd9)
+failed because nothing built the 1.2 synthesis that the sign-off reads,
+which c8ff8a4 mends. The runs are recorded in `runs/eco_gating.rst`.
 
 ### Targets and results of release 1.2
 
