@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. flow stage.tcl]
 
 set layout  [setting_from_env CHECK_LAYOUT $build_dir/7_detail/$design_name.def]
 set rotated [setting_from_env CHECK_ROTATED ""]
+set inverted [setting_from_env CHECK_INVERTED ""]
 set released [setting_from_env CHECK_RELEASED_DEF ""]
 
 set utilization_limits {40.0 50.0}
@@ -310,6 +311,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+# With CHECK_INVERTED set, one new inverter is put between scan_in[0] and the
+# SCD of chain 0's first flop, and the layout written there is checked, which
+# must fail.
+if {$inverted ne ""} {
+  set bterm [$block findBTerm "scan_in\[0\]"]
+  set next {}
+  if {$bterm ne "NULL"} {
+    set next [scan_successors [$bterm getNet]]
+  }
+  if {[llength $next] != 1 || [lindex $next 0 0] ne "flop"} {
+    fail "no single first flop on chain 0 to put an inverter before"
+  } else {
+    set first [lindex $next 0 1]
+    set scan_input [$first findITerm SCD]
+    set input_net [$scan_input getNet]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_1] scan_check_inverter]
+    set inverted_net [odb::dbNet_create $block scan_check_inverted]
+    lassign [$first getLocation] x y
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    $scan_input disconnect
+    $scan_input connect $inverted_net
+    [$inverter findITerm A] connect $input_net
+    [$inverter findITerm Y] connect $inverted_net
+    file mkdir [file dirname $inverted]
+    write_def $inverted
+    puts "check_floorplan: [$inverter getName] put before SCD of [$first getName] in $inverted"
+  }
+}
+
 set lengths {}
 set chained 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -337,6 +368,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     } else {
       incr length
       set last $item
+      set reached([$item getName]) 1
       set net [[$item findITerm Q] getNet]
       if {$length > $flop_count} {
         fail "chain $chain loops"
@@ -358,13 +390,53 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   puts "check_floorplan: chain $chain has $length flops, ends at $end"
 }
 
+# Spare flops carry a fixed prefix. One outside the chains whose clock is
+# still on a tie cell is left out of the count, and one that a change has
+# clocked must be chained like any other flop.
+set spare_prefix spare_
+
+proc clock_tied {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {__conb_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 if {[llength $lengths] == $scan_chain_count} {
   set lengths [lsort -integer $lengths]
   if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
     fail "chains differ by [expr {[lindex $lengths end] - [lindex $lengths 0]}] flops"
   }
-  if {$chained != $flop_count} {
-    fail "chains hold $chained of $flop_count scan flops"
+
+  set scan_flops 0
+  set spares_chained 0
+  set spares_left_out 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[string match ${spare_prefix}* $name]} {
+      if {[info exists reached($name)]} {
+        incr spares_chained
+      } elseif {[clock_tied $inst]} {
+        incr spares_left_out
+        continue
+      } else {
+        fail "spare flop $name is used but not chained"
+      }
+    }
+    incr scan_flops
+  }
+  puts "check_floorplan: $spares_left_out spare flops left out of the scan count, $spares_chained chained"
+  if {$chained != $scan_flops} {
+    fail "chains hold $chained of $scan_flops scan flops"
   }
 }
 

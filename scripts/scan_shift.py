@@ -15,10 +15,11 @@ CHAINS = 4
 SIM_MAKEFILE = "tools/sim_checks.mk"
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "LO", "HI", "SUM", "COUT"}
 BUFFER_CELL = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
-INVERTER_CELL = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv\w*)_\d+$")
 GATE_CELL = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
 LOCKUP_CELL = re.compile(r"^sky130_fd_sc_hd__dlxtn_\d+$")
 INVERTER_CELL = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)_\d+$")
+TIE_CELL = re.compile(r"^sky130_fd_sc_hd__conb_\d+$")
+SPARE_PREFIX = "spare_"
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]']+)\s*;", re.M)
@@ -165,9 +166,42 @@ def gates_without_test_enable(flops, instances, drivers, aliases):
     return blocked
 
 
+def clock_tied(flop, instances, drivers, aliases):
+    net = instances[flop]["pins"].get("CLK", "")
+    while net in aliases:
+        net = aliases[net]
+    return net in drivers and TIE_CELL.match(instances[drivers[net][0]]["cell"]) is not None
+
+
+# A spare flop outside the chains whose clock is still on a tie cell is left
+# out. Every other scan flop, a spare that a change has clocked among them,
+# must be in a chain.
+def check_outside(chained, instances, drivers, aliases):
+    faults = []
+    flops = [name for name, instance in instances.items() if "SCD" in instance["pins"]]
+    outside = [name for name in flops if name not in chained]
+    spares = [name for name in outside if name.startswith(SPARE_PREFIX)]
+    used = [name for name in spares if not clock_tied(name, instances, drivers, aliases)]
+    others = [name for name in outside if not name.startswith(SPARE_PREFIX)]
+    spares_chained = sum(1 for name in chained if name.startswith(SPARE_PREFIX))
+    print(f"scan_shift: {len(flops)} scan flops in the netlist, {len(chained)} in the chains, "
+          f"{len(outside)} outside them")
+    print(f"scan_shift: spare flops: {spares_chained} chained, {len(spares) - len(used)} left out "
+          f"with a tied clock, {len(used)} used outside the chains")
+    for name in others[:10]:
+        faults.append(f"scan flop {name} is in no chain")
+    if len(others) > 10:
+        faults.append(f"{len(others) - 10} more scan flops are in no chain")
+    for name in used:
+        faults.append(f"spare flop {name} is used but not chained")
+    return faults
+
+
 def check_structure(chains, netlist):
     instances, drivers, aliases = parse_netlist(netlist)
     faults = []
+    chained = set()
+    broken = False
     for chain in range(CHAINS):
         blocked = gates_without_test_enable(chains[chain]["flops"], instances, drivers, aliases)
         if blocked:
@@ -180,7 +214,9 @@ def check_structure(chains, netlist):
         if problem:
             faults.append(f"chain {chain}: {problem}")
             print(f"scan_shift: chain {chain} broken in the netlist, {problem}")
+            broken = True
             continue
+        chained.update(flops)
         print(f"scan_shift: chain {chain} has {len(flops)} flops and {len(lockups)} lockup latches "
               f"in the netlist, {len(listed)} flops in the list")
         if len(flops) != len(listed):
@@ -190,6 +226,12 @@ def check_structure(chains, netlist):
                 faults.append(f"chain {chain}: position {position} is {found} in the netlist, "
                               f"{expected} in the list")
                 break
+
+    # flops outside the chains
+    if broken:
+        print("scan_shift: flops outside the chains not counted, a chain is broken")
+    else:
+        faults += check_outside(chained, instances, drivers, aliases)
     return faults
 
 
