@@ -22,6 +22,7 @@ EQUIV_NAME    ?= $(notdir $(NETLIST_DIR))
 EQUIV_SYNTH   ?= $(if $(wildcard $(NETLIST_DIR)/stages),$(NETLIST_DIR),build/synth)
 EQUIV_SCAN    ?= auto
 EQUIV_WALL    ?= 900
+EQUIV_RESETS  ?=
 
 EQUIV_DESIGN  ?= design.json
 SOURCES       := $(shell python3 -c "import json; print(' '.join(json.load(open('$(EQUIV_DESIGN)'))['files']))")
@@ -59,7 +60,7 @@ equiv:
 	  --lib $(CELL_LIB) --lib $(SRAM_LIB) \
 	  --clock core_clk --clock fabric_clk \
 	  --constant scan_en --constant scan_mode \
-	  --scan $(EQUIV_SCAN) --wall $(EQUIV_WALL) --threads $(THREADS)
+	  --scan $(EQUIV_SCAN) --wall $(EQUIV_WALL) --threads $(THREADS) $(addprefix --reset ,$(EQUIV_RESETS))
 
 # ----------------------------------------------------------------------------
 # Reference

@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--wall", type=int, required=True)
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--scan", choices=["auto", "yes", "no"], default="auto")
+    parser.add_argument("--reset", action="append", default=[], help="NAME=0|1 held at the start")
     arguments = parser.parse_args()
 
     run = Path(arguments.run)
@@ -65,6 +66,8 @@ def main():
     libraries = ", ".join(f"'{Path(library).resolve()}'" for library in arguments.lib)
     clocks = ", ".join(f"'{clock}'" for clock in arguments.clock)
     constants = ", ".join(f"{name}: 0" for name in arguments.constant)
+    # A layout that clones a register equals the golden only from reset.
+    resets = ", ".join(f"{name}: {value}" for name, value in (reset.split("=") for reset in arguments.reset))
     hints = [f"'in/{name}'" for name in ("stages", "hints") if (inputs / name).is_dir()]
 
     job = [
@@ -81,6 +84,7 @@ def main():
         "clock_gates: as_enables",
         "control_rule: off",
         f"constants: {{{constants}}}",
+        *([f"reset: {{{resets}}}", "reset_cycles: 3"] if resets else []),
         f"hints: [{', '.join(hints)}]",
         f"budget_wall_s: {arguments.wall}",
         f"threads: {arguments.threads}",
