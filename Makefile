@@ -24,7 +24,9 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
         lp-src lp-synth lp-eco lp-frozen lp-frozen-check lp-function lp-equiv lp-equiv-routed lp-early \
         lp-unit lp-ihp-tree lp-trace lp-routed-checks lp-handoff lp-picture lp-signoff signoff-1.1 \
         f90-src f90-synth f90-place f90-route f90-function f90-early f90-placed-timing f90-equiv-routed f90-flow-timing \
-        f90-tree f90-gate-enables f90-trace f90-routed-checks f90-handoff f90-picture f90-signoff signoff-1.2 \
+        f90-tree f90-gate-enables f90-trace f90-routed-checks f90-handoff f90-picture f90-signoff signoff-1.2 signoff-1.3 \
+        sp-plan sp-base sp-reach sp-list sp-list-check sp-moved-nets sp-routed-checks sp-scan-checks sp-equiv-routed sp-early sp-trace \
+        sp-handoff sp-picture sp-signoff sp-trial sp-trial-checks sp-trial-equiv sp-trial-signoff \
         clock-slack routed-checks layout-figures floorplan-check-final scan-shift-final
 .DELETE_ON_ERROR:
 
@@ -229,7 +231,9 @@ SIGNOFF_OUT := $(BUILD)/signoff/vdec
 # that signs it off with its own checks.
 signoff:
 	$(MAKE) route eco eco-synth-ihp lp-eco
-	$(MAKE) f90-signoff
+	status=0; $(MAKE) sp-signoff || status=1; $(MAKE) sp-trial-signoff || status=1; exit $$status
+
+signoff-1.3: f90-signoff
 
 signoff-1.2: lp-signoff
 
@@ -797,7 +801,204 @@ f90-signoff: f90-route $(F90_SYNTH)/vdec.v $(VIEWS) $(F90_SRC)/applied
 	    f90-handoff || status=1; \
 	  exit $$status
 
+
+# ============================================================================
+# Release 1.4: spare cells in the release 1.2 layout, and a metal-only ECO
+# ============================================================================
+
+# The function, constraints and synthesis are those of release 1.2. The base
+# stage places groups of spare cells in the free sites of the routed 1.2
+# database with every cell of the release fixed, and routes their ties.
+SP           := $(BUILD)/sp
+SP_FLOW      := $(SP)/flow
+SP_PLAN      := $(SP)/spare_plan.txt
+SP_SIGNOFF   := signoff run signoff/vdec_sp.toml
+SP_OUT       := $(BUILD)/signoff/vdec_sp
+SP_ENV       := FLOW_BUILD=$(abspath $(SP_FLOW)) NETLIST=$(abspath $(LP_SYNTH)/vdec.v) $(LP_SDC) \
+                SPARE_PLAN=$(abspath $(SP_PLAN))
+CELL_LEF     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+
+$(eval $(call content_stamp,$(STAMP)/sp_plan,scripts/spare_plan.py $(LP_FLOW)/eco_gating/vdec.odb))
+
+$(SP_PLAN): $(STAMP)/sp_plan
+	@mkdir -p $(SP)
+	$(PYTHON) scripts/spare_plan.py --def $(LP_FLOW)/final/vdec.def --lef $(CELL_LEF) $(BUILD)/views/$(SRAM).lef \
+	  --out $@
+
+# The stage keeps every cell of release 1.2 locked, so that the router alone
+# can move wiring, and the nets whose wiring moved are recorded.
+$(eval $(call content_stamp,$(SP_FLOW)/stamps/sp_base,flow/sp_base.tcl $(BACK_COMMON) $(LP_SDC_FILES) $(SP_PLAN) $(LP_FLOW)/eco_gating/vdec.odb))
+
+$(SP_FLOW)/sp_base/vdec.odb: $(SP_FLOW)/stamps/sp_base
+	@mkdir -p $(SP_FLOW)/sp_0_start $(SP_FLOW)/sp_base
+	cp $(LP_FLOW)/eco_gating/vdec.odb $(LP_FLOW)/eco_gating/vdec.ss.spef $(LP_FLOW)/eco_gating/vdec.ff.spef \
+	  $(SP_FLOW)/sp_0_start/
+	$(SP_ENV) $(LAYOUT) -log $(SP_FLOW)/sp_base/log.txt flow/sp_base.tcl > /dev/null \
+	  || { tail -40 $(SP_FLOW)/sp_base/log.txt; exit 1; }
+	@grep '^spares:' $(SP_FLOW)/sp_base/log.txt
+
+sp-plan: $(SP_PLAN)
+
+sp-base: $(SP_FLOW)/sp_base/vdec.odb
+
+# ----------------------------------------------------------------------------
+# Checks of the base
+# ----------------------------------------------------------------------------
+
+SP_OUT_SPEF := $(SP_OUT)/parasitics
+SP_LIST     := doc/spare_cells.csv
+
+# Every register within reach of a group, 120 um in the register block and
+# the control units, and seen to fail with group 50 taken out.
+sp-reach: $(SP_FLOW)/sp_base/vdec.odb
+	$(PYTHON) scripts/spare_reach.py --def $(SP_FLOW)/final/vdec.def --lef $(CELL_LEF) \
+	  --dense-um 120 --dense-enforce --report $(SP_FLOW)/reach.txt
+	! $(PYTHON) scripts/spare_reach.py --def $(SP_FLOW)/final/vdec.def --lef $(CELL_LEF) \
+	  --dense-um 120 --dense-enforce --drop-group 50 > $(SP_FLOW)/reach_dropped.txt
+	@tail -1 $(SP_FLOW)/reach_dropped.txt
+
+# the spare list of the hand-off notes, written again and checked
+sp-list: $(SP_FLOW)/sp_base/vdec.odb
+	$(PYTHON) scripts/spare_list.py --def $(SP_FLOW)/final/vdec.def --lef $(CELL_LEF) --out $(SP_LIST)
+
+sp-list-check: $(SP_FLOW)/sp_base/vdec.odb
+	$(PYTHON) scripts/spare_list.py --def $(SP_FLOW)/final/vdec.def --lef $(CELL_LEF) --out $(SP_LIST) --check
+
+# nets whose wiring the base stage moved
+sp-moved-nets: $(SP_FLOW)/sp_base/vdec.odb
+	$(PYTHON) scripts/def_wiring.py nets --base $(LP_FLOW)/final/vdec.def --final $(SP_FLOW)/final/vdec.def \
+	  --report $(SP_FLOW)/moved_nets.txt | tail -1
+
+sp-routed-checks: $(SP_FLOW)/sp_base/vdec.odb
+	$(SP_ENV) FIGURES_STAGE=sp_base FIGURES_CORNER=ss FIGURES_LAYERS=1 FIGURES_SPEF_DIR=$(SP_OUT_SPEF) \
+	  $(LAYOUT) -log $(SP_FLOW)/figures_ss.log scripts/layout_figures.tcl > /dev/null \
+	  || { grep layout_figures: $(SP_FLOW)/figures_ss.log; exit 1; }
+	$(SP_ENV) FIGURES_STAGE=sp_base FIGURES_CORNER=ff FIGURES_SPEF_DIR=$(SP_OUT_SPEF) \
+	  $(LAYOUT) -log $(SP_FLOW)/figures_ff.log scripts/layout_figures.tcl > /dev/null \
+	  || { grep layout_figures: $(SP_FLOW)/figures_ff.log; exit 1; }
+	@cat $(SP_FLOW)/figures/ss.txt $(SP_FLOW)/figures/ff.txt
+	$(SP_ENV) FIGURES_STAGE=sp_base FIGURES_CORNER=ss FIGURES_SPEF_DIR=$(SP_OUT_SPEF) \
+	  $(LAYOUT) -log $(SP_FLOW)/slack_ss.log scripts/clock_slack.tcl > /dev/null \
+	  || { grep clock_slack: $(SP_FLOW)/slack_ss.log; exit 1; }
+	@cat $(SP_FLOW)/figures/ss.slack.txt
+	$(MAKE) sp-scan-checks
+
+# The floorplan check must also fail on the base with an inverter put into
+# the first hop of chain 0.
+sp-scan-checks: $(SP_FLOW)/sp_base/vdec.odb
+	$(SP_ENV) CHECK_LAYOUT=$(SP_FLOW)/final/vdec.def CHECK_RELEASED_DEF=$(LP_FLOW)/final/vdec.def \
+	  $(LAYOUT) -log $(SP_FLOW)/check_floorplan_final.log scripts/check_floorplan.tcl
+	! $(SP_ENV) CHECK_LAYOUT=$(SP_FLOW)/final/vdec.def CHECK_INVERTED=$(SP_FLOW)/check_inverted/vdec.def \
+	  $(LAYOUT) -log $(SP_FLOW)/check_inverted.log scripts/check_floorplan.tcl > /dev/null
+	grep 'FAIL chain 0 is inverted after scan_in\[0\]' $(SP_FLOW)/check_inverted.log
+	$(PYTHON) scripts/scan_shift.py --netlist $(SP_FLOW)/final/vdec.v \
+	  --chains $(ECO_FLOW)/chains --out $(BUILD)/sim_checks/scan_sp
+
+sp-equiv-routed: $(SP_FLOW)/sp_base/vdec.odb $(LP_SYNTH)/vdec.v $(VIEWS)
+	EQUIV_NETLIST=$(SP_FLOW)/sp_base/vdec.odb EQUIV_SYNTH=$(LP_SYNTH) EQUIV_DESIGN=eco/gating_design.json \
+	  EQUIV_NAME=sp_routed $(MAKE) -f tools/equiv.mk equiv
+
+sp-early: $(SP_FLOW)/sp_base/vdec.odb $(VIEWS)
+	$(SP_SIGNOFF) --early $(SP_FLOW)/final/vdec.def --out $(BUILD)/signoff-sp-early
+
+sp-trace: $(ECO)/synth_ihp/vdec.v $(SP_FLOW)/sp_base/vdec.odb
+	TRACE_SKY130=$(SP_FLOW)/final/vdec.v TRACE_IHP=$(ECO)/synth_ihp/vdec.v TRACE_DIR=$(SP)/trace \
+	  TRACE_BENCH="$(addprefix $(LP_SRC)/,$(filter %.sv %.v,$(shell cat tb/bench.f)))" \
+	  TRACE_TESTS="workload lost restart" $(MAKE) -f tools/sim.mk -j 6 trace
+
+# the hand-off views of release 1.4, whose abstract must be that of 1.2
+sp-handoff: $(SP_FLOW)/sp_base/vdec.odb
+	$(LP_SDC) $(MAKE) handoff FLOW=$(SP_FLOW) HANDOFF=$(SP)/handoff HANDOFF_STAGE=sp_base
+	$(MAKE) lp-handoff
+	$(PYTHON) scripts/compare_abstract.py $(LP)/handoff/vdec.lef $(SP)/handoff/vdec.lef
+
+sp-picture: $(SP_FLOW)/sp_base/vdec.odb
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(SP_FLOW)) PICTURE_STAGE=sp_base PICTURE_WIDTH=900 \
+	  PICTURE_SPARES=1 PICTURE_FILE=$(abspath doc/images/layout.png) openroad -exit -no_splash flow/picture.tcl
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO stage, shown on a trial change
+# ----------------------------------------------------------------------------
+
+# The change is applied to the base's final layout by moving pins alone. In
+# a scratch session every other net is held as special wiring while the
+# changed nets are routed, their wiring is spliced into the patched layout,
+# and every other net's wiring must then equal the base's.
+SPT          := $(BUILD)/sp_trial
+SPT_FLOW     := $(SPT)/flow
+SPT_CHANGE   := eco/sp_trial.change
+SPT_SIGNOFF  := signoff run signoff/vdec_sp_trial.toml
+SPT_OUT      := $(BUILD)/signoff/vdec_sp_trial
+SPT_ENV      := FLOW_BUILD=$(abspath $(SPT_FLOW)) $(LP_SDC) METAL_BASE=$(abspath $(SP_FLOW)/final/vdec.def) \
+                METAL_CHANGE=$(abspath $(SPT_CHANGE))
+METAL_STAGE  := flow/metal_patch.tcl flow/metal_route.tcl flow/metal_finish.tcl scripts/def_wiring.py
+
+$(eval $(call content_stamp,$(SPT_FLOW)/stamps/metal_eco,$(METAL_STAGE) $(SPT_CHANGE) $(BACK_COMMON) $(LP_SDC_FILES) $(SP_FLOW)/sp_base/vdec.odb))
+
+$(SPT_FLOW)/metal_eco/vdec.odb: $(SPT_FLOW)/stamps/metal_eco
+	@mkdir -p $(SPT_FLOW)/metal_splice
+	$(SPT_ENV) $(LAYOUT) -log $(SPT_FLOW)/metal_patch.log flow/metal_patch.tcl > /dev/null \
+	  || { tail -20 $(SPT_FLOW)/metal_patch.log; exit 1; }
+	@grep '^metal_patch:' $(SPT_FLOW)/metal_patch.log
+	$(SPT_ENV) $(LAYOUT) -log $(SPT_FLOW)/metal_route.log flow/metal_route.tcl > /dev/null \
+	  || { tail -20 $(SPT_FLOW)/metal_route.log; exit 1; }
+	@grep '^metal_route:' $(SPT_FLOW)/metal_route.log
+	$(PYTHON) scripts/def_wiring.py splice --patched $(SPT_FLOW)/metal_patch/vdec.def \
+	  --routed $(SPT_FLOW)/metal_route/vdec.def --nets $(SPT_FLOW)/metal_patch/changed_nets.txt \
+	  --out $(SPT_FLOW)/metal_splice/vdec.def > $(SPT_FLOW)/metal_splice/splice.txt
+	@tail -1 $(SPT_FLOW)/metal_splice/splice.txt
+	$(SPT_ENV) $(LAYOUT) -log $(SPT_FLOW)/metal_finish.log flow/metal_finish.tcl > /dev/null \
+	  || { tail -20 $(SPT_FLOW)/metal_finish.log; exit 1; }
+	$(PYTHON) scripts/def_wiring.py compare --base $(SP_FLOW)/final/vdec.def --final $(SPT_FLOW)/final/vdec.def \
+	  --changed $(SPT_FLOW)/metal_patch/changed_nets.txt --report $(SPT_FLOW)/metal_eco/wiring.txt
+
+sp-trial: $(SPT_FLOW)/metal_eco/vdec.odb
+
+# the chain list that scan shift reads, with the change's stitch and moves
+$(SPT_FLOW)/chains: $(SPT_CHANGE) scripts/metal_change.py $(ECO_FLOW)/eco_restart/vdec.odb
+	$(PYTHON) scripts/metal_change.py chains --change $(SPT_CHANGE) --chains $(ECO_FLOW)/chains --out $@
+
+# The stage's wiring comparison fails on a base with one point of one held
+# net moved, and the gate check on a clone hung behind another gate.
+sp-trial-checks: $(SPT_FLOW)/metal_eco/vdec.odb $(SPT_FLOW)/chains
+	$(PYTHON) scripts/metal_change.py gates --change $(SPT_CHANGE) --netlist $(SPT_FLOW)/final/vdec.v
+	! $(PYTHON) scripts/metal_change.py gates --change $(SPT_CHANGE) --netlist $(SPT_FLOW)/final/vdec.v \
+	  --bad-source 'spare_g11_dff0=_00519_'
+	$(PYTHON) scripts/def_wiring.py perturb --in $(SP_FLOW)/final/vdec.def --out $(SPT_FLOW)/perturbed.def \
+	  --changed $(SPT_FLOW)/metal_patch/changed_nets.txt
+	! $(PYTHON) scripts/def_wiring.py compare --base $(SPT_FLOW)/perturbed.def --final $(SPT_FLOW)/final/vdec.def \
+	  --changed $(SPT_FLOW)/metal_patch/changed_nets.txt > $(SPT_FLOW)/perturbed.txt
+	@grep 'def_wiring: FAIL' $(SPT_FLOW)/perturbed.txt
+	@cat $(SPT_FLOW)/metal_eco/changed_paths.txt
+	FLOW_BUILD=$(abspath $(SPT_FLOW)) CHECK_LAYOUT=$(SPT_FLOW)/final/vdec.def CHECK_RELEASED_DEF=$(LP_FLOW)/final/vdec.def \
+	  $(LAYOUT) -log $(SPT_FLOW)/check_floorplan_final.log scripts/check_floorplan.tcl
+	$(PYTHON) scripts/scan_shift.py --netlist $(SPT_FLOW)/final/vdec.v \
+	  --chains $(SPT_FLOW)/chains --out $(BUILD)/sim_checks/scan_sp_trial
+
+# The clone equals its bit only from reset, so both resets are held at the
+# start of the proof.
+sp-trial-equiv: $(SPT_FLOW)/metal_eco/vdec.odb $(LP_SYNTH)/vdec.v $(VIEWS)
+	EQUIV_NETLIST=$(SPT_FLOW)/metal_eco/vdec.odb EQUIV_SYNTH=$(LP_SYNTH) EQUIV_DESIGN=eco/gating_design.json \
+	  EQUIV_NAME=sp_trial EQUIV_RESETS="core_rst_n=0 fabric_rst_n=0" $(MAKE) -f tools/equiv.mk equiv
+
+sp-trial-signoff: sp-trial $(LP_SYNTH)/vdec.v $(VIEWS) $(LP_SRC)/applied
+	$(SPT_SIGNOFF) --out $(SPT_OUT); status=$$?; \
+	  $(MAKE) -k sp-trial-checks sp-trial-equiv || status=1; \
+	  exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.4
+# ----------------------------------------------------------------------------
+
+# The sign-off reads the 1.2 synthesis as its synthesized netlist and the
+# checks read the 1.1 IHP reference, so both are built here.
+sp-signoff: sp-base $(LP_SYNTH)/vdec.v $(VIEWS) $(LP_SRC)/applied
+	$(SP_SIGNOFF) --out $(SP_OUT); status=$$?; \
+	  $(MAKE) -k sp-routed-checks sp-reach sp-list-check sp-moved-nets sp-equiv-routed lp-ihp-tree lp-unit \
+	    sp-trace sp-handoff || status=1; \
+	  exit $$status
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO) $(LP) $(F90)
+	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO) $(LP) $(F90) $(SP) $(SPT)
 
 FORCE:

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set stage  [setting_from_env PICTURE_STAGE 11_eco]
 set width  [setting_from_env PICTURE_WIDTH 900]
 set image  [setting_from_env PICTURE_FILE  $build_dir/$stage/layout.png]
+set spares [setting_from_env PICTURE_SPARES 0]
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -36,6 +37,11 @@ set gray "#808080"
 set seeds {}
 foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
+  if {$spares && [regexp {^spare_g([0-9]+)_} [$inst getName] -> group]} {
+    set box [$inst getBBox]
+    dict lappend spare_boxes $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    continue
+  }
   if {$type eq "CORE"} {
     set logic($inst) 1
   } elseif {$type ne "BLOCK"} {
@@ -166,12 +172,33 @@ foreach {side text} $pin_groups {
   }
 }
 
+# spare groups, a marker at the middle of each
+if {$spares} {
+  dict for {group boxes} $spare_boxes {
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach {xmin ymin xmax ymax} $boxes {
+      set x0 [expr {min($x0, $xmin)}]
+      set y0 [expr {min($y0, $ymin)}]
+      set x1 [expr {max($x1, $xmax)}]
+      set y1 [expr {max($y1, $ymax)}]
+    }
+    lappend labels [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}] center white 9 "\u25c6"]
+  }
+  puts "picture: [dict size $spare_boxes] spare groups marked"
+}
+
 # legend, four entries to a row
 set entries {}
 foreach {unit prefixes group color} $units {
   lappend entries $unit $color
 }
 lappend entries {clock tree and other} $gray
+if {$spares} {
+  lappend entries {spare group} white
+}
 set index 0
 foreach {text color} $entries {
   set x [expr {$die_x0 + (8 + 225 * ($index % 4)) * $pixel}]
