@@ -143,13 +143,13 @@ load_ff   = 10
 # Size of the change
 # ============================================================================
 
-# The base stage (run sp-base-1) adds 57 groups of 997 spare cells, of which
-# 940 count as cells without their antenna diodes. No cell of release 1.2
-# moves, changes or goes. The router wires the 57 tie nets and moves 381
+# The base stage (run sp-base-4) adds 58 groups of 1,010 spare cells, of
+# which 952 count as cells without their antenna diodes. No cell of release
+# 1.2 moves, changes or goes. The router wires the 58 tie nets and moves 385
 # neighbours of them, all counted.
 [[goal]]
 figure = "cells_added"
-max    = 940
+max    = 952
 
 [[goal]]
 figure = "cells_removed"
@@ -165,4 +165,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 438
+max    = 443
