@@ -64,6 +64,11 @@ step "90 MHz grade, RTL and bench of 1.2"     make -s f90-tree
 step "90 MHz grade, placement and early checks" make -s f90-early
 step "90 MHz grade, placed timing by group"   make -s f90-placed-timing
 
+step "spare cells, base layout and early checks" make -s sp-early
+step "spare cells, reach and hand-off list"      make -s sp-reach sp-list-check
+step "spare cells, floorplan and scan shift"     make -s sp-scan-checks
+step "metal-only trial, stage and its checks"    make -s sp-trial-checks
+
 echo
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
