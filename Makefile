@@ -231,7 +231,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/vdec
 # that signs it off with its own checks.
 signoff:
 	$(MAKE) route eco eco-synth-ihp lp-eco
-	status=0; $(MAKE) sp-signoff || status=1; $(MAKE) sp-trial-signoff || status=1; exit $$status
+	$(MAKE) sp-signoff
 
 signoff-1.3: f90-signoff
 

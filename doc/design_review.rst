@@ -260,3 +260,53 @@ closes the near-critical 1.0 paths is settled by the placed groups of run
 f90-1, the worst at +0.788 ns in the pacer. The gating slack from
 ``s_axis_tvalid`` is +1.809 ns on the routed design (run f90-4). The trace
 script's period is now passed and checked in every run's log.
+
+8 Release 1.4 review
+====================
+
+The spare cells and the metal-only ECO stage of release 1.4 were read once
+against the requirements, the plan, the 1.1 and 1.2 ECO stages and their
+records, the finish stage, the 1.2 sign-off configuration, the scan checks
+and the constraints. The read hunted faults in ordinary operation, at limits
+and mode changes, and against the budgets, with delays from the kit's ff
+Liberty at light load. The findings and their outcome are listed below,
+with the runs of *Spare cells and the metal-only ECO stage of release 1.4*.
+
+====  ===========================================  ========  ==========================================  ============================  ============
+No.   Failing case                                 Severity  Change                                      Covered by                    State
+====  ===========================================  ========  ==========================================  ============================  ============
+28    A new ``fabric_clk`` bit (0.6 ns of hold     high      Delay cells in every group, three in a      hold at ff in both modes of   closed
+      uncertainty) needs about 0.35 ns of added              group that serves fabric registers; hold    run sp-trial-signoff-1, two
+      delay at ff on each new hop, which a group             on new hops is met with them                delay cells on the clone's
+      of one buf_4 and two inverters cannot give                                                         scan hop in the trial record
+29    A used flop on the nearest leaf loads only   high      A clkbuf_4 in each group, fed from the net  the trial's clone behind its  closed
+      when that leaf's gate opens, and the extra             that feeds the leaf buffer of the chosen    bit's own gate, the stage's
+      load raises the leaf's slew and moves its              gate, whose enable covers the load; the     gate check (seen to fail on
+      other sinks                                            stage checks each used flop's gate          a clone fed from another
+                                                                                                         gate), the equivalence and
+                                                                                                         clock slew of run
+                                                                                                         sp-trial-signoff-1
+30    The floorplan check counts every flop with   medium    Spares left out by their prefix and         floorplan and scan shift      closed
+      an SCD pin, so spare flops fail the base,              counted once chained; a stitch that leaves  checks of runs sp-signoff-2
+      and a fabric stitch leaves chain 3 two                 the chains two apart moves boundary flops   and sp-trial-signoff-1
+      flops longer than chains 0 and 1                       between neighbouring chains, with the
+                                                             chain list written again
+31    The router moves neighbours and clock        medium    Untouched nets held as special wiring in a  the trial's record of nets    closed
+      trunks too, which a metal-only change                  scratch session, the changed nets routed    and layers, the stage's
+      cannot repair, and every layer would change            and spliced in, and the stage fails on any  comparison seen to fail on a
+      for a two-net fix                                      change to an untouched net                  base with one point moved
+32    A trial on a core register with an inverter  medium    The trial clones a fabric bit under its     run sp-trial-signoff-1, scan  closed
+      pair passes every sign-off item while the              own gate, needs hold delay on a new hop     shift through all four
+      first real register-block change would                 and stitches the clone into chain 3 with    chains, floorplan and scan
+      meet findings 28 to 30                                 the moves                                   check, hold at ff
+====  ===========================================  ========  ==========================================  ============================  ============
+
+The same read left four points unconfirmed. The 150 um rule alone needs 49
+groups on the real layout, and the 120 um rule in the register block and
+the control units raises that to 58 (run sp-base-4). Both equivalence checks
+accept the unmatched spare registers: the sign-off's comparison with the RTL
+and the project's proof against the 1.2 synthesis pass on the base. The
+register block's hold padding sits on the scan and commit-copy branch of
+each shadow bit, behind one delay cell, while the read-mux load hangs on the
+flop's output directly. The router's antenna check and the sign-off's found
+no violation on the trial's new nets.

@@ -533,3 +533,57 @@ The plan's 84 mW took all of release 1.2's power but the fixed 40 mW to
 scale with frequency. The measured rise is 6.6 mW against 7.2 mW so scaled,
 since the grade's tree has 286 fewer clock buffers and its cells 603 fewer
 hold buffers.
+
+11 Spare cells of release 1.4
+=============================
+
+Release 1.4 is release 1.2 with 58 groups of spare cells in its free sites
+(*flatbill-vdec specification*, section 11). Its LEF abstract equals that of
+release 1.2, and its clock figures, port budgets and timing views move by
+no more than the figures below, so a chip built for release 1.2 takes it
+without change. ``make sp-handoff`` writes its views into
+``build/sp/handoff/`` and reads them back, as section 9 describes.
+
+11.1 Clocks and power
+---------------------
+
+The clock figures of run sp-signoff-2 (layout sp-base-4) are listed below,
+in the form of section 3.1. The spare flops' clocks are tied low, so they are
+no sinks of either tree.
+
+==========  ======  ==============  =========  ===============  =========
+Clock       Corner  Insertion (ns)  Skew (ns)  Port registers,  Port skew
+                                               mean (ns)        (ns)
+==========  ======  ==============  =========  ===============  =========
+core_clk    ss      4.635 to 5.540  0.905      5.087            0.103
+core_clk    ff      1.636 to 1.944  0.309      1.789            0.046
+fabric_clk  ss      2.844 to 3.439  0.595      3.060            0.215
+fabric_clk  ff      0.981 to 1.209  0.228      1.069            0.083
+==========  ======  ==============  =========  ===============  =========
+
+The block draws 76.25 mW at tt on the sustained workload (estimate), against
+76.24 mW for release 1.2. The spares add leakage alone.
+
+11.2 Spare list
+---------------
+
+``doc/spare_cells.csv`` lists every spare cell with its master, the lower
+left corner of its cell in um, its orientation and its group. It is written
+from the final DEF by ``scripts/spare_list.py`` (``make sp-list``), and
+``make sp-list-check`` fails when it differs from the layout. The groups are
+numbered from the south-west corner in bands of 300 um.
+
+11.3 Metal-only changes
+-----------------------
+
+A fix after tape-out is written as a change file of pin moves, in the form
+of the specification's section 11.3, and applied to the release 1.4 final
+layout by the metal-only stage, as ``make sp-trial`` does for the trial
+change ``eco/sp_trial.change``. The stage changes only metal, via, li1 and
+mcon shapes of the nets that the change touches, so the masks of the
+diffusion, well, poly and implant layers stay those of release 1.4. Each
+change is signed off in its own configuration, like
+``signoff/vdec_sp_trial.toml``, whose frozen table keeps the base layers,
+outline, pins, pin order and ports of the 1.4 final DEF. A change that uses a
+spare flop must also pass the stage's gate check, scan shift through all four
+chains with the chain list that the change writes, and the floorplan check.

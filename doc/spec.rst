@@ -775,3 +775,120 @@ Power has no goal in the grade. With 40 mW of fixed SRAM power and the rest of
 release 1.2's 76.2 mW scaling with frequency, about 84 mW is expected at tt on
 the sustained workload, whose line rate is 1.2 times that of release 1.2 in
 real time for the same lines in cycles.
+
+11 Spare cells and metal-only changes of release 1.4
+====================================================
+
+Release 1.4 is the 75 MHz product of release 1.2 with groups of spare cells
+in its free sites, so that a later fix can be made in the metal and via
+layers alone. The function, the RTL, the testbench, the constraints, the
+outline and the timing are those of release 1.2. The spare cells are not in
+the RTL. Each has every input tied and drives nothing, so the routed netlist
+keeps the function of the synthesized one. Release 1.3 holds no spares.
+
+11.1 Spare groups
+-----------------
+
+A late change most often adds a register bit with its decode, read path and
+interrupt term, or changes a decode, and most of those lie in the register
+block on ``fabric_clk``. Each group therefore holds the cells below, within
+about 24 um.
+
+=================  ======  ======================================================
+Cell               Count   Use
+=================  ======  ======================================================
+``sdfrtp_1``       2       register bit, the scan flop with reset of the design
+``mux2_1``         1       load enable of a bit on an ungated clock
+``nand2_1``        2       decode
+``nor2_1``         2       decode
+``inv_1``          2       decode, polarity
+``xor2_1``         1       compare, parity
+``a21oi_1``        1       read-mux and interrupt terms
+``o21ai_1``        1       read-mux and interrupt terms
+``buf_4``          1       a long new net, or loads split off a driver
+``clkbuf_4``       1       the clock of a used flop
+``dlygate4sd3_1``  3 or 1  hold on a new flop-to-flop hop, three in a group that
+                           serves fabric registers
+``diode_2``        1       antenna repair of a new net
+``conb_1``         1       ties every input of the group low
+=================  ======  ======================================================
+
+A spare flop has its clock tied low and its reset held active, so it draws no
+clock power and its output is 0. Every spare's instance name is
+``spare_g<NN>_<role>``, where NN numbers the group and the role is one of
+``dff0``, ``dff1``, ``mux0``, ``nand0``, ``nand1``, ``nor0``, ``nor1``,
+``inv0``, ``inv1``, ``xor0``, ``aoi0``, ``oai0``, ``buf0``, ``clkbuf0``,
+``dly0`` to ``dly2``, ``diode0`` and ``tie0``. The tie net of group NN is
+``spare_g<NN>_low``.
+
+The groups are spread over the logic so that the centre of a group lies
+within 150 um of every register of the design, and within 120 um of every
+register of the register block, the listener, the pacer and the unpacker,
+where late changes are most likely. A fabric group is one with a
+``fabric_clk`` register in reach. The groups stand in sites that were free
+in release 1.2 and that no clock net crosses in met1, so that the router need
+not move the clock tree to reach them. The hand-off notes list every spare
+cell with its place.
+
+11.2 Scan
+---------
+
+The spare flops are outside the scan chains, which keep the lengths of
+release 1.2 (1,465, 1,465, 1,466 and 1,466). The project's scan checks leave
+a flop out by its ``spare_`` prefix while its clock is on a tie, and count it
+once it is chained. A used spare flop that is in no chain fails them.
+
+A flop that a change puts to use joins a chain of its own clock in the same
+change. Only chain 3 holds ``fabric_clk`` flops, so a fabric stitch can leave
+the chains two flops apart. The change then moves the first flop of the
+longer chain into the chain before it, where the two chains meet, ahead of
+that chain's last flop, and repeats at the next meeting while two chains
+differ by two. Every chain keeps a flop with a reset at its end. The chain
+list that the scan shift check reads is written again with the change.
+
+11.3 Metal-only changes
+-----------------------
+
+A change after tape-out alters the metal and via layers alone. No cell is
+added, removed, moved or resized, and fill and decap cells stay. A change is
+written as connections, one statement to a line, as below.
+
+==============================================  ==================================================
+Statement                                       Meaning
+==============================================  ==================================================
+``join PIN pin OTHER``                          the pin leaves its net and joins the net that the
+                                                other pin is on in the base
+``join PIN net NET``                            the pin joins an existing net
+``join PIN new NET``                            the pin joins a net that the change makes
+``flop FLOP gate_of REGISTER``                  the used flop must be clocked behind the gate of
+                                                that register
+``chain insert CHAIN FLOP after OTHER``         the flop follows the other in the chain list
+``chain move FROM TO``                          the first flop of chain FROM goes ahead of the last
+                                                flop of chain TO
+==============================================  ==================================================
+
+Only a spare pin may leave its tie, and only a load pin of the release may
+move. Every net that the change touches must have one driver afterwards. The
+change must follow these rules:
+
+- Hold on a new flop-to-flop hop is met with the group's delay cells. A new
+  ``fabric_clk`` hop needs about 0.35 ns of delay at ff, which two delay
+  cells give.
+- An antenna violation on a changed net is mended by a change of layer or
+  with the group's diode, never with a new diode.
+- A used flop takes its clock through its group's ``clkbuf_4``, driven from
+  the net that feeds the leaf buffer of the registers that it works with, so
+  that no existing leaf gains load or slew. The leaf is chosen by its clock
+  gate, whose enable must cover the new flop's load condition. A flop that
+  needs no gate takes an ungated branch, with the group's mux holding its
+  state as the load enable.
+- A used flop's reset joins the reset of its domain, and its scan enable the
+  nearest leaf of the ``scan_en`` tree.
+
+The stage applies a change to a base's final layout and routes only the
+nets that it touches. Every other net is held in its own shapes as special
+wiring in a scratch session, the changed nets are routed around them, and
+their wiring is written into the changed layout. The stage fails on any
+difference in an untouched net's wiring, in the cells, pins, rows or supply
+wiring from the base, on a DRC or antenna fault, and on a hold violation at
+ff through a changed net in either mode. It repairs nothing.

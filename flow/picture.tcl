@@ -212,7 +212,8 @@ foreach {text color} $entries {
 # Picture
 # ============================================================================
 
-set area [list [expr {$die_x0 - 2 * $pixel}] [expr {$die_y0 - 60 * $pixel}] \
+set legend_rows [expr {([llength $entries] / 2 + 3) / 4}]
+set area [list [expr {$die_x0 - 2 * $pixel}] [expr {$die_y0 - (26 + 17 * $legend_rows) * $pixel}] \
                [expr {$die_x1 + 2 * $pixel}] [expr {$die_y1 + 4 * $pixel}]]
 
 # Highlights and labels exist only in the GUI, so the picture is saved by a

@@ -59,3 +59,18 @@ vdec_lp,setup_slack_ns,0.895859
 vdec_lp,synth_cells,18878
 vdec_lp,timed_endpoints,40334
 vdec_lp,wire_length_um,2.52022e+06
+vdec_sp,bench_line_cycles,999
+vdec_sp,bench_release_latency_cycles,26
+vdec_sp,cell_area_um2,357492
+vdec_sp,core_area_um2,5.70625e+06
+vdec_sp,die_area_um2,5.9978e+06
+vdec_sp,excepted_endpoints,988
+vdec_sp,exceptions,15
+vdec_sp,hold_slack_ns,0.131833
+vdec_sp,max_delays_ns,13.333
+vdec_sp,period_ns,13.333
+vdec_sp,power_mw,76.2495
+vdec_sp,setup_slack_ns,0.888026
+vdec_sp,synth_cells,18878
+vdec_sp,timed_endpoints,40334
+vdec_sp,wire_length_um,2.52485e+06

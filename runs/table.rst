@@ -91,6 +91,14 @@ f90-signoff-3        2026-12-23  sign-off      +1.278    0         +0.138     n/
 trace-6              2026-12-23  trace         n/a       n/a       n/a        n/a       n/a    26,763     bbad193  ``grade_90mhz.rst``
 f90-release-1        2026-12-23  sign-off      +1.278    0         +0.138     n/a       0      26,763     0f4378c  ``grade_90mhz.rst``
 f90-signoff-4        2026-12-23  sign-off      +1.278    0         +0.138     n/a       0      26,763     ac00bd8  ``grade_90mhz.rst``
+sp-base-1            2026-12-24  spare base    +0.496    0         +0.151     0         0      27,934     none     ``spare_cells.rst``
+sp-signoff-1         2026-12-24  sign-off      n/a       n/a       n/a        n/a       n/a    27,934     none     ``spare_cells.rst``
+sp-trial-1           2026-12-24  metal-only    +0.488    0         +0.096     n/a       0      27,934     none     ``spare_cells.rst``
+sp-base-2            2026-12-24  spare base    n/a       n/a       n/a        n/a       n/a    n/a        none     ``spare_cells.rst``
+sp-base-3            2026-12-24  spare base    n/a       n/a       n/a        n/a       314    n/a        none     ``spare_cells.rst``
+sp-base-4            2026-12-24  spare base    +0.500    0         +0.151     0         0      27,947     c1fce01  ``spare_cells.rst``
+sp-trial-2           2026-12-24  metal-only    +0.487    0         +0.097     n/a       0      27,947     c7dc1f9  ``spare_cells.rst``
+sp-signoff-2         2026-12-24  sign-off      +0.888    0         +0.132     n/a       0      27,947     cb67999  ``spare_cells.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================
 
 Overflow is the number of tracks by which the last global route of the stage

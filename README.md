@@ -6,10 +6,84 @@ each line's slice in SRAM, decodes it into wavelet coefficients and sends one
 1920-pixel RAW12 line, two pixels a cycle, at each release of a media clock
 locked to gPTP time. It runs at 75 MHz on sky130_fd_sc_hd with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, and at 90 MHz in the speed grade of
-release 1.3. It is the second-source port of a block first built for IHP
+release 1.3. Release 1.4 adds spare cells to the 75 MHz product, so that a
+fix after tape-out can be made in the metal layers alone. It is the
+second-source port of a block first built for IHP
 SG13G2, whose pixel output it matches cycle for cycle.
 
-![Routed layout of vdec, release 1.3 (layout run f90-4), with standard cells colored by unit](doc/images/layout.png)
+![Routed layout of vdec, release 1.4 (layout run sp-base-4), with standard cells colored by unit and each spare group marked](doc/images/layout.png)
+
+## Release 1.4
+
+Release 1.4 is the 75 MHz product of release 1.2 with 58 groups of spare
+cells in its free sites, and the project gains a metal-only ECO stage, shown
+on a trial change (*flatbill-vdec specification*, section 11). The function,
+RTL, bench, constraints and synthesis are those of release 1.2, and the 1.1
+IHP reference stays the reference. Each group holds two scan flops with
+reset, a mux, two each of nand2, nor2 and inverters, an xor2, an a21oi, an
+o21ai, a buf_4, a clkbuf_4, three delay cells (one outside the groups that
+serve fabric registers), a diode and the tie cell that holds every input
+low. Every spare's name starts with `spare_`, and `doc/spare_cells.csv`,
+written by `scripts/spare_list.py`, lists each with its place.
+
+`scripts/spare_plan.py` plans the groups on sites of the 1.2 final layout
+that no cell holds and no clock net crosses in met1, so that every register
+has a group within 150 um, and within 120 um in the register block and the
+control units. That takes 58 groups, against 49 for the 150 um rule alone.
+`flow/sp_base.tcl` starts from the 1.2 final database, clears fill and decap
+only where a spare goes, places the groups with every 1.2 cell locked, ties
+and routes them, fills again and writes the final views. The metal-only
+stage (`flow/metal_patch.tcl`, `flow/metal_route.tcl`,
+`flow/metal_finish.tcl`) applies a change written as pin moves to a base's
+final layout, holds every other net in its own shapes while it routes the
+changed nets in a scratch session, splices their wiring in with
+`scripts/def_wiring.py` and fails on any change to an untouched net. The
+sign-off configuration is `signoff/vdec_sp.toml`, with the locked `vdec_lp`
+limits, the power file and a frozen table against the 1.2 final layout, and
+the trial has its own, `signoff/vdec_sp_trial.toml`. The runs are recorded
+in `runs/spare_cells.rst`.
+
+Run sp-signoff-2 (`--record`, on commit cb67999) ended in `SIGNOFF PASS
+vdec_sp: 30 passed`, and every project check of release 1.4 passed on its
+layout, sp-base-4: the routed and scan checks, the reach of every register,
+the spare list, the proof against the 1.2 synthesis, the IHP trace, the
+gated wrapper's unit bench and the hand-off views, whose abstract equals
+1.2's.
+
+### Targets and results of release 1.4
+
+The table gives each target against the figure of release 1.4, with the run
+(see `runs/table.rst`) and the commit that the run was made on.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock, ss 1.60 V 100 C, OCV | 13.333 ns, setup WNS >= 0, within 0.05 ns of 1.2 | +0.888 ns (1.2: +0.896 ns), at `u_listener.arrival[36]` | sp-signoff-2 | cb67999 |
+| Hold, ff | >= 0, within 0.05 ns of 1.2 | +0.132 ns (1.2: +0.132 ns) | sp-signoff-2 | cb67999 |
+| SRAM half-cycle read slack, ss | >= 3 ns, within 0.05 ns of 1.2 | +4.606 ns (1.2: +4.606 ns) | sp-signoff-2 (layout figures) | cb67999 |
+| Port slack, ss | >= 0 at each interface | stream in +1.370, stream out +4.726, gPTP +3.916, `pix_ready` +2.713, pixel out +3.730, AHB-Lite in +3.284 and out +5.610 ns | sp-signoff-2 (routed checks) | cb67999 |
+| Port skew, ss | at most 0.5 and 0.6 ns | 0.103 ns core_clk (mean 5.087 ns), 0.215 ns fabric_clk (mean 3.060 ns) | sp-signoff-2 | cb67999 |
+| Spare reach | every register within 150 um of a group | 58 groups, worst 147.7 um; register block and control units within 120 um (worst 117.6 um) | sp-base-4 | cb67999 |
+| Change of the base | no 1.2 cell moved, resized or removed | 1,010 spare cells added (952 counted without diodes), 0 moved, resized or removed; 58 tie nets and 385 neighbours rerouted, two clock leaves among them | sp-signoff-2 (frozen) | cb67999 |
+| Outline, pins, clock tree | those of release 1.2 | frozen outline, pins, pin order, ports, placement and clock tree unchanged, macro places equal to 1.2's, abstract equal to 1.2's | sp-signoff-2 | cb67999 |
+| Scan | four balanced chains, spares outside | 1,465, 1,465, 1,466 and 1,466 flops, 116 spare flops left out, shift through each | sp-signoff-2 (routed checks) | cb67999 |
+| Power, tt, workload | at most 82 mW | 76.25 mW (1.2: 76.24 mW) | sp-signoff-2 | cb67999 |
+| IR drop per rail | <= 3% | 0.273% VPWR, 0.252% VGND (estimate) | sp-signoff-2 | cb67999 |
+| DRC, LVS, antennas, layers | no marker, met1 to met4 | 0 DRC markers, LVS clean, no antenna violation | sp-signoff-2 | cb67999 |
+| Equivalence | proved | final netlist against the 1.2 synthesis proved by the sign-off and by the project's check; against the RTL, 170 of 18,130 compare points rest on random cycles | sp-signoff-2 | cb67999 |
+| IHP against sky130 pixel trace | cycle-identical | identical on workload, lost-slice and restart runs, routed 1.4 netlist against the 1.1 IHP reference | sp-signoff-2 (trace) | cb67999 |
+| Trial change | SIGNOFF PASS, scan shift, floorplan and scan check, hold at ff in both modes | see the trial's run | sp-trial-signoff-1 | c7dc1f9 |
+
+### Change against release 1.2
+
+| Figure | 1.2 | 1.4 | Why |
+|---|---|---|---|
+| Placed cells | 26,937 | 27,947 | 1,010 spare cells |
+| Setup at ss | +0.896 ns | +0.888 ns | rerouted neighbours of the tie nets |
+| Hold at ff | +0.132 ns | +0.132 ns | no hold path changed |
+| Half-cycle read at ss | +4.606 ns | +4.606 ns | no SRAM net changed |
+| Power at tt | 76.24 mW | 76.25 mW | spare leakage |
+| Nets rerouted | none | 443 | 58 tie nets and their neighbours |
+| Fill and decap | | 1,109 fewer under the spares | cleared at the groups' sites only |
 
 ## Release 1.3
 
@@ -487,7 +561,8 @@ clone. Other targets are listed below.
 | `make signoff-1.1` | the same for release 1.1 (`make eco-signoff`) |
 | `make routed-checks` | figures at ss and ff, clock slack, floorplan targets and scan shift on the final views |
 | `make handoff` | GDS, LEF, Liberty at ss and ff, netlists, SPEF and SDC in `build/handoff/`, read back and compared with the routed design |
-| `make signoff` | the 1.0, 1.1 and 1.2 databases and the 1.1 IHP reference, then the sign-off of release 1.3 and its project checks (`make f90-signoff`) |
+| `make signoff` | the 1.0, 1.1 and 1.2 databases and the 1.1 IHP reference, then the sign-off of release 1.4 and its project checks (`make sp-signoff`) |
+| `make signoff-1.3` | the sign-off of release 1.3 and its project checks (`make f90-signoff`) |
 | `make signoff-1.2` | the sign-off of release 1.2 and its project checks (`make lp-signoff`) |
 | `make eco` | release 1.1: the patched copy, its synthesis, the patch and the ECO layout in `build/eco/` |
 | `make eco-function`, `eco-early`, `eco-equiv` | sign-off of the patched bench, early checks and proof of the ECO's synthesized netlist |
@@ -505,6 +580,12 @@ clone. Other targets are listed below.
 | `make f90-function`, `f90-early`, `f90-placed-timing` | sign-off of the bench at 11.111 ns, early checks of the placed grade, and its placed timing by path group against the go or no-go bars |
 | `make f90-signoff` | the sign-off of release 1.3, then its routed, flow-timing, equivalence, tree, enable-cone, unit, trace and hand-off checks |
 | `make f90-routed-checks`, `f90-flow-timing` | figures, interface slack, macro places against 1.2's and scan shift with sign-off's parasitics, and the flow's own timing on the open extractor's |
+| `make sp-base` | release 1.4: the spare plan and the base stage on the 1.2 database, in `build/sp/` |
+| `make sp-signoff` | the sign-off of release 1.4, then its routed, reach, spare-list, moved-net, equivalence, IHP tree, unit, trace and hand-off checks |
+| `make sp-reach`, `sp-list`, `sp-moved-nets` | the reach of every register to a group, the spare list of the hand-off notes written again, and the nets whose wiring the base stage moved |
+| `make sp-scan-checks`, `sp-early`, `sp-handoff`, `sp-picture` | floorplan and scan checks of the base, its early sign-off checks, the 1.4 hand-off views with the abstract compared with 1.2's, and the README picture |
+| `make sp-trial`, `sp-trial-checks` | the metal-only stage on the trial change in `build/sp_trial/`, and its gate, wiring, floorplan and scan shift checks |
+| `make sp-trial-signoff` | the sign-off of the trial, then its checks and its proof against the 1.2 synthesis |
 | `make f90-trace`, `f90-handoff`, `f90-picture` | the routed 1.3 netlist's pixel trace against the 1.1 IHP reference at 11.111 ns, the 1.3 hand-off views with the abstract compared with 1.2's, and the README picture |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from
