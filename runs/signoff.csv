@@ -74,3 +74,18 @@ vdec_sp,setup_slack_ns,0.888026
 vdec_sp,synth_cells,18878
 vdec_sp,timed_endpoints,40334
 vdec_sp,wire_length_um,2.52485e+06
+vdec_sp_trial,bench_line_cycles,999
+vdec_sp_trial,bench_release_latency_cycles,26
+vdec_sp_trial,cell_area_um2,357492
+vdec_sp_trial,core_area_um2,5.70625e+06
+vdec_sp_trial,die_area_um2,5.9978e+06
+vdec_sp_trial,excepted_endpoints,988
+vdec_sp_trial,exceptions,15
+vdec_sp_trial,hold_slack_ns,0.08642
+vdec_sp_trial,max_delays_ns,13.333
+vdec_sp_trial,period_ns,13.333
+vdec_sp_trial,power_mw,76.2505
+vdec_sp_trial,setup_slack_ns,0.883873
+vdec_sp_trial,synth_cells,18878
+vdec_sp_trial,timed_endpoints,40341
+vdec_sp_trial,wire_length_um,2.52538e+06

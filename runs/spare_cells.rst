@@ -80,7 +80,8 @@ locked.
 
 On sp-base-4 the route left no overflow, no DRC marker and no antenna
 violation, no 1.2 cell moved, changed or went, and the nets whose wiring moved
-are listed in ``build/sp/flow/moved_nets.txt`` (``make sp-moved-nets``). The
+are listed in ``runs/sp_base_moved_nets.txt``, the output of ``make
+sp-moved-nets`` on this layout. The
 router wired the 58 tie nets, moved 385 neighbours and wrote 2 more in another
 order. Two clock leaves moved, ``clknet_leaf_122_core_clk`` (0.34 um more
 met1 and met2) and ``clknet_leaf_28__00515_`` (one via and 0.68 um of met1),
@@ -140,11 +141,73 @@ Net                              func ss  shift ss  func ff  shift ff
 ``u_listener.line_back[11]``     +10.326  +46.993   +0.339   +0.339
 ===============================  =======  ========  =======  ========
 
-The wiring of every other net equals the base's. The shapes that changed lie
+The change uses ``spare_g11_dff0``, ``spare_g11_clkbuf0``,
+``spare_g11_dly0`` and ``spare_g11_dly1``, and the delay cells on each new
+hop are listed below, with the worst hold slack through the hop's net.
+
+========================================  ============================  ===============
+Hop                                       Delay cells                   Hold at ff (ns)
+========================================  ============================  ===============
+bit 0 to the clone's SCD                  ``hold5221`` of the base      +0.101
+clone to ``u_regs.shadow_gain[33]`` SCD   ``spare_g11_dly0``, ``dly1``  +0.560
+clone to the read mux                     none                          +0.488
+chain 2's last but one to the moved flop  none (core clock)             +0.371
+moved flop to ``u_idwt.cb_rd_en``         none (core clock)             +0.603
+``scan_in[3]`` to chain 3's new start     none                          +0.386
+chain 1's last but one to the moved flop  none (core clock)             +0.401
+moved flop to ``u_listener.ev_accepted``  none (core clock)             +0.339
+========================================  ============================  ===============
+
+The 17 nets that the change routes are ``spare_g11_low``, ``net106``,
+``net1726``, ``scan_en_0_76``, ``_00528_``, ``u_regs.shadow_gain[0]``,
+``net5155``, ``antnet6224``, ``net3279``, ``net6221``, ``antnet7195``,
+``u_unpacker.window[226]`` and ``u_listener.line_back[11]``, and the new
+``eco_trial_clk``, ``eco_trial_gain0``, ``eco_trial_scan0`` and
+``eco_trial_scan1``. The wiring of every other net equals the base's. The shapes that changed lie
 on li1, mcon, met1 to met4 and via to via3, since every new pin is reached
 through the kit's li1-to-met1 via. No cell, fill or decap changed.
 
-5 Failures and weaknesses
+5 Sign-off
+==========
+
+Run sp-signoff-2 (``--record``, commit cb67999) signed the base off, and run
+sp-trial-signoff-1 (``--record``, commit c7dc1f9) the trial. Their last
+lines read as below.
+
+::
+
+  PASS  frozen       7 of 7 items passed, 466 s
+          note: clock_tree: frozen.except allows 116 changes
+  PASS  drc          3 of 3 items passed, 3528 s
+  PASS  goals        9 of 9 items passed, 0 s
+  SIGNOFF PASS vdec_sp: 30 passed; not applicable: rebuilt, levels, faults, record
+
+  PASS  frozen       5 of 5 items passed
+  PASS  goals        9 of 9 items passed, 0 s
+  SIGNOFF PASS vdec_sp_trial: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The sign-off figures against release 1.2 (run lp-signoff-1) are listed
+below.
+
+=============================  ==============  ==============  ==============
+Figure                         1.2             1.4 base        1.4 trial
+=============================  ==============  ==============  ==============
+Setup, func ss                 +0.896 ns       +0.888 ns       +0.884 ns
+Hold, ff, both modes           +0.132 ns       +0.132 ns       +0.086 ns
+Half-cycle SRAM read, ss       +4.606 ns       +4.606 ns       +4.606 ns
+Placed cells                   26,937          27,947          27,947
+Cells added to the start       n/a             952             0
+Nets rerouted                  n/a             443             17
+Power, tt, workload            76.24 mW        76.25 mW        76.25 mW
+Fabric port skew, ss           n/a             0.215 ns        0.271 ns
+=============================  ==============  ==============  ==============
+
+The base keeps the figures of release 1.2 within 0.01 ns. The trial's hold
+figure is that of ``u_regs.shadow_window[21]`` into the scan input of
+``u_regs.shadow_gain[2]``, one of the 11 flops behind the gate whose net the
+change rerouted (section 6).
+
+6 Failures and weaknesses
 =========================
 
 The first sign-off of the base (run sp-signoff-1, on sp-base-1) found the
@@ -156,8 +219,10 @@ The stage routes each changed net whole. The gate's net ``_00528_``, which
 gained only the clock buffer's input, came back 44 um long against 11 um,
 through met3 and met4, so the 11 flops behind ``clkbuf_0__00528_`` see their
 clock 0.108 ns later at ss (``fabric_clk`` insertion up to 3.529 ns against
-3.421 ns), and the hold of their scan inputs fell from about +0.15 to +0.10 ns
-at ff. The leaf itself gained no load. A stage that routed only the new
+3.421 ns), and the hold of their scan inputs fell from about +0.15 to
++0.097 ns at ff in the flow and to +0.086 ns at sign-off, the trial's worst
+hold. The fabric port skew rose from 0.215 to 0.271 ns, at
+``u_regs.shadow_gain[7]``, within its 0.6 ns. The leaf itself gained no load. A stage that routed only the new
 branch of such a net would keep its sinks where they were.
 
 ``spare_reach.py`` also reports the reach of the register block and the

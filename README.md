@@ -71,7 +71,7 @@ The table gives each target against the figure of release 1.4, with the run
 | DRC, LVS, antennas, layers | no marker, met1 to met4 | 0 DRC markers, LVS clean, no antenna violation | sp-signoff-2 | cb67999 |
 | Equivalence | proved | final netlist against the 1.2 synthesis proved by the sign-off and by the project's check; against the RTL, 170 of 18,130 compare points rest on random cycles | sp-signoff-2 | cb67999 |
 | IHP against sky130 pixel trace | cycle-identical | identical on workload, lost-slice and restart runs, routed 1.4 netlist against the 1.1 IHP reference | sp-signoff-2 (trace) | cb67999 |
-| Trial change | SIGNOFF PASS, scan shift, floorplan and scan check, hold at ff in both modes | see the trial's run | sp-trial-signoff-1 | c7dc1f9 |
+| Trial change | SIGNOFF PASS, scan shift, floorplan and scan check, hold at ff in both modes | `SIGNOFF PASS vdec_sp_trial: 30 passed`, base layers unchanged, 17 nets rerouted and no cell added, moved or resized; setup +0.884 ns, hold at ff +0.086 ns in both modes; scan shift through chains of 1,465, 1,466, 1,466 and 1,466 flops, floorplan and scan check, gate check and proof against the 1.2 synthesis passed | sp-trial-signoff-1 | c7dc1f9 |
 
 ### Change against release 1.2
 
@@ -84,6 +84,29 @@ The table gives each target against the figure of release 1.4, with the run
 | Power at tt | 76.24 mW | 76.25 mW | spare leakage |
 | Nets rerouted | none | 443 | 58 tie nets and their neighbours |
 | Fill and decap | | 1,109 fewer under the spares | cleared at the groups' sites only |
+
+### Known limits of release 1.4
+
+- The base stage routes the tie nets with the router's own incremental
+  route, which moved 385 neighbours, two clock leaves among them. Holding
+  every other net, as the metal-only stage does, left 232 spare pins with no
+  access point, and releasing the 584 signal nets that cross the spares left
+  314 DRC violations (`runs/spare_cells.rst`, section 3).
+- The metal-only stage routes each changed net whole. In the trial the gate
+  net `_00528_`, which gained one clock buffer's input, came back four times
+  longer, and the 11 flops behind its leaf buffer see their clock 0.108 ns
+  later at ss, with their scan hold at ff down from about +0.15 to +0.086 ns
+  at sign-off.
+- A metal-only change also alters li1 and mcon, since every new pin is
+  reached through the kit's li1-to-met1 via.
+- The stage fails on an antenna violation and leaves the remedy (a change
+  of layer or the group's diode) to the change file. The trial had none, so
+  neither remedy has been run.
+- The trial's proof against the 1.2 synthesis holds both resets at its
+  start, since the clone equals its bit only from reset.
+- Against the RTL, 170 of 18,130 compare points rest on random cycles, as
+  in release 1.2. Power and every SRAM path rest on the macro's typical view,
+  and the sign-off's DRC did not check density.
 
 ## Release 1.3
 
@@ -124,7 +147,8 @@ signoff/vdec_f90.toml --release` ended in `SIGNOFF PASS vdec_f90: 31
 passed` with nothing open and the record compared (run f90-release-1), and
 run f90-signoff-3 (`--record`, commit bbad193) wrote the grade's rows of
 `runs/signoff.csv`. `.ci/run` passed in a clean clone of f49fdf3 (25
-passed, 0 failed, 2,016 s).
+passed, 0 failed, 2,016 s). Since release 1.4, `make signoff-1.3` signs release 1.3 off with
+its own checks.
 
 ### Targets and results of release 1.3
 
