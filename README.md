@@ -70,6 +70,7 @@ The table gives each target against the figure of release 1.4, with the run
 | IR drop per rail | <= 3% | 0.273% VPWR, 0.252% VGND (estimate) | sp-signoff-2 | cb67999 |
 | DRC, LVS, antennas, layers | no marker, met1 to met4 | 0 DRC markers, LVS clean, no antenna violation | sp-signoff-2 | cb67999 |
 | Equivalence | proved | final netlist against the 1.2 synthesis proved by the sign-off and by the project's check; against the RTL, 170 of 18,130 compare points rest on random cycles | sp-signoff-2 | cb67999 |
+| 1.2 bench on the routed netlist | passes | all 12 runs pass on the synthesized and the routed 1.4 netlist, each from four start states | sp-signoff-2 (gatesim) | cb67999 |
 | IHP against sky130 pixel trace | cycle-identical | identical on workload, lost-slice and restart runs, routed 1.4 netlist against the 1.1 IHP reference | sp-signoff-2 (trace) | cb67999 |
 | Trial change | SIGNOFF PASS, scan shift, floorplan and scan check, hold at ff in both modes | `SIGNOFF PASS vdec_sp_trial: 30 passed`, base layers unchanged, 17 nets rerouted and no cell added, moved or resized; setup +0.884 ns, hold at ff +0.086 ns in both modes; scan shift through chains of 1,465, 1,466, 1,466 and 1,466 flops, floorplan and scan check, gate check and proof against the 1.2 synthesis passed | sp-trial-signoff-1 | c7dc1f9 |
 
