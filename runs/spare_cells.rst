@@ -202,6 +202,17 @@ Power, tt, workload            76.24 mW        76.25 mW        76.25 mW
 Fabric port skew, ss           n/a             0.215 ns        0.271 ns
 =============================  ==============  ==============  ==============
 
+One ``make signoff`` in a clean clone of commit 4281297 with an empty home
+folder (run sp-signoff-3) built releases 1.0 to 1.2, the 1.1 IHP reference
+and the base, ended in ``SIGNOFF PASS vdec_sp: 30 passed`` with the record
+compared and every project check passed, with status 0 in 4,602 s. Its final
+DEFs of 1.0 to 1.2 equal the recorded digests (0f85b09d, a433bf24,
+37a83f36), and that of the base equals the working tree's (89b41d69). ``make
+f90-route`` in the same clone laid release 1.3 out again to its recorded
+872f5793. On
+commit 8669208, ``--release`` ended in ``SIGNOFF PASS vdec_sp: 31 passed``
+with nothing open (run sp-release-1).
+
 The base keeps the figures of release 1.2 within 0.01 ns. The trial's hold
 figure is that of ``u_regs.shadow_window[21]`` into the scan input of
 ``u_regs.shadow_gain[2]``, one of the 11 flops behind the gate whose net the

@@ -100,6 +100,8 @@ sp-base-4            2026-12-24  spare base    +0.500    0         +0.151     0 
 sp-trial-2           2026-12-24  metal-only    +0.487    0         +0.097     n/a       0      27,947     c7dc1f9  ``spare_cells.rst``
 sp-signoff-2         2026-12-24  sign-off      +0.888    0         +0.132     n/a       0      27,947     cb67999  ``spare_cells.rst``
 sp-trial-signoff-1   2026-12-24  sign-off      +0.884    0         +0.086     n/a       0      27,947     c7dc1f9  ``spare_cells.rst``
+sp-release-1         2026-12-24  sign-off      +0.888    0         +0.132     n/a       0      27,947     8669208  ``spare_cells.rst``
+sp-signoff-3         2026-12-24  sign-off      +0.888    0         +0.132     n/a       0      27,947     4281297  ``spare_cells.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================
 
 Overflow is the number of tracks by which the last global route of the stage

@@ -43,12 +43,27 @@ limits, the power file and a frozen table against the 1.2 final layout, and
 the trial has its own, `signoff/vdec_sp_trial.toml`. The runs are recorded
 in `runs/spare_cells.rst`.
 
-Run sp-signoff-2 (`--record`, on commit cb67999) ended in `SIGNOFF PASS
-vdec_sp: 30 passed`, and every project check of release 1.4 passed on its
-layout, sp-base-4: the routed and scan checks, the reach of every register,
-the spare list, the proof against the 1.2 synthesis, the IHP trace, the
-gated wrapper's unit bench and the hand-off views, whose abstract equals
-1.2's.
+Release 1.4 is signed off. Its layout is sp-base-4, and its build files are
+those of commit 4281297; the commits after it change only documents and run
+records, and the tag `v1.4` marks the last of them where tags are carried.
+One `make signoff` in a clean clone of 4281297 with an empty home folder (run
+sp-signoff-3) built releases 1.0, 1.1 and 1.2 and the 1.1 IHP reference,
+placed the spares, ended in `SIGNOFF PASS vdec_sp: 30 passed` with the record
+compared, and passed every project check of release 1.4, with status 0 in 77
+minutes. The final DEFs of 1.0, 1.1 and 1.2 came out byte for byte equal to
+the working tree's (0f85b09d, a433bf24 and 37a83f36 by SHA-256), and that of
+1.4 is 89b41d69. `make f90-route` in the same clone then laid release 1.3
+out again to a final DEF equal to its recorded 872f5793. On commit 8669208, `signoff run
+signoff/vdec_sp.toml --release` ended in `SIGNOFF PASS vdec_sp: 31 passed`
+with nothing open and the record compared (run sp-release-1). Run
+sp-signoff-2 (`--record`, commit cb67999) wrote the release's rows of
+`runs/signoff.csv`, and the trial's sign-off, run sp-trial-signoff-1
+(`--record`, commit c7dc1f9), ended in `SIGNOFF PASS vdec_sp_trial: 30
+passed`. `.ci/run` passed in a clean clone of 4281297 (29 passed, 0 failed,
+3,048 s). Every project check of release 1.4 passed on its layout: the
+routed and scan checks, the reach of every register, the spare list, the
+proof against the 1.2 synthesis, the IHP trace, the gated wrapper's unit
+bench and the hand-off views, whose abstract equals 1.2's.
 
 ### Targets and results of release 1.4
 
