@@ -998,7 +998,59 @@ sp-signoff: sp-base $(LP_SYNTH)/vdec.v $(VIEWS) $(LP_SRC)/applied
 	    sp-trace sp-handoff || status=1; \
 	  exit $$status
 
+# ============================================================================
+# Release 1.5: no event bit from the first snapshot after a reset, made in
+# metal only on the release 1.4 layout
+# ============================================================================
+
+# The 1.2 tree with the register patch and the bench patch. The synthesis
+# keeps the operator choices of release 1.2, and the IHP reference is
+# synthesized from the same tree.
+IRQ           := $(BUILD)/irq
+IRQ_SRC       := $(IRQ)/src
+IRQ_SYNTH     := $(IRQ)/synth
+IRQ_FLOW      := $(IRQ)/flow
+IRQ_RTL_PATCH := eco/irq_rtl.patch
+IRQ_TB_PATCH  := $(wildcard eco/irq_tb.patch)
+IRQ_SIGNOFF   := signoff run signoff/vdec_irq.toml
+IRQ_OUT       := $(BUILD)/signoff/vdec_irq
+
+$(eval $(call content_stamp,$(STAMP)/irq_src,$(IRQ_RTL_PATCH) $(IRQ_TB_PATCH) $(LP_RTL_PATCH) $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(RTL_SKY130) $(wildcard rtl/ihp/*.sv) $(BENCH_SOURCES) $(wildcard tests/unit/*.sv) $(SDC)))
+
+$(IRQ_SRC)/applied: $(STAMP)/irq_src
+	rm -rf $(IRQ_SRC)
+	mkdir -p $(IRQ_SRC)/tests
+	cp -r rtl tb constraints $(IRQ_SRC)/
+	cp -r tests/unit $(IRQ_SRC)/tests/
+	patch -p1 -s -d $(IRQ_SRC) < $(ECO_RTL_PATCH)
+	patch -p1 -s -d $(IRQ_SRC) < $(ECO_TB_PATCH)
+	patch -p1 -s -d $(IRQ_SRC) < $(LP_RTL_PATCH)
+	patch -p1 -s -d $(IRQ_SRC) < $(IRQ_RTL_PATCH)
+	$(if $(IRQ_TB_PATCH),patch -p1 -s -d $(IRQ_SRC) < $(IRQ_TB_PATCH))
+	@touch $@
+
+irq-src: $(IRQ_SRC)/applied
+
+$(eval $(call content_stamp,$(STAMP)/irq_synth,$(IRQ_RTL_PATCH) $(LP_RTL_PATCH) $(ECO_RTL_PATCH) $(RTL_SKY130) $(wildcard rtl/ihp/*.sv) $(SYNTH_ECO) $(SDC)))
+
+$(IRQ_SYNTH)/vdec.v: $(STAMP)/irq_synth $(IRQ_SRC)/applied $(LP_SYNTH)/vdec.v
+	$(SYNTHESIS) $(SYNTH_ECO) sky130 $(IRQ_SYNTH) $(IRQ_SRC) $(LANES) $(IRQ_SYNTH)/choices.txt \
+	  $(LP_SYNTH)/choices.txt > $(IRQ)/synth.log 2>&1 || { tail -40 $(IRQ)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area)' $(IRQ)/synth.log
+
+irq-synth: $(IRQ_SYNTH)/vdec.v
+
+$(IRQ)/synth_ihp/vdec.v: $(STAMP)/irq_synth $(IRQ_SRC)/applied
+	$(SYNTHESIS) $(SYNTH_ECO) ihp $(IRQ)/synth_ihp $(IRQ_SRC) $(LANES) $(IRQ)/synth_ihp/choices.txt \
+	  > $(IRQ)/synth_ihp.log 2>&1 || { tail -40 $(IRQ)/synth_ihp.log; exit 1; }
+	@grep -E '^(cells|registers|area)' $(IRQ)/synth_ihp.log
+
+irq-synth-ihp: $(IRQ)/synth_ihp/vdec.v
+
+irq-function: $(VIEWS) $(IRQ_SRC)/applied
+	$(IRQ_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-irq-function
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO) $(LP) $(F90) $(SP) $(SPT)
+	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO) $(LP) $(F90) $(SP) $(SPT) $(IRQ)
 
 FORCE:

@@ -164,12 +164,21 @@ reset clears it.
 
 ``LINE_LOST``, ``TS_REPLACED`` and ``FRAG_DROPPED`` are set when a snapshot
 brings a lines-lost count, a timestamp count, or a stale, ahead, duplicate or
-malformed count that differs from the one before. ``COMMIT_DONE`` is set when
-the acknowledge of a commit returns. After either reset the first snapshot is
-compared with cleared or older counts and may set these bits, so software
-clears ``IRQ_STATUS`` after a reset. The repeat of a commit after a core reset
-needs a commit bank loaded since the fabric reset (``COMMITTED``), and shows
-in ``COMMIT_DONE`` but not in ``COMMIT_PENDING``.
+malformed count that differs from the one before. From release 1.5 the first
+snapshot copied after either reset only loads the status registers and sets
+none of these bits, and every later snapshot sets them as before. Software
+therefore need not clear these three bits after a reset. An event that falls
+between the last snapshot before a reset and the first after it is not
+reported as an event, although the counters hold it. In releases 1.0 to 1.4
+the first snapshot after a reset is compared with cleared or older counts and
+may set these bits, so software clears ``IRQ_STATUS`` after a reset.
+
+``COMMIT_DONE`` is set when the acknowledge of a commit returns. The repeat
+of a commit after a core reset needs a commit bank loaded since the fabric
+reset (``COMMITTED``), and shows in ``COMMIT_DONE`` but not in
+``COMMIT_PENDING``. The repeat is a real commit, so in every release it sets
+``COMMIT_DONE`` after a core reset alone with ``COMMITTED`` set, and software
+clears that bit after a core reset.
 
 3.2 Counters
 ------------
@@ -219,6 +228,11 @@ restart after a line's release                  the line is sent to its last pai
                                                 nothing more of the old stream
 restart with a slot opened in the cycle before  the slot is cleared
 core reset after a restart commit               the repeated commit restarts again
+first snapshot after either reset (1.5)         loads the status registers and sets no event
+                                                bit
+snapshot in flight at either reset (1.5)        a copy made before the reset reaches the
+                                                fabric sets bits as usual, a copy after it is
+                                                the first snapshot
 ==============================================  =============================================
 
 5 Stream rules

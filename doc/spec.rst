@@ -477,6 +477,14 @@ snapshot into the status registers on the request's rising edge and
 acknowledges. The fabric sets interrupt status bits when a copied counter
 differs from the one before.
 
+From release 1.5 the fabric holds a register, ``counts_valid``, that is set
+while the status registers hold a snapshot taken since the last reset of
+either domain. The fabric reset clears it, and every copy, or a cycle in which
+the fabric sees the core in reset, loads it with ``core_running``. The set
+terms of ``LINE_LOST``, ``TS_REPLACED`` and ``FRAG_DROPPED`` act only on a copy
+made while it is set, so the first copy after either reset loads the status
+registers and sets no event bit (section 12).
+
 6.5 Stream restart
 ------------------
 
@@ -892,3 +900,66 @@ their wiring is written into the changed layout. The stage fails on any
 difference in an untouched net's wiring, in the cells, pins, rows or supply
 wiring from the base, on a DRC or antenna fault, and on a hold violation at
 ff through a changed net in either mode. It repairs nothing.
+
+12 Release 1.5: no event bit from the first snapshot after a reset
+==================================================================
+
+Release 1.5 is the first fix made on the spares of release 1.4. It is a change
+of function in the metal and via layers alone, on the 1.4 final layout. The
+cells, fill, clock tree cells, outline and pins are those of release 1.4, and
+the pixel output is that of release 1.2 cycle for cycle.
+
+12.1 Function
+-------------
+
+In releases 1.0 to 1.4 the first snapshot after a fabric reset is compared
+with cleared status registers, and the first after a core reset with counts
+from before the reset. Either can set ``LINE_LOST``, ``TS_REPLACED`` or
+``FRAG_DROPPED`` when no line was lost and no fragment dropped, and an enabled
+``irq`` then rises for an event that did not happen.
+
+From release 1.5 the first snapshot copied after either reset loads the
+status registers and sets no event bit. Every later snapshot sets the bits as
+before. Events that fall between the last snapshot before a reset and the
+first after it are not reported as events, although the counters still count
+them. ``COMMIT_DONE`` is unchanged. After a core reset alone with a commit bank
+loaded, the repeat of the commit still sets it, because the repeat is a real
+commit. No other register, port or cycle changes.
+
+12.2 RTL
+--------
+
+The change touches ``vdec_regs`` alone and is written in the form that the
+spares build, so that the routed netlist can be proved against it.
+
+=====================  ==============================================================
+Signal                 Function
+=====================  ==============================================================
+``counts_load``        ``snapshot_copy`` or not ``core_running``
+``counts_valid``       fabric register on the ungated ``fabric_clk``, cleared by the
+                       fabric reset, loads ``core_running`` when ``counts_load`` is
+                       high and holds its value otherwise
+``snapshot_copied``    ``snapshot_copy`` and ``counts_valid``, one cycle later
+=====================  ==============================================================
+
+``snapshot_copied`` is read only by the set terms of the three event bits and
+by the scan chain, so the status registers, counters and ``COMMIT_DONE`` keep
+their function. A copy made in the first cycle after the fabric reset ends, or
+a snapshot in flight at either reset, is a first copy and sets nothing.
+
+12.3 Metal-only change
+----------------------
+
+The change uses one group of spares beside ``snapshot_copied`` in the register
+block. The new flop takes ``fabric_clk`` through its group's ``clkbuf_4``, which
+is fed from the trunk net that drives the ungated leaf buffer of
+``snapshot_copied``. Its reset is the fabric reset net of that flop, its scan
+enable the same ``scan_en`` leaf, and it joins chain 3 behind
+``snapshot_copied``. The rebalance of section 11.2 then moves one flop from
+chain 3 into chain 2 and one from chain 2 into chain 1, so the chains hold
+1,465, 1,466, 1,466 and 1,466 flops.
+
+A net that keeps its driver keeps its base wiring. Only the wiring that
+reached a pin leaving the net is trimmed back, and only the branch to a new
+pin is routed, from the kept wiring. The stage fails when the remaining base
+wiring of a kept net differs from the base.
