@@ -22,7 +22,7 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
         eco-src eco-synth eco-synth-ihp eco eco-function eco-early eco-signoff eco-checks eco-ihp-timing eco-trace \
         eco-routed-checks eco-handoff eco-picture eco-equiv eco-equiv-routed eco-frozen eco-frozen-check signoff-1.0 \
         lp-src lp-synth lp-eco lp-frozen lp-frozen-check lp-function lp-equiv lp-equiv-routed lp-early \
-        irq-src irq-synth irq-synth-ihp irq-function irq-unit \
+        irq-src irq-synth irq-synth-ihp irq-function irq-unit irq \
         lp-unit lp-ihp-tree lp-trace lp-routed-checks lp-handoff lp-picture lp-signoff signoff-1.1 \
         f90-src f90-synth f90-place f90-route f90-function f90-early f90-placed-timing f90-equiv-routed f90-flow-timing \
         f90-tree f90-gate-enables f90-trace f90-routed-checks f90-handoff f90-picture f90-signoff signoff-1.2 signoff-1.3 \
@@ -931,7 +931,7 @@ SPT_CHANGE   := eco/sp_trial.change
 SPT_SIGNOFF  := signoff run signoff/vdec_sp_trial.toml
 SPT_OUT      := $(BUILD)/signoff/vdec_sp_trial
 SPT_ENV      := FLOW_BUILD=$(abspath $(SPT_FLOW)) $(LP_SDC) METAL_BASE=$(abspath $(SP_FLOW)/final/vdec.def) \
-                METAL_CHANGE=$(abspath $(SPT_CHANGE))
+                METAL_CHANGE=$(abspath $(SPT_CHANGE)) METAL_KEEP=0
 METAL_STAGE  := flow/metal_patch.tcl flow/metal_route.tcl flow/metal_finish.tcl scripts/def_wiring.py
 
 $(eval $(call content_stamp,$(SPT_FLOW)/stamps/metal_eco,$(METAL_STAGE) $(SPT_CHANGE) $(BACK_COMMON) $(LP_SDC_FILES) $(SP_FLOW)/sp_base/vdec.odb))
@@ -941,6 +941,10 @@ $(SPT_FLOW)/metal_eco/vdec.odb: $(SPT_FLOW)/stamps/metal_eco
 	$(SPT_ENV) $(LAYOUT) -log $(SPT_FLOW)/metal_patch.log flow/metal_patch.tcl > /dev/null \
 	  || { tail -20 $(SPT_FLOW)/metal_patch.log; exit 1; }
 	@grep '^metal_patch:' $(SPT_FLOW)/metal_patch.log
+	@mkdir -p $(SPT_FLOW)/metal_trim
+	$(PYTHON) scripts/def_wiring.py trim --patched $(SPT_FLOW)/metal_patch/vdec.def \
+	  --pins $(SPT_FLOW)/metal_patch/kept_pins.txt --kept $(SPT_FLOW)/metal_patch/kept_nets.txt \
+	  --out $(SPT_FLOW)/metal_trim/vdec.def --gaps $(SPT_FLOW)/metal_trim/gaps.txt > /dev/null
 	$(SPT_ENV) $(LAYOUT) -log $(SPT_FLOW)/metal_route.log flow/metal_route.tcl > /dev/null \
 	  || { tail -20 $(SPT_FLOW)/metal_route.log; exit 1; }
 	@grep '^metal_route:' $(SPT_FLOW)/metal_route.log
@@ -1050,6 +1054,48 @@ irq-synth-ihp: $(IRQ)/synth_ihp/vdec.v
 
 irq-function: $(VIEWS) $(IRQ_SRC)/applied
 	$(IRQ_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-irq-function
+
+# ----------------------------------------------------------------------------
+# Metal-only change on the release 1.4 layout
+# ----------------------------------------------------------------------------
+
+# The change is applied to the final layout of release 1.4 by moving pins
+# alone. A net that keeps its driver keeps its base wiring, cut back from
+# the pins that left it, and only its branch is routed. Every other net is
+# held as special wiring, and must equal the base's.
+IRQ_CHANGE   := eco/irq.change
+IRQ_ENV      := FLOW_BUILD=$(abspath $(IRQ_FLOW)) SDC_FUNC=$(abspath $(IRQ_SRC)/constraints/vdec_func.sdc) \
+                SDC_SHIFT=$(abspath $(IRQ_SRC)/constraints/vdec_shift.sdc) \
+                METAL_BASE=$(abspath $(SP_FLOW)/final/vdec.def) METAL_CHANGE=$(abspath $(IRQ_CHANGE))
+IRQ_PATCHED  := $(IRQ_FLOW)/metal_patch
+IRQ_TRIMMED  := $(IRQ_FLOW)/metal_trim
+
+$(eval $(call content_stamp,$(IRQ_FLOW)/stamps/metal_eco,$(METAL_STAGE) $(IRQ_CHANGE) $(BACK_COMMON) $(IRQ_RTL_PATCH) $(SP_FLOW)/sp_base/vdec.odb))
+
+$(IRQ_FLOW)/metal_eco/vdec.odb: $(IRQ_FLOW)/stamps/metal_eco $(IRQ_SRC)/applied
+	@mkdir -p $(IRQ_FLOW)/metal_splice $(IRQ_TRIMMED)
+	$(PYTHON) scripts/sram_views.py $(IRQ_FLOW)/views > /dev/null
+	$(IRQ_ENV) $(LAYOUT) -log $(IRQ_FLOW)/metal_patch.log flow/metal_patch.tcl > /dev/null \
+	  || { tail -20 $(IRQ_FLOW)/metal_patch.log; exit 1; }
+	@grep '^metal_patch: [0-9]' $(IRQ_FLOW)/metal_patch.log
+	$(PYTHON) scripts/def_wiring.py trim --patched $(IRQ_PATCHED)/vdec.def --pins $(IRQ_PATCHED)/kept_pins.txt \
+	  --kept $(IRQ_PATCHED)/kept_nets.txt --out $(IRQ_TRIMMED)/vdec.def --removed $(IRQ_TRIMMED)/removed.txt \
+	  --gaps $(IRQ_TRIMMED)/gaps.txt --report $(IRQ_TRIMMED)/trim.txt > /dev/null
+	@tail -1 $(IRQ_TRIMMED)/trim.txt
+	$(IRQ_ENV) $(LAYOUT) -log $(IRQ_FLOW)/metal_route.log flow/metal_route.tcl > /dev/null \
+	  || { tail -20 $(IRQ_FLOW)/metal_route.log; exit 1; }
+	@grep '^metal_route: [0-9]' $(IRQ_FLOW)/metal_route.log
+	$(PYTHON) scripts/def_wiring.py splice --patched $(IRQ_PATCHED)/vdec.def --routed $(IRQ_FLOW)/metal_route/vdec.def \
+	  --nets $(IRQ_PATCHED)/changed_nets.txt --kept $(IRQ_PATCHED)/kept_nets.txt \
+	  --out $(IRQ_FLOW)/metal_splice/vdec.def > $(IRQ_FLOW)/metal_splice/splice.txt
+	@tail -1 $(IRQ_FLOW)/metal_splice/splice.txt
+	$(IRQ_ENV) $(LAYOUT) -log $(IRQ_FLOW)/metal_finish.log flow/metal_finish.tcl > /dev/null \
+	  || { tail -20 $(IRQ_FLOW)/metal_finish.log; exit 1; }
+	$(PYTHON) scripts/def_wiring.py compare --base $(SP_FLOW)/final/vdec.def --final $(IRQ_FLOW)/final/vdec.def \
+	  --changed $(IRQ_PATCHED)/changed_nets.txt --kept $(IRQ_PATCHED)/kept_nets.txt --trimmed $(IRQ_TRIMMED)/vdec.def \
+	  --report $(IRQ_FLOW)/metal_eco/wiring.txt
+
+irq: $(IRQ_FLOW)/metal_eco/vdec.odb
 
 # the register unit bench of the patched tree, on the patched register block
 irq-unit: $(IRQ_SRC)/applied

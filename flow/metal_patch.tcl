@@ -48,6 +48,40 @@ proc driver_count {net} {
 # Change
 # ============================================================================
 
+proc driver_of {net} {
+  foreach term [$net getBTerms] {
+    return "port [$term getName]"
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
+proc pin_name {term} {
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+# pin shapes in the placed cell, one line for each
+proc pin_lines {net_name state term} {
+  set lines {}
+  set transform [[$term getInst] getTransform]
+  foreach mpin [[$term getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set rect [$box getBox]
+      $transform apply $rect
+      lappend lines "$net_name $state [pin_name $term] [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+    }
+  }
+  return $lines
+}
+
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -107,6 +141,8 @@ close $file
 # pin that moves must be a load, since a driver of the release stays put.
 set changed [dict create]
 set made [dict create]
+set base_driver [dict create]
+set leaving [dict create]
 foreach join $joins {
   lassign $join term target pin_path
   set inst [$term getInst]
@@ -131,8 +167,15 @@ foreach join $joins {
     set net $value
   }
   if {$old ne "NULL"} {
+    if {![dict exists $changed [$old getName]]} {
+      dict set base_driver [$old getName] [driver_of $old]
+    }
     dict set changed [$old getName] $old
+    dict lappend leaving [$old getName] $term
     $term disconnect
+  }
+  if {$kind ne "new" && ![dict exists $changed [$net getName]]} {
+    dict set base_driver [$net getName] [driver_of $net]
   }
   $term connect $net
   dict set changed [$net getName] $net
@@ -171,14 +214,49 @@ if {$cells != [dict size $cells_before]} {
 # Patched layout
 # ============================================================================
 
+# A net that keeps its driver keeps its wiring, which the trim then cuts
+# back from the pins that left it. Any other changed net is routed afresh,
+# and so is a group's tie net, whose wiring runs across the pins of the
+# spares in a chain of vias and over their met1 pins, so that cutting out
+# a used pin would cut the net apart.
 set file [open $folder/changed_nets.txt w]
+set keep_wiring [setting_from_env METAL_KEEP 1]
+set kept_file [open $folder/kept_nets.txt w]
+set pins_file [open $folder/kept_pins.txt w]
+set kept 0
 dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
+  puts $file $name
+  set before [expr {[dict exists $base_driver $name] ? [dict get $base_driver $name] : ""}]
+  if {$keep_wiring && $before ne "" && $before eq [driver_of $net] && [$net getWire] ne "NULL"
+      && ![string match ${spare_prefix}g*_low $name]} {
+    puts $kept_file $name
+    incr kept
+    foreach term [$net getITerms] {
+      set state stays
+      foreach join $joins {
+        if {[lindex $join 0] eq $term} {
+          set state gains
+        }
+      }
+      foreach line [pin_lines $name $state $term] {
+        puts $pins_file $line
+      }
+    }
+    if {[dict exists $leaving $name]} {
+      foreach term [dict get $leaving $name] {
+        foreach line [pin_lines $name leaves $term] {
+          puts $pins_file $line
+        }
+      }
+    }
+  } elseif {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts $file $name
 }
 close $file
+close $kept_file
+close $pins_file
+puts "metal_patch: $kept nets keep their driver and their wiring, [expr {[dict size $changed] - $kept}] are routed afresh"
 
 write_def $folder/$design_name.def
 puts "metal_patch: [llength $joins] pins moved, [dict size $made] nets made, [dict size $changed] nets to route"

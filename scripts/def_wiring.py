@@ -628,15 +628,32 @@ def merged_runs(net):
 # before it to the start of the token after it, and replaces the same gap of
 # the patched entry, so that a routed entry whose wiring was cut out comes
 # back byte for byte.
-def routed_text(design, net):
+def routed_text(design, net, unfix=False):
     located = net.located
     runs = merged_runs(net)
     text = "".join(design.text[located[start - 1][2]:located[stop - 1][2]] for start, stop in runs)
     last = runs[-1][1]
-    return text + design.text[located[last - 1][2]:located[last][1]]
+    text += design.text[located[last - 1][2]:located[last][1]]
+    if unfix:
+        text = unfixed(text)
+    return text
 
 
-def splice_edits(patched, routed, name):
+# A kept net comes back from the router as its FIXED base wiring and a
+# ROUTED branch, and goes into the layout as one ROUTED run.
+def unfixed(text):
+    first = [True]
+
+    def one(match):
+        if first[0]:
+            first[0] = False
+            return match.group(1) + "+ ROUTED "
+        return match.group(1) + "NEW "
+
+    return re.sub(r"(\s)\+ (?:FIXED|ROUTED) ", one, text)
+
+
+def splice_edits(patched, routed, name, unfix=False):
     if name not in patched.nets:
         raise WiringError(f"net {name} is not in {patched.path}, and adding it would change the NETS count")
     if name not in routed.nets:
@@ -667,7 +684,7 @@ def splice_edits(patched, routed, name):
                     raise WiringError(f"net {name} uses via {element[1]} of the VIAS section of "
                                       f"{routed.path}, which {patched.path} does not define the same")
 
-    wiring = routed_text(routed, after)
+    wiring = routed_text(routed, after, unfix)
     located = before.located
     edits = []
     runs = merged_runs(before)
@@ -694,13 +711,14 @@ def run_splice(args):
     names = read_names(args.nets)
     if not names:
         raise WiringError(f"{args.nets} lists no net")
+    kept = set(read_names(args.kept)) if args.kept else set()
     patched = Design(args.patched)
     routed = Design(args.routed)
 
     edits = []
     summary = []
     for name in names:
-        found, before, after = splice_edits(patched, routed, name)
+        found, before, after = splice_edits(patched, routed, name, name in kept)
         edits += found
         length, vias, _ = geometry(routed, after)
         summary.append(f"  {after.name}: {len(after.paths)} paths, {sum(vias.values())} vias, "
@@ -724,7 +742,10 @@ def run_splice(args):
         result.check_nets()
         for name in names:
             spliced = result.parse(result.nets[name]).wiring_words()
-            if spliced != routed.parse(routed.nets[name]).wiring_words():
+            expected = routed.parse(routed.nets[name]).wiring_words()
+            if name in kept:
+                expected = unfixed(" " + expected)[1:]
+            if spliced != expected:
                 raise WiringError(f"net {name} in {unchecked} does not hold the routed wiring")
         if len(result.nets) != len(patched.nets):
             raise WiringError(f"{unchecked} holds {len(result.nets)} nets, {patched.path} {len(patched.nets)}")
@@ -854,6 +875,25 @@ def run_compare(args):
     report.append(f"  layers with changed shapes  {' '.join(layers) or 'none'}")
     report.append(f"  vias with changed shapes    {' '.join(vias) or 'none'}")
 
+    # A net that keeps its driver keeps its base wiring, less the trim.
+    if args.kept:
+        if not args.trimmed:
+            raise WiringError("--kept needs --trimmed")
+        trimmed = Design(args.trimmed)
+        kept = read_names(args.kept)
+        report.append(f"  kept nets             {len(kept)}")
+        for name in kept:
+            if name not in listed:
+                problems.append(f"kept net {name} is not listed as changed")
+                continue
+            lost, foreign, cut, branch = kept_difference(base, trimmed, final, name)
+            report.append(f"    {name}: {cut} base elements trimmed, {branch} elements of new branch")
+            if lost:
+                problems.append(f"kept net {name} lost {len(lost)} elements of its remaining base wiring, "
+                                f"first {sorted(lost, key=str)[0]}")
+            if foreign:
+                problems.append(f"kept net {name} holds {len(foreign)} trimmed elements that the base lacks")
+
     if differ:
         first = differ[0]
         problems.insert(0, f"{len(differ)} untouched nets differ, first {[name for name, _ in differ[:SHOWN]]}, "
@@ -942,6 +982,282 @@ def run_nets(args):
     return 0
 
 
+
+# ============================================================================
+# trim
+# ============================================================================
+
+# Drawn widths of the routing layers, for the touch test of the trim. Wires
+# of one net touch where their drawn shapes meet.
+WIDTHS = {"li1": 170, "met1": 140, "met2": 140, "met3": 300, "met4": 300, "met5": 1600}
+LAYER_ABOVE = {"li1": "met1"}
+
+
+def wiring_elements(design, net):
+    """Every wire, via and patch of a net, as (key, text of a path of its own)."""
+    found = []
+    for _, layer, width, elements, _ in net.paths:
+        if width not in (None, net.rule):
+            raise WiringError(f"net {net.name} has a tapered or styled path, which is not taken apart")
+        current = layer
+        previous = None
+        for element in elements:
+            kind = element[0]
+            if kind == "point":
+                if previous is not None and previous[1:3] != element[1:3]:
+                    ends = tuple(sorted((previous[1:4], element[1:4]), key=str))
+                    found.append((("wire", current, ends), f"{current} {point_text(ends[0])} {point_text(ends[1])}"))
+                previous = element
+            elif kind == "virtual":
+                previous = ("point", element[1], element[2], None)
+            elif kind == "rect":
+                x0, y0, x1, y1 = element[1:]
+                found.append((("rect", current, (x0, y0, x1, y1)),
+                              f"{current} ( {x0} {y0} ) RECT ( 0 0 {x1 - x0} {y1 - y0} )"))
+            else:
+                name, x, y, orient = element[1:]
+                bottom_top = design.layers_of(name)
+                if not bottom_top:
+                    raise WiringError(f"net {net.name}: via {name} has no known layers")
+                text = f"{bottom_top[0]} ( {x} {y} ) {name}" + (f" {orient}" if orient else "")
+                found.append((("via", name, x, y, orient), text))
+                if current in (bottom_top[0], bottom_top[-1]):
+                    current = bottom_top[-1] if current == bottom_top[0] else bottom_top[0]
+                else:
+                    raise WiringError(f"net {net.name}: via {name} on layer {current}")
+    return found
+
+
+def point_text(point):
+    x, y, extension = point
+    return f"( {x} {y} {extension} )" if extension is not None else f"( {x} {y} )"
+
+
+def element_shapes(design, key):
+    """(layer, box) pieces of an element; a via is a point on each of its layers."""
+    kind = key[0]
+    if kind == "wire":
+        layer, ((x0, y0, _), (x1, y1, _)) = key[1], key[2]
+        half = WIDTHS.get(layer, 0) // 2
+        return [(layer, (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))]
+    if kind == "rect":
+        return [(key[1], key[2])]
+    bottom_top = design.layers_of(key[1])
+    x, y = key[2], key[3]
+    return [(bottom_top[0], (x, y, x, y)), (bottom_top[-1], (x, y, x, y))]
+
+
+def boxes_touch(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+def shapes_touch(first, second):
+    return any(layer == other and boxes_touch(box, other_box)
+               for layer, box in first for other, other_box in second)
+
+
+def read_pins(path):
+    pins = defaultdict(list)
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise WiringError(f"cannot read {path}: {error.strerror}") from None
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 8 or words[1] not in ("stays", "leaves", "gains"):
+            raise WiringError(f"{path}:{number}: unparsed pin line {line!r}")
+        net, state, pin, layer = canonical(words[0]), words[1], words[2], words[3]
+        pins[net].append((state, pin, layer, tuple(int(value) for value in words[4:8])))
+    return pins
+
+
+def trim_net(design, net, pins):
+    elements = wiring_elements(design, net)
+    shapes = [element_shapes(design, key) for key, _ in elements]
+    count = len(elements)
+    neighbours = [set() for _ in range(count)]
+    for first in range(count):
+        for second in range(first + 1, count):
+            if shapes_touch(shapes[first], shapes[second]):
+                neighbours[first].add(second)
+                neighbours[second].add(first)
+    touches = defaultdict(set)
+    for state, pin, layer, box in pins:
+        for index in range(count):
+            if shapes_touch(shapes[index], [(layer, box)]):
+                touches[index].add((state, pin))
+
+    # Wiring that reached a pin leaving the net goes, back to the first
+    # element that still joins two others or a staying pin.
+    removed = {index for index in range(count) if any(state == "leaves" for state, _ in touches[index])}
+
+    covering = set()
+
+    # Wiring of the net on the layer above a leaving pin would shut the
+    # pin's new net out of it, so that goes too, even where it joins two
+    # parts of the net, which the router then joins again.
+    for state, pin, layer, box in pins:
+        above = LAYER_ABOVE.get(layer)
+        if state != "leaves" or above is None:
+            continue
+        for index in range(count):
+            if shapes_touch(shapes[index], [(above, box)]):
+                covering.add(index)
+    for index in removed:
+        kept_pins = [pin for state, pin in touches[index] if state == "stays"]
+        if kept_pins:
+            raise WiringError(f"net {net.name}: the wiring on a leaving pin also touches {kept_pins[0]}")
+    # The cut-back runs from the pin. Where the covering wiring cut the net
+    # apart, the wiring past it still leads to other pins and stays for the
+    # router to join again. Where it did not, the cut-back runs from there
+    # as well.
+    removed_first = cut_back(elements, neighbours, touches, removed, covering, removed)
+    joined = staying_pieces(net, count, neighbours, touches, pins, removed_first)
+    if len(joined) > 1:
+        removed = removed_first
+        seeds = removed | covering
+    else:
+        removed = cut_back(elements, neighbours, touches, removed, covering, removed | covering)
+        joined = staying_pieces(net, count, neighbours, touches, pins, removed)
+        seeds = removed
+    gap = None
+    if len(joined) > 1:
+        boxes = [box for index in seeds for _, box in shapes[index]]
+        gap = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+               max(box[2] for box in boxes), max(box[3] for box in boxes))
+    return elements, removed, len(joined), gap
+
+
+
+def cut_back(elements, neighbours, touches, pinned, covering, seeds):
+    removed = set(pinned) | covering
+    trimmed = set(seeds)
+    grown = True
+    while grown:
+        grown = False
+        for index in range(len(elements)):
+            if index in removed or not neighbours[index] & trimmed:
+                continue
+            if any(state == "stays" for state, _ in touches[index]):
+                continue
+            others = [other for other in neighbours[index] - removed if elements[other][0][0] != "rect"]
+            if len(others) <= 1 or elements[index][0][0] == "rect" and not neighbours[index] - removed:
+                removed.add(index)
+                trimmed.add(index)
+                grown = True
+    return removed
+
+
+def staying_pieces(net, count, neighbours, touches, pins, removed):
+    """Pieces of the remaining wiring that hold staying pins."""
+    parent = list(range(count))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    for index in range(count):
+        if index in removed:
+            continue
+        for other in neighbours[index] - removed:
+            parent[root(index)] = root(other)
+
+    # a staying pin joins the wiring that lands on it
+    pieces = set()
+    for state, pin, _, _ in pins:
+        if state != "stays":
+            continue
+        landed = [index for index in range(count) if index not in removed and ("stays", pin) in touches[index]]
+        if not landed:
+            raise WiringError(f"net {net.name}: no wiring touches the staying pin {pin} after the trim")
+        for index in landed[1:]:
+            parent[root(index)] = root(landed[0])
+    for state, pin, _, _ in pins:
+        if state == "stays":
+            pieces |= {root(index) for index in range(count) if index not in removed and ("stays", pin) in touches[index]}
+    return pieces
+
+
+def fixed_wiring(net, texts):
+    return "+ FIXED " + "\n      NEW ".join(texts)
+
+
+def run_trim(args):
+    design = Design(args.patched)
+    pins = read_pins(args.pins)
+    kept = read_names(args.kept)
+    edits = []
+    report = [f"def_wiring: trim of {args.patched}"]
+    removed_lines = []
+    gaps = []
+    for name in kept:
+        if name not in design.nets:
+            raise WiringError(f"kept net {name} is not in {args.patched}")
+        net = design.parse(design.nets[name], offsets=True)
+        if not net.runs:
+            raise WiringError(f"kept net {name} has no wiring in {args.patched}")
+        if len(merged_runs(net)) != 1:
+            raise WiringError(f"kept net {name} has its wiring in more than one run")
+        leaving = [pin for state, pin, _, _ in pins[name] if state == "leaves"]
+        if leaving:
+            elements, removed, pieces, gap = trim_net(design, net, pins[name])
+            texts = [text for index, (_, text) in enumerate(elements) if index not in removed]
+            for index in sorted(removed):
+                removed_lines.append(f"{name} {elements[index][1]}")
+            report.append(f"  {name}: {len(removed)} of {len(elements)} elements removed with "
+                          f"{' '.join(leaving)}" + (f", {pieces} pieces to join again" if gap else ""))
+            if gap:
+                gaps.append(f"{name} {' '.join(str(value) for value in gap)}")
+        else:
+            texts = None
+            report.append(f"  {name}: nothing leaves, wiring kept whole")
+        start, stop = merged_runs(net)[0]
+        located = net.located
+        if texts is None:
+            wiring = design.text[located[start][1]:located[stop - 1][2]]
+            wiring = re.sub(r"^\+ ROUTED", "+ FIXED", wiring)
+        elif texts:
+            wiring = fixed_wiring(net, texts)
+        else:
+            raise WiringError(f"kept net {name} keeps no wiring after the trim")
+        if not wiring.startswith("+ FIXED"):
+            raise WiringError(f"kept net {name}: wiring type not set to FIXED")
+        if re.search(r"\+ (ROUTED|COVER|NOSHIELD)", wiring):
+            raise WiringError(f"kept net {name} has more than one wiring type")
+        edits.append((located[start][1], located[stop - 1][2], wiring))
+    edits.sort()
+    pieces = []
+    position = 0
+    for start, end, text in edits:
+        pieces += [design.text[position:start], text]
+        position = end
+    pieces.append(design.text[position:])
+    Path(args.out).write_bytes("".join(pieces).encode("latin-1"))
+    result = Design(args.out)
+    result.check_nets()
+    if args.removed:
+        Path(args.removed).write_text("".join(line + "\n" for line in removed_lines))
+    Path(args.gaps).write_text("".join(line + "\n" for line in gaps))
+    report.append(f"def_wiring: PASS, {len(kept)} kept nets written with FIXED wiring to {args.out}, "
+                  f"{len(removed_lines)} elements trimmed")
+    finish(report, args.report)
+    return 0
+
+
+def kept_difference(base, trimmed, final, name):
+    """Base elements that a kept net lost beyond its trim, and the trimmed ones it never had."""
+    sets = []
+    for design in (base, trimmed, final):
+        if name not in design.nets:
+            raise WiringError(f"kept net {name} is not in {design.path}")
+        sets.append({key for key, _ in wiring_elements(design, design.parse(design.nets[name]))})
+    base_set, trim_set, final_set = sets
+    return trim_set - final_set, trim_set - base_set, len(base_set - trim_set), len(final_set - trim_set)
+
 # ============================================================================
 # perturb
 # ============================================================================
@@ -988,11 +1304,22 @@ def main():
     splice.add_argument("--routed", required=True)
     splice.add_argument("--nets", required=True)
     splice.add_argument("--out", required=True)
+    splice.add_argument("--kept", help="nets whose FIXED base wiring and ROUTED branch become one ROUTED run")
     compare = commands.add_parser("compare", help="fail on any change outside the changed nets")
     compare.add_argument("--base", required=True)
     compare.add_argument("--final", required=True)
     compare.add_argument("--changed", required=True)
     compare.add_argument("--report")
+    compare.add_argument("--kept", help="nets that keep their driver and their base wiring less the trim")
+    compare.add_argument("--trimmed", help="the patched DEF after the trim")
+    trim = commands.add_parser("trim", help="cut back kept nets' wiring to pins that leave them")
+    trim.add_argument("--patched", required=True)
+    trim.add_argument("--pins", required=True)
+    trim.add_argument("--kept", required=True)
+    trim.add_argument("--out", required=True)
+    trim.add_argument("--removed")
+    trim.add_argument("--gaps", required=True, help="nets that the trim cut apart, with the box of the cut")
+    trim.add_argument("--report")
     nets = commands.add_parser("nets", help="list the nets whose wiring differs")
     nets.add_argument("--base", required=True)
     nets.add_argument("--final", required=True)
@@ -1007,7 +1334,8 @@ def main():
     perturb.add_argument("--layer", help="met2 for x and met1 for y unless given")
     args = parser.parse_args()
 
-    runs = {"splice": run_splice, "compare": run_compare, "nets": run_nets, "perturb": run_perturb}
+    runs = {"splice": run_splice, "compare": run_compare, "nets": run_nets, "perturb": run_perturb,
+            "trim": run_trim}
     try:
         status = runs[args.command](args)
     except WiringError as error:

@@ -15,6 +15,7 @@ from scan_shift import parse_netlist  # noqa: E402
 CLOCK_BUFFER = re.compile(r"^sky130_fd_sc_hd__(clkbuf|buf|clkdlybuf\w*)_\d+$")
 CLOCK_INVERTER = re.compile(r"^sky130_fd_sc_hd__(clkinv|inv)_\d+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
+DELAY_CELL = re.compile(r"^sky130_fd_sc_hd__(dlygate\w*|dlymetal\w*|clkdlybuf\w*|buf|clkbuf)_\d+$")
 REGISTER_CLOCK = {"CLK", "GATE", "GATE_N"}
 SPARE = "spare_"
 
@@ -132,6 +133,16 @@ def clock_path(pin_net, instances, drivers):
     return path, None, net
 
 
+def behind_delays(net, instances, drivers):
+    """The net ahead of a run of delay cells and buffers that ends on this net."""
+    for _ in range(20):
+        name = drivers.get(net, (None, None))[0]
+        if name is None or not DELAY_CELL.match(instances[name]["cell"]):
+            return net
+        net = instances[name]["pins"].get("A", "")
+    return net
+
+
 def check_gates(arguments):
     text = Path(arguments.netlist).read_text()
     instances, drivers, aliases = parse_netlist(text)
@@ -179,12 +190,14 @@ def check_gates(arguments):
                 print(f"metal_change: {flop} is clocked behind {gate} (enable {enable}), the gate of {register}, "
                       f"through {' '.join(name for name, _, _ in path)}")
         else:
-            # an ungated leaf: the group's mux holds the flop unless its select loads it
-            data = instances[flop]["pins"].get("D", "")
+            # An ungated leaf: the group's mux holds the flop unless its
+            # select loads it. Delay cells for hold may stand on either side.
+            data = behind_delays(instances[flop]["pins"].get("D", ""), instances, drivers)
             mux = drivers.get(data, (None, None))[0]
+            held = [behind_delays(instances[mux]["pins"].get(pin, ""), instances, drivers)
+                    for pin in ("A0", "A1")] if mux is not None else []
             if mux is None or not instances[mux]["cell"].startswith("sky130_fd_sc_hd__mux2_") \
-                    or instances[flop]["pins"].get("Q") not in (instances[mux]["pins"].get("A0"),
-                                                               instances[mux]["pins"].get("A1")):
+                    or instances[flop]["pins"].get("Q") not in held:
                 faults.append(f"{flop} has an ungated clock from {top} and no mux holding its state")
             else:
                 print(f"metal_change: {flop} is ungated, loaded through {mux} "
