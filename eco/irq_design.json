@@ -60,7 +60,7 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=regs",
+      "+test=reset_events",
       "+test=timestamps",
       "+test=maxslice",
       "+test=stall",
