@@ -230,3 +230,111 @@ byte mask tied to 4'hf                      ``read of cycle 1237 at word 456 gav
                                             expected bf55a3bd``
 ``req_q`` reset made synchronous            an edge in the cycle after a core reset
 ==========================================  ===================================================
+
+9 Release 1.5
+=============
+
+The sign-off mutant check of the ``vdec_irq`` configuration draws over the
+RTL with the register patch and runs the patched testbench (``make
+irq-function``, commit 9a6d5a6). It passed with the same 28 of 30 and 17 of
+20 as releases 1.1 and 1.2 and the same five survivors (11, 24, 92, 95 and
+104, explained in sections 4 and 7)::
+
+    PASS  bench        16 of 16 items passed, 58 s
+    PASS  coverage     3 of 3 items passed, 67 s
+    PASS  mutants      2 of 2 items passed, 216 s
+
+None of the 50 drawn mutants lies in the new logic (``counts_valid``,
+``counts_load`` and the new term of ``snapshot_copied``). The nearest, 97,
+inverts ``snapshot_ack`` in the same process and is caught by ``reorder``.
+The bench list holds twelve runs at most, so ``reset_events``, which makes the
+steps of ``regs`` first, takes the place of ``regs`` in it. The twelve runs
+take 16.8 s in the simulator, 5.4 s of it in ``reset_events``.
+
+The new logic was therefore mutated by hand, one line at a time in a copy of
+the patched ``vdec_regs.sv`` under ``build/mutants15/``. Each copy was run in
+``reset_events`` and in the register unit testbench of the patched tree. The
+mutants and the first failure of each are listed below.
+
+===  =============================================  ==================================  ==================================
+No.  Change                                         ``reset_events``                    ``regs_tb``
+===  =============================================  ==================================  ==================================
+1    ``snapshot_copied`` takes ``snapshot_copy``    first core reset: ``IRQ_STATUS``    first fabric reset: ``irq`` high
+     alone, as in release 1.4                       reads ``f``, expected ``8``         before any second copy
+2    ``counts_load`` without ``!core_running``,     first core reset, as 1              first core reset: ``IRQ_STATUS``
+     so a core reset never clears ``counts_valid``                                      reads ``f``, expected ``8``
+3    ``counts_valid`` loads 1 in place of           first core reset, as 1              first core reset, as 2
+     ``core_running``
+4    ``counts_valid`` loads ``core_running`` in     first core reset, as 1              first fabric reset, as 1
+     every cycle and holds nothing
+5    the fabric reset sets ``counts_valid``         first fabric reset: ``irq`` high    first fabric reset, as 1
+                                                    under bits 0 and 1
+6    ``counts_valid`` has no fabric reset (starts   first fabric reset, as 5            first fabric reset, as 1
+     at 1, as the sign-off's mutants do)
+7    ``snapshot_copied`` takes ``!counts_valid``    first events of ``regs``:           first counter events:
+                                                    ``IRQ_STATUS`` reads 0, expected 7  ``IRQ_STATUS`` reads 8, expected 7
+8    ``counts_load`` takes ``core_running``, not    first core reset, as 1              first fabric reset, as 1
+     its inverse
+9    ``counts_valid`` loads 0 in place of           first events of ``regs``, as 7      first counter events, as 7
+     ``core_running``
+===  =============================================  ==================================  ==================================
+
+Every mutant is killed by both benches, so no test was added for them.
+Mutants 7 and 9 set no event bit once the first snapshot after the power-on
+reset has been copied, and fail the earlier interrupt checks of both benches. The others fail at the first reset
+of the new steps: the core resets come first in ``reset_events``, the fabric
+resets in ``regs_tb``. The release 1.4 register block (the tree without the
+register patch) fails both in the same places as mutant 1::
+
+    BENCH FAIL reset_events: read of 0x00c returned 0000000f, expected 00000008 under mask ffffffff (cycle 131166)
+    FAIL 1498220.0 ns: irq high with only a first snapshot since the reset
+    regs_tb: 168 checks failed
+
+The runs were made with the commands below, for ``M`` from 1 to 9, then with
+``REGS_RTL`` set to the patched file, which passed both, and to the 1.4 file,
+which failed both::
+
+    make irq-src
+    mkdir -p build/mutants15/tree14 && cp -r build/irq/src/rtl build/mutants15/tree14/
+    patch -R -p1 -d build/mutants15/tree14 < eco/irq_rtl.patch
+    S=build/irq/src
+    FILES="$S/rtl/sync_2ff.sv $S/rtl/reset_sync.sv $S/rtl/sky130/clock_gate.sv $S/rtl/sky130/sram_512x32.sv \
+      $S/rtl/vdec_listener.sv $S/rtl/vdec_slice_buffer.sv $S/rtl/vdec_unpacker.sv $S/rtl/vdec_dequant.sv \
+      $S/rtl/vdec_coef_bank.sv $S/rtl/vdec_lift53.sv $S/rtl/vdec_idwt.sv $S/rtl/vdec_pacer.sv \$(REGS_RTL) \
+      $S/rtl/vdec.sv -v tb/models/sky130_fd_sc_hd__sdlclkp_1.v -v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+      $S/tb/vdec_tb_pkg.sv $S/tb/vdec_tb_monitor.sv $S/tb/vdec_tb.sv"
+    make -f tools/unit.mk UNITS=reset_events reset_events UNIT_DIR=build/mutants15/mM \
+      REGS_RTL=build/mutants15/vdec_regs_mM.sv reset_events_ARGS="--top vdec_tb +test=reset_events" \
+      reset_events_FILES="$FILES" reset_events_PASS='^BENCH PASS$$'
+    make -f tools/unit.mk regs REGS_TB=$S/tests/unit/regs_tb.sv REGS_RTL=build/mutants15/vdec_regs_mM.sv \
+      UNIT_DIR=build/mutants15/mM
+
+Each top-level run takes 2 to 4 s in the simulator with its build, and each
+unit run 0.4 s. The patched block passes ``reset_events`` in 3.8 s, and
+``make irq-unit`` in 0.4 s.
+
+The point in the snapshot handshake at which each reset falls is not seen at
+the ports, so it was read once from the register block's handshake and counts
+by a probe that was compiled beside the testbench and is not kept. The resets
+of ``reset_events`` met the handshake as listed below.
+
+===============================================  =========  ===========
+Reset                                            Core (16)  Fabric (16)
+===============================================  =========  ===========
+snapshot in flight (request up, no acknowledge)  3          7
+dropped fragment counted and not yet copied      9          7
+snapshot in flight that carries the fragment     3          4
+===============================================  =========  ===========
+
+The unit testbench counts the same cases itself and fails without them. It
+gave 12 fabric resets with a snapshot in flight, 27 with the fragment not yet
+copied and 4 whose first copy still came before the fragment, which the copy
+after it then reported, and 6 and 15 of the core resets. The case in which the
+snapshot in flight at a fabric reset predates the fragment did not occur in
+``reset_events`` in this build, which checks it by reading ``FAULT_COUNT``.
+In both testbenches the first copy after a fabric reset was made at the third
+fabric edge after the release at the earliest, because the request passes a
+two-stage synchronizer that the fabric reset clears, so no copy in the first
+cycle after the fabric reset was seen. The reference model keeps no status
+registers or snapshots and was not changed. No layout or gate-level run was
+made here.
