@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
-# sim.mk : gate-level testbench runs and the pixel trace comparison
+# sim.mk : gate-level runs and the pixel and register trace comparisons
 # ----------------------------------------------------------------------------
 #
 # make -f tools/sim.mk -j 4 trace
+# make -f tools/sim.mk -j 4 TRACE_THREADS=1 regtrace
 
 include tools/tools.mk
 
@@ -30,7 +31,7 @@ BENCH_FILES    := $(TRACE_BENCH) scripts/pixel_recorder.sv
 KITS           := sky130 ihp
 RUNS           := $(foreach kit,$(KITS),$(foreach test,$(TRACE_TESTS),$(TRACE_DIR)/$(kit)_$(test).trace))
 
-.PHONY: trace FORCE
+.PHONY: trace regtrace FORCE
 FORCE:
 
 trace: $(RUNS)
@@ -77,4 +78,35 @@ $(TRACE_DIR)/%.trace: $(TRACE_DIR)/sky130.f $(TRACE_DIR)/ihp.f FORCE
 	  +test=$$test +trace_file=$@ $(TRACE_PLUSARGS) > $(TRACE_DIR)/$*.log 2>&1 && status=0 || status=$$?; \
 	echo $$status > $(TRACE_DIR)/$*.status; \
 	echo "$*: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	touch $@
+
+# ============================================================================
+# Register traces
+# ============================================================================
+
+REGS_RUNS      := $(foreach kit,$(KITS),$(foreach test,$(TRACE_TESTS),$(TRACE_DIR)/$(kit)_$(test).regs))
+
+# Every run is compared, and the target fails after the last one if any
+# differs or failed on its own.
+regtrace: $(REGS_RUNS)
+	@{ status=0; \
+	  for test in $(TRACE_TESTS); do \
+	    python3 scripts/compare_registers.py $(TRACE_DIR)/sky130_$$test.regs $(TRACE_DIR)/ihp_$$test.regs \
+	      --name $$test --logs $(TRACE_DIR)/sky130_$$test.regs.log $(TRACE_DIR)/ihp_$$test.regs.log \
+	      --status $(TRACE_DIR)/sky130_$$test.regs.status $(TRACE_DIR)/ihp_$$test.regs.status || status=1; \
+	  done; \
+	  exit $$status; } | tee $(TRACE_DIR)/compare_registers.txt
+
+# The stem is the kit and the run, and a run name may hold an underscore
+# (core_reset), so only the first word names the kit.
+$(TRACE_DIR)/%.regs: $(TRACE_DIR)/sky130.f $(TRACE_DIR)/ihp.f FORCE
+	@rm -f $@
+	@kit=$(firstword $(subst _, ,$*)); \
+	test=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
+	start=$$(date +%s); \
+	$(SIMULATOR) -f $(TRACE_DIR)/$$kit.f scripts/register_recorder.sv --top vdec_tb --top register_recorder \
+	  -nospecify --cache $(TRACE_DIR)/cache_regs_$* --threads $(TRACE_THREADS) --build-threads $(TRACE_THREADS) \
+	  +test=$$test +trace_file=$@ $(TRACE_PLUSARGS) > $(TRACE_DIR)/$*.regs.log 2>&1 && status=0 || status=$$?; \
+	echo $$status > $(TRACE_DIR)/$*.regs.status; \
+	echo "$*: register run exit $$status after $$(( $$(date +%s) - start )) s"; \
 	touch $@
