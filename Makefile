@@ -22,7 +22,7 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
         eco-src eco-synth eco-synth-ihp eco eco-function eco-early eco-signoff eco-checks eco-ihp-timing eco-trace \
         eco-routed-checks eco-handoff eco-picture eco-equiv eco-equiv-routed eco-frozen eco-frozen-check signoff-1.0 \
         lp-src lp-synth lp-eco lp-frozen lp-frozen-check lp-function lp-equiv lp-equiv-routed lp-early \
-        irq-src irq-synth irq-synth-ihp irq-function irq-unit \
+        irq-src irq-synth irq-synth-ihp irq-function irq-unit irq-ihp-timing \
         lp-unit lp-ihp-tree lp-trace lp-routed-checks lp-handoff lp-picture lp-signoff signoff-1.1 \
         f90-src f90-synth f90-place f90-route f90-function f90-early f90-placed-timing f90-equiv-routed f90-flow-timing \
         f90-tree f90-gate-enables f90-trace f90-routed-checks f90-handoff f90-picture f90-signoff signoff-1.2 signoff-1.3 \
@@ -1055,6 +1055,12 @@ irq-function: $(VIEWS) $(IRQ_SRC)/applied
 irq-unit: $(IRQ_SRC)/applied
 	$(MAKE) -f tools/unit.mk regs REGS_TB=$(IRQ_SRC)/tests/unit/regs_tb.sv REGS_RTL=$(IRQ_SRC)/rtl/vdec_regs.sv \
 	  UNIT_DIR=$(IRQ)/unit
+
+irq-ihp-timing: $(IRQ)/synth_ihp/vdec.v
+	IHP_NETLIST=$(IRQ)/synth_ihp/vdec.v IHP_REPORTS=$(IRQ)/synth_ihp/reports \
+	  $(LAYOUT) -log $(IRQ)/synth_ihp/timing.log scripts/ihp_timing.tcl > /dev/null \
+	  || { grep 'ihp timing' $(IRQ)/synth_ihp/timing.log; exit 1; }
+	@grep 'ihp timing: PASS' $(IRQ)/synth_ihp/timing.log
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO) $(LP) $(F90) $(SP) $(SPT) $(IRQ)
