@@ -22,7 +22,7 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
         eco-src eco-synth eco-synth-ihp eco eco-function eco-early eco-signoff eco-checks eco-ihp-timing eco-trace \
         eco-routed-checks eco-handoff eco-picture eco-equiv eco-equiv-routed eco-frozen eco-frozen-check signoff-1.0 \
         lp-src lp-synth lp-eco lp-frozen lp-frozen-check lp-function lp-equiv lp-equiv-routed lp-early \
-        irq-src irq-synth irq-synth-ihp irq-function irq-unit irq-ihp-timing \
+        irq-src irq-synth irq-synth-ihp irq-function irq-unit irq-ihp-timing irq-trace irq-regtrace irq-regtrace-bad \
         lp-unit lp-ihp-tree lp-trace lp-routed-checks lp-handoff lp-picture lp-signoff signoff-1.1 \
         f90-src f90-synth f90-place f90-route f90-function f90-early f90-placed-timing f90-equiv-routed f90-flow-timing \
         f90-tree f90-gate-enables f90-trace f90-routed-checks f90-handoff f90-picture f90-signoff signoff-1.2 signoff-1.3 \
@@ -1061,6 +1061,37 @@ irq-ihp-timing: $(IRQ)/synth_ihp/vdec.v
 	  $(LAYOUT) -log $(IRQ)/synth_ihp/timing.log scripts/ihp_timing.tcl > /dev/null \
 	  || { grep 'ihp timing' $(IRQ)/synth_ihp/timing.log; exit 1; }
 	@grep 'ihp timing: PASS' $(IRQ)/synth_ihp/timing.log
+
+# The sky130 side is the routed 1.5 netlist. Until the layout exists the
+# synthesized one can be given, as IRQ_TRACE_NETLIST=$(IRQ_SYNTH)/vdec.v.
+IRQ_TRACE_NETLIST ?= $(IRQ_FLOW)/final/vdec.v
+IRQ_BENCH         := $(addprefix $(IRQ_SRC)/,$(filter %.sv %.v,$(shell cat tb/bench.f)))
+IRQ_TRACE_RUNS    := TRACE_SKY130=$(IRQ_TRACE_NETLIST) TRACE_IHP=$(IRQ)/synth_ihp/vdec.v \
+                     TRACE_BENCH="$(IRQ_BENCH)" TRACE_THREADS=1
+
+irq-trace: $(IRQ_TRACE_NETLIST) $(IRQ)/synth_ihp/vdec.v $(IRQ_SRC)/applied
+	$(IRQ_TRACE_RUNS) TRACE_DIR=$(IRQ)/trace TRACE_TESTS="workload lost restart" \
+	  $(MAKE) -f tools/sim.mk -j 4 trace
+
+# irq, ahb_hreadyout and ahb_hrdata of both netlists in every fabric cycle
+IRQ_REGS_TESTS ?= reset_events
+
+irq-regtrace: $(IRQ_TRACE_NETLIST) $(IRQ)/synth_ihp/vdec.v $(IRQ_SRC)/applied
+	$(IRQ_TRACE_RUNS) TRACE_DIR=$(IRQ)/regtrace TRACE_TESTS="$(IRQ_REGS_TESTS)" \
+	  $(MAKE) -f tools/sim.mk -j 4 regtrace
+
+# The comparison must fail on the first run's IHP trace with irq flipped in
+# one cycle, and name that cycle.
+IRQ_REGS_FLIP  := 2000
+IRQ_REGS_FIRST := $(firstword $(IRQ_REGS_TESTS))
+
+irq-regtrace-bad: irq-regtrace
+	awk '$$1 == $(IRQ_REGS_FLIP) { $$2 = ($$2 == "1") ? "0" : "1" } 1' \
+	  $(IRQ)/regtrace/ihp_$(IRQ_REGS_FIRST).regs > $(IRQ)/regtrace/flipped.regs
+	! $(PYTHON) scripts/compare_registers.py $(IRQ)/regtrace/sky130_$(IRQ_REGS_FIRST).regs \
+	  $(IRQ)/regtrace/flipped.regs --name flipped > $(IRQ)/regtrace/flipped.txt
+	@grep 'FAIL, flipped: first difference at cycle $(IRQ_REGS_FLIP),' $(IRQ)/regtrace/flipped.txt \
+	  || { cat $(IRQ)/regtrace/flipped.txt; exit 1; }
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO) $(LP) $(F90) $(SP) $(SPT) $(IRQ)
