@@ -22,7 +22,8 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
         eco-src eco-synth eco-synth-ihp eco eco-function eco-early eco-signoff eco-checks eco-ihp-timing eco-trace \
         eco-routed-checks eco-handoff eco-picture eco-equiv eco-equiv-routed eco-frozen eco-frozen-check signoff-1.0 \
         lp-src lp-synth lp-eco lp-frozen lp-frozen-check lp-function lp-equiv lp-equiv-routed lp-early \
-        irq-src irq-synth irq-synth-ihp irq-function irq-unit irq irq-ihp-timing irq-trace irq-regtrace irq-regtrace-bad \
+        irq-src irq-synth irq-synth-ihp irq-function irq-unit irq irq-checks irq-list irq-equiv-routed irq-clock \
+        irq-handoff irq-picture irq-signoff signoff-1.4 irq-ihp-timing irq-trace irq-regtrace irq-regtrace-bad \
         lp-unit lp-ihp-tree lp-trace lp-routed-checks lp-handoff lp-picture lp-signoff signoff-1.1 \
         f90-src f90-synth f90-place f90-route f90-function f90-early f90-placed-timing f90-equiv-routed f90-flow-timing \
         f90-tree f90-gate-enables f90-trace f90-routed-checks f90-handoff f90-picture f90-signoff signoff-1.2 signoff-1.3 \
@@ -232,7 +233,9 @@ SIGNOFF_OUT := $(BUILD)/signoff/vdec
 # that signs it off with its own checks.
 signoff:
 	$(MAKE) route eco eco-synth-ihp lp-eco
-	$(MAKE) sp-signoff
+	$(MAKE) irq-signoff
+
+signoff-1.4: sp-signoff
 
 signoff-1.3: f90-signoff
 
@@ -1038,14 +1041,14 @@ irq-src: $(IRQ_SRC)/applied
 
 $(eval $(call content_stamp,$(STAMP)/irq_synth,$(IRQ_RTL_PATCH) $(LP_RTL_PATCH) $(ECO_RTL_PATCH) $(RTL_SKY130) $(wildcard rtl/ihp/*.sv) $(SYNTH_ECO) $(SDC)))
 
-$(IRQ_SYNTH)/vdec.v: $(STAMP)/irq_synth $(IRQ_SRC)/applied $(LP_SYNTH)/vdec.v
+$(IRQ_SYNTH)/vdec.v: $(STAMP)/irq_synth $(LP_SYNTH)/vdec.v | $(IRQ_SRC)/applied
 	$(SYNTHESIS) $(SYNTH_ECO) sky130 $(IRQ_SYNTH) $(IRQ_SRC) $(LANES) $(IRQ_SYNTH)/choices.txt \
 	  $(LP_SYNTH)/choices.txt > $(IRQ)/synth.log 2>&1 || { tail -40 $(IRQ)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area)' $(IRQ)/synth.log
 
 irq-synth: $(IRQ_SYNTH)/vdec.v
 
-$(IRQ)/synth_ihp/vdec.v: $(STAMP)/irq_synth $(IRQ_SRC)/applied
+$(IRQ)/synth_ihp/vdec.v: $(STAMP)/irq_synth | $(IRQ_SRC)/applied
 	$(SYNTHESIS) $(SYNTH_ECO) ihp $(IRQ)/synth_ihp $(IRQ_SRC) $(LANES) $(IRQ)/synth_ihp/choices.txt \
 	  > $(IRQ)/synth_ihp.log 2>&1 || { tail -40 $(IRQ)/synth_ihp.log; exit 1; }
 	@grep -E '^(cells|registers|area)' $(IRQ)/synth_ihp.log
@@ -1072,7 +1075,7 @@ IRQ_TRIMMED  := $(IRQ_FLOW)/metal_trim
 
 $(eval $(call content_stamp,$(IRQ_FLOW)/stamps/metal_eco,$(METAL_STAGE) $(IRQ_CHANGE) $(BACK_COMMON) $(IRQ_RTL_PATCH) $(SP_FLOW)/sp_base/vdec.odb))
 
-$(IRQ_FLOW)/metal_eco/vdec.odb: $(IRQ_FLOW)/stamps/metal_eco $(IRQ_SRC)/applied
+$(IRQ_FLOW)/metal_eco/vdec.odb: $(IRQ_FLOW)/stamps/metal_eco | $(IRQ_SRC)/applied
 	@mkdir -p $(IRQ_FLOW)/metal_splice $(IRQ_TRIMMED)
 	$(PYTHON) scripts/sram_views.py $(IRQ_FLOW)/views > /dev/null
 	$(IRQ_ENV) $(LAYOUT) -log $(IRQ_FLOW)/metal_patch.log flow/metal_patch.tcl > /dev/null \
@@ -1096,6 +1099,90 @@ $(IRQ_FLOW)/metal_eco/vdec.odb: $(IRQ_FLOW)/stamps/metal_eco $(IRQ_SRC)/applied
 	  --report $(IRQ_FLOW)/metal_eco/wiring.txt
 
 irq: $(IRQ_FLOW)/metal_eco/vdec.odb
+
+# ----------------------------------------------------------------------------
+# Checks of the metal-only change
+# ----------------------------------------------------------------------------
+
+# the chain list that scan shift reads, with the change's stitch and moves
+$(IRQ_FLOW)/chains: $(IRQ_CHANGE) scripts/metal_change.py $(ECO_FLOW)/eco_restart/vdec.odb
+	$(PYTHON) scripts/metal_change.py chains --change $(IRQ_CHANGE) --chains $(ECO_FLOW)/chains --out $@
+
+# The gate check fails on the new flop's clock buffer fed from a leaf, and
+# the wiring comparison on a base with one point of one held net moved and
+# on a final layout with one point of a kept net's base wiring moved.
+IRQ_COMPARE := --changed $(IRQ_PATCHED)/changed_nets.txt --kept $(IRQ_PATCHED)/kept_nets.txt \
+               --trimmed $(IRQ_TRIMMED)/vdec.def
+SPARE_LIST_1_5 := doc/spare_cells_1_5.csv
+
+irq-checks: $(IRQ_FLOW)/metal_eco/vdec.odb $(IRQ_FLOW)/chains
+	$(PYTHON) scripts/metal_change.py gates --change $(IRQ_CHANGE) --netlist $(IRQ_FLOW)/final/vdec.v
+	! $(PYTHON) scripts/metal_change.py gates --change $(IRQ_CHANGE) --netlist $(IRQ_FLOW)/final/vdec.v \
+	  --bad-source 'spare_g12_dff0=clknet_leaf_6_fabric_clk'
+	$(PYTHON) scripts/def_wiring.py perturb --in $(SP_FLOW)/final/vdec.def --out $(IRQ_FLOW)/perturbed.def \
+	  --changed $(IRQ_PATCHED)/changed_nets.txt
+	! $(PYTHON) scripts/def_wiring.py compare --base $(IRQ_FLOW)/perturbed.def --final $(IRQ_FLOW)/final/vdec.def \
+	  $(IRQ_COMPARE) > $(IRQ_FLOW)/perturbed.txt
+	@grep 'def_wiring: FAIL, 1 untouched nets differ' $(IRQ_FLOW)/perturbed.txt
+	$(PYTHON) scripts/def_wiring.py perturb --in $(IRQ_FLOW)/final/vdec.def --out $(IRQ_FLOW)/perturbed_kept.def \
+	  --net clknet_9_4__f_fabric_clk
+	! $(PYTHON) scripts/def_wiring.py compare --base $(SP_FLOW)/final/vdec.def --final $(IRQ_FLOW)/perturbed_kept.def \
+	  $(IRQ_COMPARE) > $(IRQ_FLOW)/perturbed_kept.txt
+	@grep 'def_wiring: FAIL, kept net clknet_9_4__f_fabric_clk lost' $(IRQ_FLOW)/perturbed_kept.txt
+	@grep -E 'layers with|vias with' $(IRQ_FLOW)/metal_eco/wiring.txt
+	$(IRQ_ENV) CHECK_LAYOUT=$(IRQ_FLOW)/final/vdec.def CHECK_RELEASED_DEF=$(LP_FLOW)/final/vdec.def \
+	  $(LAYOUT) -log $(IRQ_FLOW)/check_floorplan_final.log scripts/check_floorplan.tcl
+	$(PYTHON) scripts/scan_shift.py --netlist $(IRQ_FLOW)/final/vdec.v \
+	  --chains $(IRQ_FLOW)/chains --out $(BUILD)/sim_checks/scan_irq
+	$(PYTHON) scripts/spare_list.py --def $(IRQ_FLOW)/final/vdec.def --netlist $(IRQ_FLOW)/final/vdec.v \
+	  --release 1.5 --out $(SPARE_LIST_1_5) --check
+
+irq-list: $(IRQ_FLOW)/metal_eco/vdec.odb
+	$(PYTHON) scripts/spare_list.py --def $(IRQ_FLOW)/final/vdec.def --netlist $(IRQ_FLOW)/final/vdec.v \
+	  --release 1.5 --out $(SPARE_LIST_1_5)
+
+irq-equiv-routed: $(IRQ_FLOW)/metal_eco/vdec.odb $(IRQ_SYNTH)/vdec.v $(VIEWS)
+	EQUIV_NETLIST=$(IRQ_FLOW)/metal_eco/vdec.odb EQUIV_SYNTH=$(IRQ_SYNTH) EQUIV_DESIGN=eco/irq_design.json \
+	  EQUIV_NAME=irq_routed $(MAKE) -f tools/equiv.mk equiv
+
+# clock arrival below the tapped trunk, in 1.4 and 1.5, at ss and ff
+IRQ_TRUNK := clknet_9_4__f_fabric_clk
+
+irq-clock: $(IRQ_FLOW)/metal_eco/vdec.odb
+	@mkdir -p $(IRQ)/clock
+	for corner in ss ff; do \
+	  for release in sp irq; do \
+	    $(IRQ_ENV) ARRIVAL_CORNER=$$corner ARRIVAL_NETS=$(IRQ_TRUNK) \
+	      ARRIVAL_DEF=$(abspath $(BUILD))/$$release/flow/final/vdec.def \
+	      ARRIVAL_SPEF=$(abspath $(BUILD))/$$release/flow/final/vdec.$$corner.spef \
+	      ARRIVAL_OUT=$(abspath $(IRQ))/clock/$$release.$$corner.txt \
+	      $(LAYOUT) -log $(IRQ)/clock/$$release.$$corner.log scripts/clock_arrival.tcl > /dev/null || exit 1; \
+	  done; \
+	  sort $(IRQ)/clock/sp.$$corner.txt > $(IRQ)/clock/sp.$$corner.sorted; \
+	  sort $(IRQ)/clock/irq.$$corner.txt > $(IRQ)/clock/irq.$$corner.sorted; \
+	  join $(IRQ)/clock/sp.$$corner.sorted $(IRQ)/clock/irq.$$corner.sorted \
+	    | awk -v corner=$$corner '{ change = $$5 - $$3; print corner, $$1, $$3, $$5, change } \
+	      END { if (NR == 0) exit 1 }' > $(IRQ)/clock/change.$$corner.txt || exit 1; \
+	  sort -k5,5g $(IRQ)/clock/change.$$corner.txt | sed -n '1p;$$p'; \
+	done
+
+# hand-off views of release 1.5, whose abstract must be that of 1.4
+irq-handoff: $(IRQ_FLOW)/metal_eco/vdec.odb
+	$(LP_SDC) $(MAKE) handoff FLOW=$(IRQ_FLOW) HANDOFF=$(IRQ)/handoff HANDOFF_STAGE=metal_eco
+	$(MAKE) sp-handoff
+	$(PYTHON) scripts/compare_abstract.py $(SP)/handoff/vdec.lef $(IRQ)/handoff/vdec.lef
+
+irq-picture: $(IRQ_FLOW)/metal_eco/vdec.odb
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(IRQ_FLOW)) PICTURE_STAGE=metal_eco PICTURE_WIDTH=900 \
+	  PICTURE_SPARES=1 PICTURE_FILE=$(abspath doc/images/layout.png) openroad -exit -no_splash flow/picture.tcl
+
+# The sign-off reads the patched synthesis and the checks the 1.5 IHP
+# reference, so both are built here.
+irq-signoff: irq $(IRQ_SYNTH)/vdec.v $(IRQ)/synth_ihp/vdec.v $(VIEWS) $(IRQ_SRC)/applied
+	$(IRQ_SIGNOFF) --out $(IRQ_OUT); status=$$?; \
+	  $(MAKE) -k irq-checks irq-equiv-routed irq-unit irq-ihp-timing irq-trace irq-regtrace irq-regtrace-bad \
+	    irq-clock irq-handoff || status=1; \
+	  exit $$status
 
 # the register unit bench of the patched tree, on the patched register block
 irq-unit: $(IRQ_SRC)/applied

@@ -5,6 +5,7 @@
 
 import argparse
 import difflib
+import re
 import sys
 from pathlib import Path
 
@@ -39,13 +40,36 @@ def role_key(role):
     return (ROLE_ORDER.index(role), role) if role in ROLES else (len(ROLE_ORDER), role)
 
 
+# A spare is used once a pin of it is on a net other than its group's tie
+# net, as the final netlist shows.
+def used_spares(netlist):
+    try:
+        text = Path(netlist).read_text()
+    except OSError as error:
+        fail(f"cannot read {netlist}: {error.strerror}")
+    used = set()
+    found = 0
+    for match in re.finditer(r"^\s*\S+\s+(spare_g(\d+)_\w+)\s*\((.*?)\);", text, re.M | re.S):
+        name, group, body = match.group(1), match.group(2), match.group(3)
+        found += 1
+        for net in re.findall(r"\.\w+\(\s*([^()\s]+)\s*\)", body):
+            if net != f"spare_g{group}_low":
+                used.add(name)
+    if found == 0:
+        fail(f"no spare cell in {netlist}")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description="List of the spare cells of a final DEF.")
     parser.add_argument("--def", dest="layout", default=DEFAULT_DEF, metavar="DEF")
     parser.add_argument("--lef", default=default_lef(), metavar="LEF")
     parser.add_argument("--out", type=Path, default=Path("doc/spare_cells.csv"), metavar="CSV")
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--netlist", help="final netlist whose used spares are marked")
+    parser.add_argument("--release", default="1.4")
     args = parser.parse_args()
+    used = used_spares(args.netlist) if args.netlist else None
 
     sizes = read_sizes(args.lef, fail)
     units, components = read_components(args.layout, fail)
@@ -54,10 +78,15 @@ def main():
         fail(f"no spare cell in {args.layout}")
 
     # list by group, then role
-    lines = [TITLE, HEADER]
+    lines = [TITLE.replace("release 1.4", f"release {args.release}"), HEADER + (",state" if used is not None else "")]
     for number in sorted(groups):
         for name, role, master, x, y, orientation, _ in sorted(groups[number], key=lambda cell: role_key(cell[1])):
-            lines.append(",".join([name, master, micrometres(x, units), micrometres(y, units), orientation, number]))
+            fields = [name, master, micrometres(x, units), micrometres(y, units), orientation, number]
+            if used is not None:
+                fields.append("used" if name in used else "free")
+            lines.append(",".join(fields))
+    if used is not None:
+        print(f"spare_list: {len(used)} spare cells used: {' '.join(sorted(used))}")
 
     # group summary
     print(f"spare_list: {args.layout}: {len(groups)} groups, {len(lines) - 2} spare cells")
