@@ -22,7 +22,7 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
         eco-src eco-synth eco-synth-ihp eco eco-function eco-early eco-signoff eco-checks eco-ihp-timing eco-trace \
         eco-routed-checks eco-handoff eco-picture eco-equiv eco-equiv-routed eco-frozen eco-frozen-check signoff-1.0 \
         lp-src lp-synth lp-eco lp-frozen lp-frozen-check lp-function lp-equiv lp-equiv-routed lp-early \
-        irq-src irq-synth irq-synth-ihp irq-function irq-unit \
+        irq-src irq-synth irq-synth-ihp irq-function irq-unit irq-equiv release-checks \
         lp-unit lp-ihp-tree lp-trace lp-routed-checks lp-handoff lp-picture lp-signoff signoff-1.1 \
         f90-src f90-synth f90-place f90-route f90-function f90-early f90-placed-timing f90-equiv-routed f90-flow-timing \
         f90-tree f90-gate-enables f90-trace f90-routed-checks f90-handoff f90-picture f90-signoff signoff-1.2 signoff-1.3 \
@@ -210,6 +210,12 @@ xcheck:
 
 ci:
 	bash scripts/check_all.sh
+
+# The checks that need a routed or ECO database of a release rebuild that
+# database from the 1.0 layout on, which takes about an hour, so they run
+# before each release and not on every landing.
+release-checks:
+	bash scripts/release_checks.sh
 
 # ============================================================================
 # Sign-off
@@ -414,8 +420,11 @@ eco-frozen-check: $(ECO_FLOW)/eco_restart/vdec.odb scripts/frozen_except.py
 # Checks of the ECO
 # ----------------------------------------------------------------------------
 
+# checks of the released patches, cut to lock,design,bench in CI
+RELEASED_FUNCTION ?= lock,design,bench,coverage,mutants
+
 eco-function: $(VIEWS) $(ECO_SRC)/applied
-	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-eco-function
+	$(ECO_SIGNOFF) --only $(RELEASED_FUNCTION) --out $(BUILD)/signoff-eco-function
 
 # proofs of the ECO's synthesized and routed netlists against the patched RTL
 eco-equiv: $(ECO_SYNTH)/vdec.v $(VIEWS)
@@ -552,7 +561,7 @@ lp-frozen-check: $(LP_FLOW)/eco_gating/vdec.odb scripts/frozen_except.py
 # ----------------------------------------------------------------------------
 
 lp-function: $(VIEWS) $(LP_SRC)/applied
-	$(LP_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-lp-function
+	$(LP_SIGNOFF) --only $(RELEASED_FUNCTION) --out $(BUILD)/signoff-lp-function
 
 lp-equiv: $(LP_SYNTH)/vdec.v $(VIEWS)
 	EQUIV_NETLIST=$(LP_SYNTH)/vdec.v EQUIV_DESIGN=eco/gating_design.json EQUIV_NAME=lp_synth \
@@ -722,7 +731,7 @@ f90-flow-timing: $(F90_FLOW)/$(F90_STAGE)/vdec.odb flow/extract_open.tcl
 # ----------------------------------------------------------------------------
 
 f90-function: $(VIEWS) $(F90_SRC)/applied
-	$(F90_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-f90-function
+	$(F90_SIGNOFF) --only $(RELEASED_FUNCTION) --out $(BUILD)/signoff-f90-function
 
 f90-early: $(F90_FLOW)/7_detail/vdec.odb $(VIEWS)
 	$(F90_SIGNOFF) --early $(F90_FLOW)/7_detail/vdec.def --out $(BUILD)/signoff-f90-early
@@ -1055,6 +1064,10 @@ irq-function: $(VIEWS) $(IRQ_SRC)/applied
 irq-unit: $(IRQ_SRC)/applied
 	$(MAKE) -f tools/unit.mk regs REGS_TB=$(IRQ_SRC)/tests/unit/regs_tb.sv REGS_RTL=$(IRQ_SRC)/rtl/vdec_regs.sv \
 	  UNIT_DIR=$(IRQ)/unit
+
+irq-equiv: $(IRQ_SYNTH)/vdec.v $(VIEWS)
+	EQUIV_NETLIST=$(IRQ_SYNTH)/vdec.v EQUIV_DESIGN=eco/irq_design.json EQUIV_NAME=irq_synth \
+	  $(MAKE) -f tools/equiv.mk equiv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO) $(LP) $(F90) $(SP) $(SPT) $(IRQ)
