@@ -46,28 +46,30 @@ step "four-state outputs after reset" make -s xcheck
 step "IHP reference timing"       make -s ihp-timing
 step "IHP and sky130 pixel traces" make -s trace
 
-# release 1.1, the restart ECO on the routed release 1.0 layout
-step "restart patch, sign-off function checks" make -s eco-function
-step "restart patch, equivalence to RTL"   make -s eco-equiv
-step "restart patch, ECO layout and early checks" make -s eco-early
-step "restart patch, IHP reference timing" make -s eco-ihp-timing
+# The RTL and benches of releases 1.1 to 1.3 are released and unchanged, so
+# only their bench runs here. Their coverage and mutants, and every check on a
+# routed or ECO database, run in make release-checks before each release.
+released=RELEASED_FUNCTION=lock,design,bench
 
-# release 1.2, the SRAM clock gating ECO on the routed release 1.1 layout
-step "gating patch, sign-off function checks" make -s lp-function
-step "gating patch, unit testbench"       make -s lp-unit
-step "gating patch, IHP tree unchanged"   make -s lp-ihp-tree
-step "gating patch, equivalence to RTL"   make -s lp-equiv
-step "gating patch, ECO layout and early checks" make -s lp-early
+# release 1.1, restart patch
+step "restart patch, bench on the patched tree"   make -s eco-function $released
+step "restart patch, equivalence to RTL"          make -s eco-equiv
+step "restart patch, IHP reference timing"        make -s eco-ihp-timing
 
-step "90 MHz grade, sign-off function checks" make -s f90-function
-step "90 MHz grade, RTL and bench of 1.2"     make -s f90-tree
-step "90 MHz grade, placement and early checks" make -s f90-early
-step "90 MHz grade, placed timing by group"   make -s f90-placed-timing
+# release 1.2, SRAM clock gating
+step "gating patch, bench on the patched tree"    make -s lp-function $released
+step "gating patch, unit testbench"               make -s lp-unit
+step "gating patch, IHP tree unchanged"           make -s lp-ihp-tree
+step "gating patch, equivalence to RTL"           make -s lp-equiv
 
-step "spare cells, base layout and early checks" make -s sp-early
-step "spare cells, reach and hand-off list"      make -s sp-reach sp-list-check
-step "spare cells, floorplan and scan shift"     make -s sp-scan-checks
-step "metal-only trial, stage and its checks"    make -s sp-trial-checks
+# release 1.3, 90 MHz grade
+step "90 MHz grade, bench at 11.111 ns"           make -s f90-function $released
+step "90 MHz grade, RTL and bench of 1.2"         make -s f90-tree
+
+# release 1.5, snapshot patch
+step "snapshot patch, sign-off function checks"   make -s irq-function
+step "snapshot patch, register unit testbench"    make -s irq-unit
+step "snapshot patch, equivalence to RTL"         make -s irq-equiv
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
