@@ -52,10 +52,10 @@ step "spare cells, reach and hand-off list"       make -s sp-reach sp-list-check
 step "spare cells, floorplan and scan shift"      make -s sp-scan-checks
 step "metal-only trial, stage and its checks"     make -s sp-trial-checks
 
-# release 1.5
+# release 1.5, metal-only on the 1.4 layout
 step "snapshot patch, sign-off function checks"   make -s irq-function
-step "snapshot patch, register unit testbench"    make -s irq-unit
-step "snapshot patch, equivalence to RTL"         make -s irq-equiv
+step "snapshot patch, IHP reference timing"       make -s irq-ihp-timing
+step "metal-only change, stage and its checks"    make -s irq-checks
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
