@@ -310,3 +310,40 @@ register block's hold padding sits on the scan and commit-copy branch of
 each shadow bit, behind one delay cell, while the read-mux load hangs on the
 flop's output directly. The router's antenna check and the sign-off's found
 no violation on the trial's new nets.
+
+9 Release 1.5 review
+====================
+
+The plan of release 1.5 (*flatbill-vdec specification*, section 12) was read
+once against the requirements, the plan, the register block's RTL, the
+interface's status rules, the metal-only stage and its gate check, the trial
+change, the 1.4 sign-off configurations and the 1.4 final netlist and DEF.
+The read hunted faults in ordinary operation, at resets and mode changes,
+and against the budgets, with delays from the kit's ff Liberty at light
+load. The findings and their outcome are listed below, with the runs of
+*Metal-only change of release 1.5* and *Surviving mutants and their tests*.
+
+====  ===========================================  ========  ==========================================  ============================  ============
+No.   Failing case                                 Severity  Change                                      Covered by                    State
+====  ===========================================  ========  ==========================================  ============================  ============
+33    ``counts_valid`` built from an o21ai or      medium    The RTL patch and the change build          the stage's gate check on     closed
+      a21oi on an ungated branch fails the                   ``counts_valid`` with the group's mux,      run irq-1 (seen to fail with
+      stage's gate check, which wants a mux                  holding on its own (delayed) output, the    the clock buffer fed from a
+      holding the flop's state, and the change's             select from a nor2 of ``snapshot_copy``     leaf), the routed netlist
+      ``flop`` line must name a register of the              and the inverted ``core_running``;          proved against the patched
+      base netlist                                           ``snapshot_copied`` keeps a nand2 and an    synthesis in run
+                                                             inverter; the ``flop`` line names           irq-signoff-1
+                                                             ``snapshot_copied``, on the ungated leaf
+34    With a commit bank loaded and                low       ``COMMIT_DONE`` keeps its rule, since the   ``+test=reset_events`` and    closed
+      ``IRQ_ENABLE`` bit 3 set, a core reset                 repeat is a real commit; the plan, the      the register unit bench: a
+      alone repeats the commit and sets                      specification and the interface say so,     core reset alone with
+      ``COMMIT_DONE``, so ``irq`` rises with no              and the clear-after-reset rule stays for    ``COMMITTED`` set leaves
+      software action                                        that bit                                    ``IRQ_STATUS`` at exactly 8
+====  ===========================================  ========  ==========================================  ============================  ============
+
+The same read left four points unconfirmed. The router routes a branch
+alone onto a net's kept wiring once that wiring is FIXED and the branch has
+a guide (run branch-4). Hold at ff with the spare clock buffer's earlier
+clock is met with one delay cell on every hop, at +0.287 ns or more in the
+stage's timing. The abstract against release 1.4's, and the mask list with
+li1 and mcon, are given with the sign-off of release 1.5.

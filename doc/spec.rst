@@ -950,16 +950,41 @@ a snapshot in flight at either reset, is a first copy and sets nothing.
 12.3 Metal-only change
 ----------------------
 
-The change uses one group of spares beside ``snapshot_copied`` in the register
-block. The new flop takes ``fabric_clk`` through its group's ``clkbuf_4``, which
-is fed from the trunk net that drives the ungated leaf buffer of
-``snapshot_copied``. Its reset is the fabric reset net of that flop, its scan
-enable the same ``scan_en`` leaf, and it joins chain 3 behind
-``snapshot_copied``. The rebalance of section 11.2 then moves one flop from
-chain 3 into chain 2 and one from chain 2 into chain 1, so the chains hold
-1,465, 1,466, 1,466 and 1,466 flops.
+The change uses the spares of group 12, a fabric group about 120 um from
+``snapshot_copied``. Group 13, nearer, stands under wiring too dense for the
+new nets to route clean. The cells and their connections are listed below.
 
-A net that keeps its driver keeps its base wiring. Only the wiring that
-reached a pin leaving the net is trimmed back, and only the branch to a new
-pin is routed, from the kept wiring. The stage fails when the remaining base
-wiring of a kept net differs from the base.
+===================  ==================================================================
+Spare                Use
+===================  ==================================================================
+``dff0``             ``counts_valid``, with the reset and the ``scan_en`` leaf of
+                     ``snapshot_copied``
+``clkbuf0``          its clock, fed from ``clknet_9_4__f_fabric_clk``, the ungated
+                     trunk that drives the leaf buffer of ``snapshot_copied``
+``nor0``             ``snapshot_copy`` nor the inverted ``core_running``, the mux select
+``inv0``             ``core_running`` from its inverted net
+``mux0``             holds ``counts_valid`` (select high) or loads ``core_running``
+``dly0``             hold delay on the output of ``counts_valid``
+``nand0``, ``inv1``  ``snapshot_copy`` and ``counts_valid``, to the D of
+                     ``snapshot_copied``
+===================  ==================================================================
+
+The mux's select is the nor2 output, high while neither a copy is made nor
+the core is seen in reset, so it holds on A1 and loads ``core_running`` on A0.
+This is the RTL's function with the select inverted. Every hop from the new
+flop passes ``dly0``, which gives the hold margin of a ``fabric_clk`` hop at ff
+in both modes. The flop joins chain 3 ahead of ``snapshot_copied``, behind the
+hold buffer that already follows ``write_phase``. The rebalance of section
+11.2 then moves one flop from chain 3 into chain 2 and one from chain 2 into
+chain 1, so the chains hold 1,465, 1,466, 1,466 and 1,466 flops.
+
+A net that keeps its driver keeps its base wiring. The stage cuts back only
+the wiring that reached a pin leaving the net, and the net's own wiring on
+the layer above that pin, which would shut the pin's new net out of it. Where
+that cut parts the net, the router joins the pieces again inside a guide over
+the cut. The kept wiring is FIXED while the router adds the branch to each new
+pin, inside a guide from the pin to the nearest kept wire. A group's tie net
+runs across the pins of its spares, so it is routed afresh. The stage fails
+when the remaining base wiring of a kept net differs from the base, and the
+record gives the clock arrival at every sink below the tapped trunk against
+release 1.4.

@@ -40,6 +40,12 @@ foreach inst [$block getInsts] {
   if {$spares && [regexp {^spare_g([0-9]+)_} [$inst getName] -> group]} {
     set box [$inst getBBox]
     dict lappend spare_boxes $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match spare_g*_low [$net getName]]} {
+        set used_group($group) 1
+      }
+    }
     continue
   }
   if {$type eq "CORE"} {
@@ -185,9 +191,10 @@ if {$spares} {
       set x1 [expr {max($x1, $xmax)}]
       set y1 [expr {max($y1, $ymax)}]
     }
-    lappend labels [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}] center white 9 "\u25c6"]
+    set marker_color [expr {[info exists used_group($group)] ? "orange" : "white"}]
+    lappend labels [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}] center $marker_color 9 "\u25c6"]
   }
-  puts "picture: [dict size $spare_boxes] spare groups marked"
+  puts "picture: [dict size $spare_boxes] spare groups marked, [array size used_group] with used spares"
 }
 
 # legend, four entries to a row
@@ -198,6 +205,9 @@ foreach {unit prefixes group color} $units {
 lappend entries {clock tree and other} $gray
 if {$spares} {
   lappend entries {spare group} white
+  if {[array size used_group] > 0} {
+    lappend entries {spare group in use} orange
+  }
 }
 set index 0
 foreach {text color} $entries {
