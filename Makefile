@@ -23,7 +23,7 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
         eco-routed-checks eco-handoff eco-picture eco-equiv eco-equiv-routed eco-frozen eco-frozen-check signoff-1.0 \
         lp-src lp-synth lp-eco lp-frozen lp-frozen-check lp-function lp-equiv lp-equiv-routed lp-early \
         irq-src irq-synth irq-synth-ihp irq-function irq-unit irq irq-checks irq-list irq-equiv-routed irq-clock \
-        irq-handoff irq-hops irq-picture irq-signoff signoff-1.4 irq-ihp-timing irq-trace irq-regtrace irq-regtrace-bad \
+        irq-handoff irq-hops irq-routed-checks irq-picture irq-signoff signoff-1.4 irq-ihp-timing irq-trace irq-regtrace irq-regtrace-bad \
         irq-equiv release-checks \
         lp-unit lp-ihp-tree lp-trace lp-routed-checks lp-handoff lp-picture lp-signoff signoff-1.1 \
         f90-src f90-synth f90-place f90-route f90-function f90-early f90-placed-timing f90-equiv-routed f90-flow-timing \
@@ -1176,6 +1176,23 @@ irq-clock: $(IRQ_FLOW)/metal_eco/vdec.odb
 	  sort -k5,5g $(IRQ)/clock/change.$$corner.txt | sed -n '1p;$$p'; \
 	done
 
+# figures, half-cycle read and clock slack at ss and ff with the sign-off's
+# parasitics
+IRQ_OUT_SPEF := $(IRQ_OUT)/parasitics
+
+irq-routed-checks: $(IRQ_FLOW)/metal_eco/vdec.odb
+	$(IRQ_ENV) FIGURES_STAGE=metal_eco FIGURES_CORNER=ss FIGURES_LAYERS=1 FIGURES_SPEF_DIR=$(IRQ_OUT_SPEF) \
+	  $(LAYOUT) -log $(IRQ_FLOW)/figures_ss.log scripts/layout_figures.tcl > /dev/null \
+	  || { grep layout_figures: $(IRQ_FLOW)/figures_ss.log; exit 1; }
+	$(IRQ_ENV) FIGURES_STAGE=metal_eco FIGURES_CORNER=ff FIGURES_SPEF_DIR=$(IRQ_OUT_SPEF) \
+	  $(LAYOUT) -log $(IRQ_FLOW)/figures_ff.log scripts/layout_figures.tcl > /dev/null \
+	  || { grep layout_figures: $(IRQ_FLOW)/figures_ff.log; exit 1; }
+	@cat $(IRQ_FLOW)/figures/ss.txt $(IRQ_FLOW)/figures/ff.txt
+	$(IRQ_ENV) FIGURES_STAGE=metal_eco FIGURES_CORNER=ss FIGURES_SPEF_DIR=$(IRQ_OUT_SPEF) \
+	  $(LAYOUT) -log $(IRQ_FLOW)/slack_ss.log scripts/clock_slack.tcl > /dev/null \
+	  || { grep clock_slack: $(IRQ_FLOW)/slack_ss.log; exit 1; }
+	@cat $(IRQ_FLOW)/figures/ss.slack.txt
+
 # hold at ff in both modes on every hop of the new flop, with its delay cells
 irq-hops: $(IRQ_FLOW)/metal_eco/vdec.odb
 	$(IRQ_ENV) HOP_DEF=$(abspath $(IRQ_FLOW))/final/vdec.def HOP_SPEF=$(abspath $(IRQ_FLOW))/final/vdec.ff.spef \
@@ -1199,7 +1216,7 @@ irq-picture: $(IRQ_FLOW)/metal_eco/vdec.odb
 irq-signoff: irq $(IRQ_SYNTH)/vdec.v $(IRQ)/synth_ihp/vdec.v $(VIEWS) $(IRQ_SRC)/applied
 	$(IRQ_SIGNOFF) --out $(IRQ_OUT); status=$$?; \
 	  $(MAKE) -k irq-checks irq-equiv-routed irq-unit irq-ihp-timing irq-trace irq-regtrace irq-regtrace-bad \
-	    irq-clock irq-hops irq-handoff || status=1; \
+	    irq-clock irq-hops irq-routed-checks irq-handoff || status=1; \
 	  exit $$status
 
 # the register unit bench of the patched tree, on the patched register block

@@ -44,6 +44,21 @@ vdec_f90,setup_slack_ns,1.27823
 vdec_f90,synth_cells,19172
 vdec_f90,timed_endpoints,40455
 vdec_f90,wire_length_um,2.71734e+06
+vdec_irq,bench_line_cycles,999
+vdec_irq,bench_release_latency_cycles,26
+vdec_irq,cell_area_um2,357492
+vdec_irq,core_area_um2,5.70625e+06
+vdec_irq,die_area_um2,5.9978e+06
+vdec_irq,excepted_endpoints,988
+vdec_irq,exceptions,15
+vdec_irq,hold_slack_ns,0.101623
+vdec_irq,max_delays_ns,13.333
+vdec_irq,period_ns,13.333
+vdec_irq,power_mw,76.2635
+vdec_irq,setup_slack_ns,0.884311
+vdec_irq,synth_cells,18776
+vdec_irq,timed_endpoints,40341
+vdec_irq,wire_length_um,2.52676e+06
 vdec_lp,bench_line_cycles,999
 vdec_lp,bench_release_latency_cycles,26
 vdec_lp,cell_area_um2,348761

@@ -8,6 +8,7 @@ set corner [setting_from_env ARRIVAL_CORNER ss]
 read_kit $corner
 read_def $::env(ARRIVAL_DEF)
 read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 read_spef $::env(ARRIVAL_SPEF)
 set block [ord::get_db_block]
 
