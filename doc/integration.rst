@@ -587,3 +587,55 @@ change is signed off in its own configuration, like
 outline, pins, pin order and ports of the 1.4 final DEF. A change that uses a
 spare flop must also pass the stage's gate check, scan shift through all four
 chains with the chain list that the change writes, and the floorplan check.
+
+12 Metal-only revision of release 1.5
+=====================================
+
+Release 1.5 is a metal-only revision of release 1.4 (*flatbill-vdec
+specification*, section 12). The cells, fill, decap, outline, pins, pin
+order and ports are those of release 1.4, and its LEF abstract equals 1.4's,
+so a chip built for release 1.4 takes it with new masks of the layers below
+and no other change. Software need no longer clear ``LINE_LOST``,
+``TS_REPLACED`` and ``FRAG_DROPPED`` after a reset, and still clears
+``COMMIT_DONE`` after a core reset (*flatbill-vdec interface*, section 3.1).
+``make irq-handoff`` writes its views into ``build/irq/handoff/`` and reads
+them back, as section 9 describes.
+
+12.1 Mask list
+--------------
+
+The layers whose shapes changed against the 1.4 final layout are listed
+below, from the stage's comparison of run irq-1. Every other layer, the
+diffusion, well, poly, implant, met5 and via4 among them, keeps its 1.4
+mask.
+
+=================  ============================================================
+Layer              Why it changed
+=================  ============================================================
+li1, mcon          the kit's li1-to-met1 via at every pin that joins a new net
+met1 to met4       the 8 new nets, the tie net of group 12 and the branches of
+                   the 12 nets that keep their wiring
+via, via2, via3    the same nets
+=================  ============================================================
+
+12.2 Clocks
+-----------
+
+The clock figures of run irq-signoff-1 are listed below, in the form of
+section 3.1. The new flop hangs on the fabric trunk
+``clknet_9_4__f_fabric_clk`` through the spare clock buffer of group 12, and
+the branch's load delays the 15 pins below that trunk by 0.09 to 0.13 ns at ss.
+
+==========  ======  ==============  ===============  =========
+Clock       Corner  Insertion (ns)  Port registers,  Port skew
+                                    mean (ns)        (ns)
+==========  ======  ==============  ===============  =========
+core_clk    ss      4.635 to 5.542  5.089            0.107
+core_clk    ff      1.636 to 1.944  1.789            0.046
+fabric_clk  ss      2.865 to 3.558  3.084            0.304
+fabric_clk  ff      0.986 to 1.248  1.076            0.113
+==========  ======  ==============  ===============  =========
+
+The block draws 76.26 mW at tt on the sustained workload (estimate), against
+76.25 mW for release 1.4. ``doc/spare_cells_1_5.csv`` lists the spares with
+the eight that release 1.5 uses marked.

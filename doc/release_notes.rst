@@ -21,15 +21,131 @@ it matches cycle for cycle.
 Release 1.0 is the first layout. Releases 1.1 and 1.2 are ECOs on the
 signed-off database of the release before, release 1.3 is a 90 MHz speed grade
 laid out afresh in the same outline, and release 1.4 adds spare cells to the
-75 MHz product of release 1.2. Every release keeps its own sign-off
+75 MHz product of release 1.2, and release 1.5 is a metal-only fix on the
+1.4 layout. Every release keeps its own sign-off
 configuration and make target. Each figure is given with its run, listed in
 *Runs of vdec*, and with the commit that the run was made on.
 
 2 Release 1.5
 =============
 
-Release 1.5 is described in *flatbill-vdec specification*, section 12, and its
-notes will follow its sign-off.
+2.1 Change
+----------
+
+Release 1.5 is the first fix made on the spares of release 1.4, a change of
+function in the metal and via layers alone on the 1.4 final layout (layout
+sp-base-4, final DEF 89b41d69). From 1.5 the first snapshot copied after
+either reset loads the status registers and sets no event bit, so an enabled
+``irq`` no longer rises for an event that did not happen (*flatbill-vdec
+specification*, section 12, and *flatbill-vdec interface*, section 3.1).
+``COMMIT_DONE`` keeps its rule. The RTL patch ``eco/irq_rtl.patch`` adds
+``counts_valid`` to ``vdec_regs`` alone, in the mux form that the spares
+build, and the bench patch ``eco/irq_tb.patch`` adds the run
+``reset_events`` and the patched register unit bench. The IHP reference of
+1.5 is synthesized from the patched tree.
+
+The change file ``eco/irq.change`` moves 32 pins and uses eight spares of
+group 12: the flop, the mux, a nor2, a nand2, two inverters, the clock buffer
+and one delay cell. The metal-only stage now keeps the base wiring of every
+net that keeps its driver, cuts it back from the pins that leave it and
+routes only the branch to each new pin (*Metal-only change of release 1.5*).
+
+2.2 Sign-off
+------------
+
+Run irq-signoff-1 (``--record``, commit 20c0972) ended in ``SIGNOFF PASS
+vdec_irq: 30 passed; not applicable: rebuilt, levels, faults, record``, and
+the project's checks passed on it: the stage's gate check and wiring
+comparison with their bad inputs, the floorplan and scan check, scan shift
+through all four chains, the spare list with the used spares marked, the
+routed netlist proved against the patched synthesis (EQUIVALENT), the
+patched register unit bench, the IHP timing (+1.945 ns), the pixel traces on
+workload, lost-slice and restart runs, the comparison of ``irq`` and AHB-Lite
+read data on ``reset_events`` (212,093 cycles identical) and its bad input,
+and the hand-off views, whose abstract equals that of release 1.4.
+
+2.3 Change against release 1.4
+------------------------------
+
+The figures of release 1.5 are compared below with those of release 1.4,
+each with its reason.
+
+===========================  =========  ======================  ============================================
+Figure                       1.4        1.5                     Why
+===========================  =========  ======================  ============================================
+Setup at ss                  +0.888 ns  +0.884 ns               the clock of the registers below the tapped
+                                                                trunk
+Hold at ff                   +0.132 ns  +0.102 ns               ``irq_status[1]`` below the trunk, its clock
+                                                                0.03 ns later
+Hold on the new hops, ff     n/a        +0.287 ns               one delay cell on the new flop's output
+Half-cycle read at ss        +4.606 ns  +4.606 ns               no SRAM net changed
+Fabric port skew at ss       0.215 ns   0.304 ns                the branch to group 12 loads the trunk
+Clock below the trunk, ss    n/a        +0.091 to +0.126 ns     111 um of branch on
+                                                                ``clknet_9_4__f_fabric_clk``
+Clock below the trunk, ff    n/a        +0.029 to +0.038 ns     the same branch
+Nets rerouted                n/a        21                      8 new, the tie net, 12 kept with a branch
+Layers with changed shapes   n/a        li1, mcon, met1 to      every new pin is reached through the kit's
+                                        met4, via to via3       li1-to-met1 via
+Power at tt                  76.25 mW   76.26 mW                one more flop clocked
+Placed cells                 27,947     27,947                  none added
+===========================  =========  ======================  ============================================
+
+2.4 Known limits
+----------------
+
+The limits of release 1.5 are listed below.
+
+- Group 13, about 20 um from ``snapshot_copied``, could not be routed clean
+  in seven assignments of its cells (3 to 33 violations), so the change uses
+  group 12, about 120 um away. Its clock buffer's branch on the trunk is
+  111 um long, and its load moves the clock of the 15 pins below the trunk by
+  +0.09 to +0.13 ns at ss and +0.03 to +0.04 ns at ff, which raises the
+  fabric port skew from 0.215 to 0.304 ns (limit 0.6 ns) and lowers hold at
+  ff from +0.132 to +0.102 ns. The trunk's base wiring is kept.
+- The chain rebalance moves flops about 300 um between chains, so its scan
+  nets are routed almost whole, as in the trial of release 1.4.
+- A group's tie net is routed afresh, because it runs across the pins of its
+  spares.
+- The stage's branch guide is a box from the new pin to the nearest kept
+  wire. A branch that needs room outside it fails the stage.
+- Events between the last snapshot before a reset and the first after it
+  are not reported as events. The bench never saw a copy in the first cycle
+  after a fabric reset ends (the earliest was at the third fabric edge), and
+  the top-level run never met a snapshot in flight that predates a dropped
+  fragment; the register unit bench covers that case.
+- Against the RTL, 175 of 18,133 compare points rest on random cycles. Power
+  and every SRAM path rest on the macro's typical view, and the sign-off's
+  DRC did not check density.
+
+2.5 Make targets
+----------------
+
+The targets of release 1.5 are listed below. ``make signoff`` builds the
+databases that the release starts from and then runs ``make irq-signoff``.
+
++------------------------------------------------+-------------------------------------------------+
+| Target                                         | Result                                          |
++================================================+=================================================+
+| ``make irq-src``, ``irq-synth``,               | the 1.5 tree, its synthesis and its IHP         |
+| ``irq-synth-ihp``                              | reference, in ``build/irq/``                    |
++------------------------------------------------+-------------------------------------------------+
+| ``make irq-function``, ``irq-unit``,           | the sign-off's function checks, the patched     |
+| ``irq-equiv``                                  | register unit bench and the synthesis proof     |
++------------------------------------------------+-------------------------------------------------+
+| ``make irq``                                   | the metal-only stage on the 1.4 final layout    |
++------------------------------------------------+-------------------------------------------------+
+| ``make irq-checks``, ``irq-hops``,             | the stage's checks with their bad inputs, hold  |
+| ``irq-clock``, ``irq-routed-checks``           | on every new hop, clock arrival below the trunk |
+|                                                | against 1.4, and the routed figures             |
++------------------------------------------------+-------------------------------------------------+
+| ``make irq-ihp-timing``, ``irq-trace``,        | IHP timing, pixel traces, the register          |
+| ``irq-regtrace``, ``irq-regtrace-bad``         | comparison and its bad input                    |
++------------------------------------------------+-------------------------------------------------+
+| ``make irq-equiv-routed``, ``irq-handoff``,    | the routed proof, the hand-off views against    |
+| ``irq-list``, ``irq-picture``                  | 1.4's abstract, the spare list and the picture  |
++------------------------------------------------+-------------------------------------------------+
+| ``make irq-signoff``                           | the sign-off of release 1.5 and its checks      |
++------------------------------------------------+-------------------------------------------------+
 
 3 Release 1.4
 =============
@@ -216,8 +332,8 @@ The limits of release 1.4 are listed below.
 3.6 Make targets
 ----------------
 
-The targets of release 1.4 are listed below. ``make signoff`` builds the
-databases that the release starts from and then runs ``make sp-signoff``.
+The targets of release 1.4 are listed below. ``make signoff-1.4`` runs
+``make sp-signoff``, after the databases that the release starts from.
 
 +------------------------------------------------+-------------------------------------------------+
 | Target                                         | Result                                          |

@@ -157,14 +157,20 @@ log with ``BENCH FAIL``                testbench did not pass, not compared
 exit status 1 or missing               run exit 1 or missing, not compared
 =====================================  ==========================================
 
-6 Not checked
+6 Routed netlist
+================
+
+With the bench patch merged and the metal-only stage run, the checks after
+sign-off run irq-signoff-1 (commit 20c0972) compared the routed 1.5 netlist
+with the IHP 1.5 reference. ``make irq-trace`` found the pixel traces
+cycle-identical on the workload, lost-slice and restart runs, and ``make
+irq-regtrace`` found ``irq``, ``ahb_hreadyout`` and ``ahb_hrdata`` identical
+in all 212,093 fabric cycles of ``reset_events``. ``make irq-regtrace-bad``
+failed as it should, at the flipped cycle 2000 (1 of 212,093 cycles).
+
+7 Not checked
 =============
 
-- The routed 1.5 netlist, which does not exist yet, is not traced. The tables
-  above hold for the synthesized sky130 netlist only.
-- The ``reset_events`` run has not been compared. Without the bench patch the
-  default target fails on both kits because the testbench cannot open
-  ``tests/cases/reset_events/config.hex``.
 - No delays were annotated, so the traces compare logic cycle by cycle, not
   timing.
 - As in 1.1, the timing reports hold no path from or to a port, so the

@@ -144,15 +144,64 @@ Hop                                                   Delay cells and gates     
 
 ``make irq-clock`` gives the clock arrival at the 15 pins below the trunk
 (four clock buffers and the 11 register clocks under them) in 1.4 and 1.5,
-with the parasitics of each final layout. The 111 um branch to the spare
-clock buffer moves them by at most 0.029 ns at ss (latest arrival,
-``u_regs.commit_repeat``) and 0.009 ns at ff (earliest arrival,
-``u_regs.commit_request``).
+with propagated clocks and the parasitics of each final layout (run
+irq-routed-1). The 111 um branch to the spare clock buffer moves them by
++0.091 to +0.126 ns at ss (latest arrival, the most on
+``u_regs.restart_pending``) and +0.029 to +0.038 ns at ff (earliest
+arrival). The delay of the trunk's driver ``clkbuf_9_4__f_fabric_clk`` rises
+by 0.048 ns at ss with the load, and the slower slew adds about 0.03 ns in
+the buffers below. A first version of the script timed the clocks as ideal
+and gave 0.029 and 0.009 ns, which were wrong.
 
-7 Not done
+7 Sign-off
+==========
+
+Run irq-signoff-1 (``--record``, commit 20c0972) signed the change off. Its
+last lines and the project's checks after it read as follows.
+
+.. code-block:: text
+
+  PASS  frozen       5 of 5 items passed, 514 s
+  PASS  lvs          10 of 10 items passed, 1986 s
+  PASS  goals        9 of 9 items passed, 0 s
+  SIGNOFF PASS vdec_irq: 30 passed; not applicable: rebuilt, levels, faults, record
+  check_floorplan: pass (build/irq/flow/final/vdec.def)
+  scan_shift: PASS, 4 chains
+  eqcheck: Verdict: EQUIVALENT (exit 0)
+  compare_traces: PASS, pixel traces are cycle-identical
+  compare_registers: PASS, reset_events: 212093 cycles identical
+  compare_abstract: PASS
+
+The figures of release 1.5 are compared below with those of release 1.4
+(run sp-signoff-2). The routed figures are those of run irq-routed-1
+(``make irq-routed-checks``, with the parasitics of irq-signoff-1).
+
+==========================  ==============  ====================================
+Figure                      1.4             1.5
+==========================  ==============  ====================================
+Setup at ss, both modes     +0.888 ns       +0.884 ns
+Hold at ff, both modes      +0.132 ns       +0.102 ns, ``ahb_hwdata[1]`` to
+                                            ``u_regs.irq_status[1]``
+Hold on the new hops, ff    n/a             +0.287 ns at least (section 5)
+Half-cycle read at ss       +4.606 ns       +4.606 ns
+Port skew at ss             0.103, 0.215    0.107, 0.304 ns (core, fabric)
+                            ns
+Nets rerouted               n/a             21
+Layers with changed shapes  n/a             li1, mcon, met1 to met4, via to via3
+Power at tt                 76.25 mW        76.26 mW
+Cells added, removed,       n/a             0, 0, 0, 0
+resized, moved
+==========================  ==============  ====================================
+
+The hold of 1.5 and the fabric port skew move with the clock below the
+tapped trunk (section 6), both within their bounds and within 0.05 ns of
+1.4 for hold.
+
+8 Not done
 ==========
 
 The branch guide is a box. A branch that must leave it to find room, or a
-cut that the router cannot join inside its guide, fails the stage. The stage's
-own timing uses the project's extraction. The sign-off figures of release 1.5
-are in section 8.
+cut that the router cannot join inside its guide, fails the stage. The
+stage's own timing (sections 4 and 5) uses the project's extraction, and the
+sign-off's figures are those of section 7. Group 13 was not tried with cells
+taken from both it and group 12.

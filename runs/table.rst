@@ -102,6 +102,24 @@ sp-signoff-2         2026-12-24  sign-off      +0.888    0         +0.132     n/
 sp-trial-signoff-1   2026-12-24  sign-off      +0.884    0         +0.086     n/a       0      27,947     c7dc1f9  ``spare_cells.rst``
 sp-release-1         2026-12-24  sign-off      +0.888    0         +0.132     n/a       0      27,947     8669208  ``spare_cells.rst``
 sp-signoff-3         2026-12-24  sign-off      +0.888    0         +0.132     n/a       0      27,947     4281297  ``spare_cells.rst``
+branch-1             2026-12-24  branch trial  n/a       n/a       n/a        n/a       0      27,947     none     ``metal_irq.rst``
+branch-2             2026-12-24  branch trial  n/a       n/a       n/a        n/a       12     27,947     none     ``metal_irq.rst``
+branch-3             2026-12-24  branch trial  n/a       n/a       n/a        n/a       0      27,947     none     ``metal_irq.rst``
+branch-4             2026-12-24  branch trial  n/a       n/a       n/a        n/a       0      27,947     none     ``metal_irq.rst``
+irq-g13-1            2026-12-24  metal-only    n/a       n/a       n/a        n/a       29     27,947     none     ``metal_irq.rst``
+irq-g13-2            2026-12-24  metal-only    n/a       n/a       n/a        n/a       33     27,947     none     ``metal_irq.rst``
+irq-g13-3            2026-12-24  metal-only    n/a       n/a       n/a        n/a       22     27,947     none     ``metal_irq.rst``
+irq-g13-4            2026-12-24  metal-only    n/a       n/a       n/a        n/a       13     27,947     none     ``metal_irq.rst``
+irq-g13-5            2026-12-24  metal-only    n/a       n/a       n/a        n/a       3      27,947     none     ``metal_irq.rst``
+irq-g13-6            2026-12-24  metal-only    n/a       n/a       n/a        n/a       5      27,947     none     ``metal_irq.rst``
+irq-g13-7            2026-12-24  metal-only    n/a       n/a       n/a        n/a       29     27,947     none     ``metal_irq.rst``
+irq-1                2026-12-24  metal-only    +0.493    0         +0.129     n/a       0      27,947     569c3e0  ``metal_irq.rst``
+irq-function-1       2026-12-24  sign-off      n/a       n/a       n/a        n/a       n/a    n/a        9a6d5a6  ``mutants.rst``
+ihp-1-5              2026-12-24  synthesis     +1.945    0         n/a        n/a       n/a    31,657     3adce1e  ``ihp_reference_1_5.rst``
+ci-split-1           2026-12-24  CI            n/a       n/a       n/a        n/a       n/a    n/a        7f3fb99  ``ci_split.rst``
+release-checks-1     2026-12-24  release chk   n/a       n/a       n/a        n/a       n/a    n/a        94d2840  ``ci_split.rst``
+irq-signoff-1        2026-12-24  sign-off      +0.884    0         +0.102     n/a       0      27,947     20c0972  ``metal_irq.rst``
+irq-routed-1         2026-12-24  routed chk    +0.882    0         n/a        n/a       n/a    27,947     df7719d  ``metal_irq.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================
 
 Overflow is the number of tracks by which the last global route of the stage

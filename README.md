@@ -6,48 +6,47 @@ each line's slice in SRAM, decodes it into wavelet coefficients and sends one
 1920-pixel RAW12 line, two pixels a cycle, at each release of a media clock
 locked to gPTP time. It runs at 75 MHz on sky130_fd_sc_hd with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, and at 90 MHz in the speed grade of
-release 1.3. Release 1.4 adds spare cells to the 75 MHz product, so that a
-fix after tape-out can be made in the metal layers alone. It is the
-second-source port of a block first built for IHP SG13G2, whose pixel output
-it matches cycle for cycle.
+release 1.3. Release 1.4 added spare cells to the 75 MHz product, and
+release 1.5 is the first fix made on them, in the metal and via layers
+alone: the first snapshot after either reset no longer sets an event bit. It
+is the second-source port of a block first built for IHP SG13G2, whose pixel
+output it matches cycle for cycle.
 
-![Routed layout of vdec, release 1.4 (layout run sp-base-4), with standard cells colored by unit and each spare group marked](doc/images/layout.png)
+![Routed layout of vdec, release 1.5 (run irq-1), with standard cells colored by unit, each spare group marked and the group in use in orange](doc/images/layout.png)
 
-## Targets and results of release 1.4
+## Targets and results of release 1.5
 
-Release 1.4 is signed off. On commit 8669208 the release run
-(sp-release-1) ended in `SIGNOFF PASS vdec_sp: 31 passed` with nothing open,
-and one `make signoff` in a clean clone of 4281297 (sp-signoff-3) passed the
-sign-off and every project check of the release.
-
-The table gives each target against the figure of release 1.4, with the run
-(see `runs/table.rst`) and the commit that the run was made on.
+The sign-off run irq-signoff-1 (commit 20c0972) ended in
+`SIGNOFF PASS vdec_irq: 30 passed` at every corner in both modes, and the
+project's checks of the release passed on it. The table gives each target
+against the figure of release 1.5, with the run (see `runs/table.rst`) and
+the commit that the run was made on.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, ss 1.60 V 100 C, OCV | 13.333 ns, setup WNS >= 0, within 0.05 ns of 1.2 | +0.888 ns (1.2: +0.896 ns), at `u_listener.arrival[36]` | sp-signoff-2 | cb67999 |
-| Hold, ff | >= 0, within 0.05 ns of 1.2 | +0.132 ns (1.2: +0.132 ns) | sp-signoff-2 | cb67999 |
-| SRAM half-cycle read slack, ss | >= 3 ns, within 0.05 ns of 1.2 | +4.606 ns (1.2: +4.606 ns) | sp-signoff-2 (layout figures) | cb67999 |
-| Port slack, ss | >= 0 at each interface | stream in +1.370, stream out +4.726, gPTP +3.916, `pix_ready` +2.713, pixel out +3.730, AHB-Lite in +3.284 and out +5.610 ns | sp-signoff-2 (routed checks) | cb67999 |
-| Port skew, ss | at most 0.5 and 0.6 ns | 0.103 ns core_clk (mean 5.087 ns), 0.215 ns fabric_clk (mean 3.060 ns) | sp-signoff-2 | cb67999 |
-| Spare reach | every register within 150 um of a group | 58 groups, worst 147.7 um; register block and control units within 120 um (worst 117.6 um) | sp-base-4 | cb67999 |
-| Change of the base | no 1.2 cell moved, resized or removed | 1,010 spare cells added (952 counted without diodes), 0 moved, resized or removed; 58 tie nets and 385 neighbours rerouted, two clock leaves among them | sp-signoff-2 (frozen) | cb67999 |
-| Outline, pins, clock tree | those of release 1.2 | frozen outline, pins, pin order, ports, placement and clock tree unchanged, macro places equal to 1.2's, abstract equal to 1.2's | sp-signoff-2 | cb67999 |
-| Scan | four balanced chains, spares outside | 1,465, 1,465, 1,466 and 1,466 flops, 116 spare flops left out, shift through each | sp-signoff-2 (routed checks) | cb67999 |
-| Power, tt, workload | at most 82 mW | 76.25 mW (1.2: 76.24 mW) | sp-signoff-2 | cb67999 |
-| IR drop per rail | <= 3% | 0.273% VPWR, 0.252% VGND (estimate) | sp-signoff-2 | cb67999 |
-| DRC, LVS, antennas, layers | no marker, met1 to met4 | 0 DRC markers, LVS clean, no antenna violation | sp-signoff-2 | cb67999 |
-| Equivalence | proved | final netlist against the 1.2 synthesis proved by the sign-off and by the project's check; against the RTL, 170 of 18,130 compare points rest on random cycles | sp-signoff-2 | cb67999 |
-| 1.2 bench on the routed netlist | passes | all 12 runs pass on the synthesized and the routed 1.4 netlist, each from four start states | sp-signoff-2 (gatesim) | cb67999 |
-| IHP against sky130 pixel trace | cycle-identical | identical on workload, lost-slice and restart runs, routed 1.4 netlist against the 1.1 IHP reference | sp-signoff-2 (trace) | cb67999 |
-| Trial change | SIGNOFF PASS, scan shift, floorplan and scan check, hold at ff in both modes | `SIGNOFF PASS vdec_sp_trial: 30 passed`, base layers unchanged, 17 nets rerouted and no cell added, moved or resized; setup +0.884 ns, hold at ff +0.086 ns in both modes; scan shift through chains of 1,465, 1,466, 1,466 and 1,466 flops, floorplan and scan check, gate check and proof against the 1.2 synthesis passed | sp-trial-signoff-1 | c7dc1f9 |
+| Core clock, ss 1.60 V 100 C, OCV | 13.333 ns, setup WNS >= 0, within 0.05 ns of 1.4 | +0.884 ns (1.4: +0.888 ns), at `u_listener.arrival[36]` | irq-signoff-1 | 20c0972 |
+| Hold, ff, both modes | >= 0, within 0.05 ns of 1.4 | +0.102 ns (1.4: +0.132 ns), `ahb_hwdata[1]` to `u_regs.irq_status[1]`, whose clock is 0.03 ns later | irq-signoff-1 | 20c0972 |
+| Hold on each new hop, ff | >= 0 in both modes | +0.287 to +1.003 ns, every hop from the new flop through one delay cell | irq-routed-1 (`make irq-hops`) | df7719d |
+| SRAM half-cycle read slack, ss | >= 3 ns, within 0.05 ns of 1.4 | +4.606 ns (1.4: +4.606 ns) | irq-routed-1 | df7719d |
+| Port slack, ss | >= 0 at each interface | stream in +1.369, stream out +4.725, gPTP +3.914, `pix_ready` +2.711, pixel out +3.732, AHB-Lite in +3.279 and out +5.665 ns | irq-routed-1 | df7719d |
+| Port skew, ss | at most 0.5 and 0.6 ns | 0.107 ns core_clk, 0.304 ns fabric_clk (1.4: 0.215 ns) | irq-signoff-1 | 20c0972 |
+| Change of the 1.4 layout | metal and via layers only | 0 cells added, removed, resized or moved, fill and decap kept; 21 nets routed, 12 of them keeping their base wiring with a routed branch; 27,914 other nets equal to 1.4's | irq-signoff-1 (frozen), irq-1 | 20c0972 |
+| Mask list | metal and via layers | li1, mcon, met1 to met4, via, via2 and via3 | irq-1 | 569c3e0 |
+| Scan | four balanced chains | 1,465, 1,466, 1,466 and 1,466 flops, the new flop in chain 3, shift through each | irq-signoff-1 (project checks) | 20c0972 |
+| Power, tt, workload | at most 82 mW | 76.26 mW (1.4: 76.25 mW) | irq-signoff-1 | 20c0972 |
+| IR drop per rail | <= 3% | 0.273% (estimate) | irq-signoff-1 | 20c0972 |
+| DRC, LVS, antennas, layers | no marker, met1 to met4 | 0 DRC markers, LVS clean, no antenna violation | irq-signoff-1 | 20c0972 |
+| Equivalence | proved | routed netlist against the patched synthesis proved by the sign-off and by the project's check; against the RTL, 175 of 18,133 compare points rest on random cycles | irq-signoff-1 | 20c0972 |
+| Bench | passes, no new mutant survives | 12 runs with `reset_events` on RTL, synthesized and routed netlists; coverage 99.82% lines, 99.52% branches; 28 of 30 mutants, none in the new logic, and nine hand mutants of it killed | irq-signoff-1 | 20c0972 |
+| IHP reference | 75 MHz at slow 1.08 V 125 C, cycle-identical | +1.945 ns; pixel trace identical on workload, lost-slice and restart; `irq` and AHB-Lite read data identical for 212,093 cycles of `reset_events` | irq-signoff-1 (project checks) | 20c0972 |
+| Abstract | equal to 1.4's | equal | irq-signoff-1 (hand-off) | 20c0972 |
 
 ## Releases
 
-Release 1.4 is the newest signed-off release, and release 1.5 is being made
-on its database. The releases are listed below, each with the commit of its
-build files, its tag where tags are carried, the run that signed it off and
-the make target that rebuilds and signs it off.
+The releases are listed below, each with the commit of its build files, its
+tag where tags are carried, the run that signed it off and the make target
+that rebuilds and signs it off. `make signoff` builds what the newest release
+starts from and signs it off.
 
 | Release | Commit and tag | Verdict | Sign-off configuration | Make target | Change |
 |---|---|---|---|---|---|
@@ -55,11 +54,10 @@ the make target that rebuilds and signs it off.
 | 1.1 | ef7bbef, `v1.1` | signed off (eco-release-1) | `signoff/vdec_eco.toml` | `make signoff-1.1` | stream restart (`CTRL.RESTART`), a functional ECO on 1.0 |
 | 1.2 | c8ff8a4, `v1.2` | signed off (lp-release-1) | `signoff/vdec_lp.toml` | `make signoff-1.2` | SRAM clock gating, a power ECO on 1.1 (76.2 mW against 104.7 mW) |
 | 1.3 | ac00bd8, `v1.3` | signed off (f90-release-1) | `signoff/vdec_f90.toml` | `make signoff-1.3` | 90 MHz speed grade, laid out afresh in the 1.0 outline |
-| 1.4 | 4281297, `v1.4` | signed off (sp-release-1) | `signoff/vdec_sp.toml` | `make sp-signoff` | 58 spare groups in the 1.2 layout, and a metal-only ECO stage |
-| 1.5 | none yet | in progress | `signoff/vdec_irq.toml` | `make signoff` | no event bit from the first snapshot after a reset, metal-only on 1.4 |
+| 1.4 | 4281297, `v1.4` | signed off (sp-release-1) | `signoff/vdec_sp.toml` | `make signoff-1.4` | 58 spare groups in the 1.2 layout, and a metal-only ECO stage |
+| 1.5 | RELEASE_COMMIT | RELEASE_VERDICT | `signoff/vdec_irq.toml` | `make signoff` | no event bit from the first snapshot after a reset, made in metal and via layers alone on 1.4 |
 
-The known limits of each release are listed with its sign-off runs, its
-change against the release before and its make targets in
+Each release's detail, its known limits among it, is in
 `doc/release_notes.rst`.
 
 ## Remap from IHP SG13G2
@@ -80,7 +78,15 @@ Only the memory and clock-gate wrappers differ between the kits
 ## Using the repository
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean
-clone. The main targets are listed below, and the targets of each release
+clone. CI runs the base design's function checks with coverage and mutants,
+the flow through placement with its proof against the RTL, the early
+sign-off checks, the floorplan and scan check and the project's cheap checks,
+and for each release's patch its bench, unit testbenches, tree checks and
+synthesis proof (with coverage and mutants for release 1.5), in about
+17 minutes (`runs/ci_split.rst`). Every check that needs a routed or ECO
+database of a release, and the released patches' coverage and mutants, is
+left to `make release-checks`, which rebuilds those databases from release
+1.0 on, takes about 45 minutes and is run before each release. The main targets are listed below, and the targets of each release
 are given in its section of `doc/release_notes.rst`.
 
 | Target | Result |
@@ -98,8 +104,9 @@ are given in its section of `doc/release_notes.rst`.
 | `make trace-final` | pixel trace of the routed sky130 netlist compared with the IHP reference |
 | `make routed-checks` | figures at ss and ff, clock slack, floorplan targets and scan shift on the final views |
 | `make handoff` | GDS, LEF, Liberty at ss and ff, netlists, SPEF and SDC in `build/handoff/`, read back and compared with the routed design |
-| `make signoff` | the 1.0, 1.1 and 1.2 databases and the 1.1 IHP reference, then the sign-off of release 1.4 and its project checks (`make sp-signoff`) |
-| `make signoff-1.0` to `signoff-1.3` | the sign-off of that release and its project checks |
+| `make release-checks` | every check that needs a routed or ECO database of a release, run before each release |
+| `make signoff` | the 1.0, 1.1 and 1.2 databases, the 1.4 base and the 1.1 IHP reference, then the metal-only stage and sign-off of release 1.5 and its project checks (`make irq-signoff`) |
+| `make signoff-1.0` to `signoff-1.4` | the sign-off of that release and its project checks |
 
 `build/` may be a link to a cache folder, and everything in it is rebuilt
 from the committed files.
@@ -121,7 +128,7 @@ ECO patch proves its nets with the Z3 solver (`z3` on the path).
 - `doc/integration.rst`: integration notes and the hand-off views.
 - `doc/release_notes.rst`: each release's targets and results, sign-off, changes, make targets and known limits.
 - `doc/design_review.rst`: review findings and their state.
-- `doc/spare_cells.csv`: the spare cells of release 1.4 and their places.
+- `doc/spare_cells.csv`, `doc/spare_cells_1_5.csv`: the spare cells and their places, in 1.5 with the used ones marked.
 - `runs/`: the runs that decided something, and their table.
 - `tools/README.rst`: the tools, their versions and the step that each runs.
 - `model/README.rst`: the reference model and the test case generator.
