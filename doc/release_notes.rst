@@ -41,8 +41,9 @@ specification*, section 12, and *flatbill-vdec interface*, section 3.1).
 ``COMMIT_DONE`` keeps its rule. The RTL patch ``eco/irq_rtl.patch`` adds
 ``counts_valid`` to ``vdec_regs`` alone, in the mux form that the spares
 build, and the bench patch ``eco/irq_tb.patch`` adds the run
-``reset_events`` and the patched register unit bench. The IHP reference of
-1.5 is synthesized from the patched tree.
+``reset_events`` and the patched register unit bench. The reference model
+holds no interrupt or snapshot state, so it is unchanged. The IHP reference
+of 1.5 is synthesized from the patched tree.
 
 The change file ``eco/irq.change`` moves 32 pins and uses eight spares of
 group 12: the flop, the mux, a nor2, a nand2, two inverters, the clock buffer
