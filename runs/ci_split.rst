@@ -168,6 +168,12 @@ comparison on the base with one point of ``_00001_`` moved.
 ``scripts/release_checks.sh`` exited with 1 and named the step when the
 command of one step was made to fail.
 
+After the merge of release 1.5, CI ran again in a clean clone of ea04b39 with
+an empty home (run ci-split-2): 24 steps passed, none failed, in 956 s. The
+release checks gained the 1.5 stage checks and the 1.5 IHP timing
+afterwards, and have not been run as a whole since; the same steps passed in
+the checks after sign-off run irq-signoff-1.
+
 6 Not run
 =========
 
@@ -177,7 +183,6 @@ command of one step was made to fail.
   sign-off parasitics, the traces of routed netlists, the proofs of routed
   netlists or the hand-off views. These stay in ``make signoff`` and each
   release's own sign-off target.
-- The release checks hold no check of the 1.5 metal-only stage, which does not
-  exist yet.
+- ``make release-checks`` was not run again with the 1.5 stage checks in it.
 - The lock check of the sign-off command found no lock folder to compare with
   and was not applicable in either run.

@@ -120,6 +120,8 @@ ci-split-1           2026-12-24  CI            n/a       n/a       n/a        n/
 release-checks-1     2026-12-24  release chk   n/a       n/a       n/a        n/a       n/a    n/a        94d2840  ``ci_split.rst``
 irq-signoff-1        2026-12-24  sign-off      +0.884    0         +0.102     n/a       0      27,947     20c0972  ``metal_irq.rst``
 irq-routed-1         2026-12-24  routed chk    +0.882    0         n/a        n/a       n/a    27,947     df7719d  ``metal_irq.rst``
+irq-release-1        2026-12-24  sign-off      +0.884    0         +0.102     n/a       0      27,947     df7719d  ``metal_irq.rst``
+ci-split-2           2026-12-24  CI            n/a       n/a       n/a        n/a       n/a    n/a        ea04b39  ``ci_split.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================
 
 Overflow is the number of tracks by which the last global route of the stage
