@@ -65,6 +65,16 @@ workload, lost-slice and restart runs, the comparison of ``irq`` and AHB-Lite
 read data on ``reset_events`` (212,093 cycles identical) and its bad input,
 and the hand-off views, whose abstract equals that of release 1.4.
 
+The release run irq-release-1 (``--release``, commit df7719d) ended in
+``SIGNOFF PASS vdec_irq: 31 passed`` with the record compared and nothing
+open. One ``make signoff`` in a clean clone of df7719d with an empty home
+(run irq-signoff-2) ended with status 0 in 5,010 s, ``SIGNOFF PASS vdec_irq:
+30 passed`` with the record compared (the lock check has no lock beside a
+clean clone), every project check passed, and the final DEFs of releases 1.0
+to 1.4 equal their digests (0f85b09d, a433bf24, 37a83f36, 89b41d69). The
+1.5 final DEF came out as in run irq-1 (1f87d65c). Tag ``v1.5`` marks the
+commit that records these runs.
+
 2.3 Change against release 1.4
 ------------------------------
 

@@ -170,9 +170,13 @@ command of one step was made to fail.
 
 After the merge of release 1.5, CI ran again in a clean clone of ea04b39 with
 an empty home (run ci-split-2): 24 steps passed, none failed, in 956 s. The
-release checks gained the 1.5 stage checks and the 1.5 IHP timing
-afterwards, and have not been run as a whole since; the same steps passed in
-the checks after sign-off run irq-signoff-1.
+release checks then gained the 1.5 stage checks and the 1.5 IHP timing, and
+``make release-checks`` ran again in the working tree at d6dedd4 with the
+databases already built (run release-checks-2): 14 steps passed, none
+failed, in about 35 minutes (restart patch 171 and 264 s, gating patch 167
+and 255 s, 90 MHz grade 161, 240 and 4 s, spare cells 224, 15 and 10 s,
+trial 76 s, 1.5 function checks 174 s, IHP timing 3 s, metal-only stage
+checks 45 s).
 
 6 Not run
 =========
@@ -183,6 +187,7 @@ the checks after sign-off run irq-signoff-1.
   sign-off parasitics, the traces of routed netlists, the proofs of routed
   netlists or the hand-off views. These stay in ``make signoff`` and each
   release's own sign-off target.
-- ``make release-checks`` was not run again with the 1.5 stage checks in it.
+- Run release-checks-2 ran in the working tree on databases that were
+  already built, so it rebuilt none of them.
 - The lock check of the sign-off command found no lock folder to compare with
   and was not applicable in either run.

@@ -197,6 +197,22 @@ The hold of 1.5 and the fabric port skew move with the clock below the
 tapped trunk (section 6), both within their bounds and within 0.05 ns of
 1.4 for hold.
 
+The release run irq-release-1 (``--release``, commit df7719d) ended in
+``SIGNOFF PASS vdec_irq: 31 passed; not applicable: rebuilt, levels,
+faults``, with ``PASS record 17 of 17 items passed``. In a clean clone of
+df7719d, ``make signoff`` (run irq-signoff-2) rebuilt releases 1.0 to 1.4 and
+this change and ended as below. The 1.5 DEF equals that of run irq-1.
+
+.. code-block:: text
+
+  SIGNOFF PASS vdec_irq: 30 passed; not applicable: lock, rebuilt, levels, faults
+  0f85b09d...  build/flow/final/vdec.def
+  a433bf24...  build/eco/flow/final/vdec.def
+  37a83f36...  build/lp/flow/final/vdec.def
+  89b41d69...  build/sp/flow/final/vdec.def
+  1f87d65c...  build/irq/flow/final/vdec.def
+  make signoff exit 0 after 5010 s
+
 8 Not done
 ==========
 

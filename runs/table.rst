@@ -122,6 +122,8 @@ irq-signoff-1        2026-12-24  sign-off      +0.884    0         +0.102     n/
 irq-routed-1         2026-12-24  routed chk    +0.882    0         n/a        n/a       n/a    27,947     df7719d  ``metal_irq.rst``
 irq-release-1        2026-12-24  sign-off      +0.884    0         +0.102     n/a       0      27,947     df7719d  ``metal_irq.rst``
 ci-split-2           2026-12-24  CI            n/a       n/a       n/a        n/a       n/a    n/a        ea04b39  ``ci_split.rst``
+irq-signoff-2        2026-12-24  sign-off      +0.884    0         +0.102     n/a       0      27,947     df7719d  ``metal_irq.rst``
+release-checks-2     2026-12-24  release chk   n/a       n/a       n/a        n/a       n/a    n/a        d6dedd4  ``ci_split.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================
 
 Overflow is the number of tracks by which the last global route of the stage

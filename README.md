@@ -16,9 +16,13 @@ output it matches cycle for cycle.
 
 ## Targets and results of release 1.5
 
-The sign-off run irq-signoff-1 (commit 20c0972) ended in
-`SIGNOFF PASS vdec_irq: 30 passed` at every corner in both modes, and the
-project's checks of the release passed on it. The table gives each target
+Release 1.5 is signed off. The sign-off run irq-signoff-1 (commit 20c0972)
+ended in `SIGNOFF PASS vdec_irq: 30 passed` at every corner in both modes,
+the release run irq-release-1 (commit df7719d) in `SIGNOFF PASS vdec_irq:
+31 passed` with nothing open, and one `make signoff` in a clean clone of
+df7719d (irq-signoff-2) passed the sign-off and every project check of the
+release, with the final DEFs of releases 1.0 to 1.4 equal to their recorded
+digests. The table gives each target
 against the figure of release 1.5, with the run (see `runs/table.rst`) and
 the commit that the run was made on.
 
@@ -55,7 +59,7 @@ starts from and signs it off.
 | 1.2 | c8ff8a4, `v1.2` | signed off (lp-release-1) | `signoff/vdec_lp.toml` | `make signoff-1.2` | SRAM clock gating, a power ECO on 1.1 (76.2 mW against 104.7 mW) |
 | 1.3 | ac00bd8, `v1.3` | signed off (f90-release-1) | `signoff/vdec_f90.toml` | `make signoff-1.3` | 90 MHz speed grade, laid out afresh in the 1.0 outline |
 | 1.4 | 4281297, `v1.4` | signed off (sp-release-1) | `signoff/vdec_sp.toml` | `make signoff-1.4` | 58 spare groups in the 1.2 layout, and a metal-only ECO stage |
-| 1.5 | RELEASE_COMMIT | RELEASE_VERDICT | `signoff/vdec_irq.toml` | `make signoff` | no event bit from the first snapshot after a reset, made in metal and via layers alone on 1.4 |
+| 1.5 | df7719d, `v1.5` | signed off (irq-release-1) | `signoff/vdec_irq.toml` | `make signoff` | no event bit from the first snapshot after a reset, made in metal and via layers alone on 1.4 |
 
 Each release's detail, its known limits among it, is in
 `doc/release_notes.rst`.
