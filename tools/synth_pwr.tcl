@@ -59,7 +59,29 @@ set_keep_registers
 
 set_clock_gating -cells $gate_cell -min_bits 8 -max_bits 30 -shut_in_reset
 
-read_sdc -read_dir /opt/signoff $source/constraints/vdec_func.sdc
+# Synthesis takes no load enable from a register whose clear is neither
+# timed nor a reset, and the bound on core_rst_n leaves the clear of every
+# core bank so, through reset_sync's scan bypass. Synthesis alone times
+# core_rst_n and scan_mode as core inputs, so that it can gate those banks.
+# The layout and the sign-off keep the bound of the functional constraints.
+set source_sdc [open $source/constraints/vdec_func.sdc]
+set text [read $source_sdc]
+close $source_sdc
+set bound {set_max_delay 13.333 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+}
+set timed {set_input_delay {*}$core_io -max 6.0 [get_ports {core_rst_n scan_mode}]
+set_input_delay {*}$core_io -min 0.0 [get_ports {core_rst_n scan_mode}]
+}
+set at [string first $bound $text]
+if {$at < 0 || [string first $bound $text [expr {$at + 1}]] >= 0} {
+  error "synth_pwr: the core reset bound is not found once in the functional constraints"
+}
+set text [string replace $text $at [expr {$at + [string length $bound] - 1}] $timed]
+set synth_sdc [open $outdir/vdec_func_synth.sdc w]
+puts -nonewline $synth_sdc $text
+close $synth_sdc
+read_sdc -read_dir /opt/signoff $outdir/vdec_func_synth.sdc
 
 # ============================================================================
 # Build
