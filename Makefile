@@ -30,7 +30,8 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
         f90-tree f90-gate-enables f90-trace f90-routed-checks f90-handoff f90-picture f90-signoff signoff-1.2 signoff-1.3 \
         sp-plan sp-base sp-reach sp-list sp-list-check sp-moved-nets sp-routed-checks sp-scan-checks sp-equiv-routed sp-early sp-trace \
         sp-handoff sp-picture sp-signoff sp-trial sp-trial-checks sp-trial-equiv sp-trial-signoff \
-        clock-slack routed-checks layout-figures floorplan-check-final scan-shift-final
+        clock-slack routed-checks layout-figures floorplan-check-final scan-shift-final \
+        pwr-src pwr-synth pwr-synth-ihp pwr-place pwr-cts pwr-route pwr-early pwr-function pwr-tree measure irq-measure pwr-measure
 .DELETE_ON_ERROR:
 
 all: place
@@ -1265,7 +1266,176 @@ irq-equiv: $(IRQ_SYNTH)/vdec.v $(VIEWS)
 	EQUIV_NETLIST=$(IRQ_SYNTH)/vdec.v EQUIV_DESIGN=eco/irq_design.json EQUIV_NAME=irq_synth \
 	  $(MAKE) -f tools/equiv.mk equiv
 
+# ============================================================================
+# Release 1.6: power recovery on a full-layer revision of the 75 MHz product
+# ============================================================================
+
+# The 1.5 tree, with the gating patch where synthesis cannot see an enable,
+# is synthesized afresh with clock gating throughout and laid out in the
+# released outline, with the released macro places, pins and grid, a
+# designed core trunk and spare groups placed again.
+PWR           := $(BUILD)/pwr
+PWR_SRC       := $(PWR)/src
+PWR_SYNTH     := $(PWR)/synth
+PWR_FLOW      := $(PWR)/flow
+PWR_RTL_PATCH := $(wildcard eco/pwr_rtl.patch)
+PWR_SCRIPT    := $(if $(wildcard tools/synth_pwr.tcl),tools/synth_pwr.tcl,$(SYNTH_ECO))
+PWR_SIGNOFF   := signoff run signoff/vdec_pwr.toml
+PWR_OUT       := $(BUILD)/signoff/vdec_pwr
+PWR_FLOORPLAN := $(PWR)/released_floorplan.def
+PWR_SDC_FILES := $(PWR_SRC)/constraints/vdec_func.sdc $(PWR_SRC)/constraints/vdec_shift.sdc
+PWR_SDC       := SDC_FUNC=$(abspath $(PWR_SRC)/constraints/vdec_func.sdc) \
+                 SDC_SHIFT=$(abspath $(PWR_SRC)/constraints/vdec_shift.sdc)
+PWR_ENV       := FLOW_BUILD=$(abspath $(PWR_FLOW)) NETLIST=$(abspath $(PWR_SYNTH)/vdec.v) $(PWR_SDC) \
+                 RELEASED_FLOORPLAN=$(abspath $(PWR_FLOORPLAN))
+PWR_CTS       ?= 8_cts_trunk
+
+$(eval $(call content_stamp,$(STAMP)/pwr_src,$(PWR_RTL_PATCH) $(IRQ_RTL_PATCH) $(IRQ_TB_PATCH) $(LP_RTL_PATCH) $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(RTL_SKY130) $(wildcard rtl/ihp/*.sv) $(BENCH_SOURCES) $(wildcard tests/unit/*.sv) $(SDC)))
+
+$(PWR_SRC)/applied: $(STAMP)/pwr_src $(IRQ_SRC)/applied
+	rm -rf $(PWR_SRC)
+	mkdir -p $(PWR_SRC)
+	cp -r $(IRQ_SRC)/rtl $(IRQ_SRC)/tb $(IRQ_SRC)/constraints $(IRQ_SRC)/tests $(PWR_SRC)/
+	$(if $(PWR_RTL_PATCH),patch -p1 -s -d $(PWR_SRC) < $(PWR_RTL_PATCH))
+	@touch $@
+
+pwr-src: $(PWR_SRC)/applied
+
+$(PWR_SDC_FILES): $(PWR_SRC)/applied
+
+# synthesis afresh, with gating throughout
+$(eval $(call content_stamp,$(STAMP)/pwr_synth,$(PWR_RTL_PATCH) $(IRQ_RTL_PATCH) $(LP_RTL_PATCH) $(ECO_RTL_PATCH) $(RTL_SKY130) $(PWR_SCRIPT) $(SDC)))
+
+$(PWR_SYNTH)/vdec.v: $(STAMP)/pwr_synth $(PWR_SRC)/applied $(VIEWS)
+	$(SYNTHESIS) $(PWR_SCRIPT) sky130 $(PWR_SYNTH) $(PWR_SRC) $(LANES) $(PWR_SYNTH)/choices.txt \
+	  > $(PWR)/synth.log 2>&1 || { tail -40 $(PWR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area)' $(PWR)/synth.log
+
+pwr-synth: $(PWR_SYNTH)/vdec.v
+
+$(PWR)/synth_ihp/vdec.v: $(STAMP)/pwr_synth $(PWR_SRC)/applied
+	$(SYNTHESIS) $(PWR_SCRIPT) ihp $(PWR)/synth_ihp $(PWR_SRC) $(LANES) $(PWR)/synth_ihp/choices.txt \
+	  > $(PWR)/synth_ihp.log 2>&1 || { tail -40 $(PWR)/synth_ihp.log; exit 1; }
+	@grep -E '^(cells|registers|area)' $(PWR)/synth_ihp.log
+
+pwr-synth-ihp: $(PWR)/synth_ihp/vdec.v
+
+# the floorplan of the released layout: die, rows, tracks, macros and pins
+$(eval $(call content_stamp,$(STAMP)/pwr_floorplan,scripts/released_floorplan.py $(RELEASE_FLOW)/final/vdec.def))
+
+$(PWR_FLOORPLAN): $(STAMP)/pwr_floorplan
+	@mkdir -p $(PWR)
+	$(PYTHON) scripts/released_floorplan.py --def $(RELEASE_FLOW)/final/vdec.def --out $@
+
+# pwr_stage_rule STAGE, SCRIPT, INPUTS: one layout stage of release 1.6
+define pwr_stage_rule
+$(eval $(call content_stamp,$(PWR_FLOW)/stamps/$(1),flow/$(2).tcl $(3)))
+$(PWR_FLOW)/$(1)/vdec.odb: $(PWR_FLOW)/stamps/$(1)
+	@mkdir -p $(PWR_FLOW)/$(1)
+	$(PWR_ENV) $(LAYOUT) -log $(PWR_FLOW)/$(1)/log.txt flow/$(2).tcl > /dev/null \
+	  || { tail -40 $(PWR_FLOW)/$(1)/log.txt; exit 1; }
+endef
+
+$(eval $(call pwr_stage_rule,1_floorplan,1_floorplan_released,$(FLOW_COMMON) $(PWR_SYNTH)/vdec.v $(PWR_FLOORPLAN) $(PWR_SDC_FILES)))
+$(eval $(call pwr_stage_rule,2_pins,2_pins_released,$(FLOW_COMMON) $(PWR_FLOW)/1_floorplan/vdec.odb $(PWR_FLOORPLAN)))
+$(eval $(call pwr_stage_rule,3_power,3_power,$(FLOW_COMMON) $(PWR_FLOW)/2_pins/vdec.odb))
+$(eval $(call pwr_stage_rule,4_scan_swap,4_scan_swap,$(FLOW_COMMON) $(PWR_FLOW)/3_power/vdec.odb))
+$(eval $(call pwr_stage_rule,5_place,5_place,$(FLOW_COMMON) $(PWR_FLOW)/4_scan_swap/vdec.odb $(PWR_SDC_FILES)))
+$(eval $(call pwr_stage_rule,6_scan_stitch,6_scan_stitch,$(FLOW_COMMON) $(PWR_FLOW)/5_place/vdec.odb))
+$(eval $(call pwr_stage_rule,7_detail,7_detail,$(FLOW_COMMON) $(PWR_FLOW)/6_scan_stitch/vdec.odb $(PWR_SDC_FILES)))
+$(eval $(call pwr_stage_rule,8_cts,$(PWR_CTS),$(BACK_COMMON) flow/trunk.tcl $(PWR_FLOW)/7_detail/vdec.odb $(PWR_SDC_FILES)))
+$(eval $(call pwr_stage_rule,9_route,9_route,$(BACK_COMMON) $(PWR_FLOW)/8_cts/vdec.odb))
+$(eval $(call pwr_stage_rule,10_finish,10_finish,$(BACK_COMMON) $(PWR_FLOW)/9_route/vdec.odb))
+$(eval $(call pwr_stage_rule,11_eco,11_eco,$(BACK_COMMON) $(PWR_FLOW)/10_finish/vdec.odb))
+
+# The skew round works on the open extractor's parasitics of the routed
+# design, those that sign-off reads.
+PWR_RC := $(PWR_FLOW)/11_eco/open_rc/ss_100C_1v60.spef $(PWR_FLOW)/11_eco/open_rc/ff_n40C_1v95.spef
+
+$(PWR_RC) &: $(PWR_FLOW)/11_eco/vdec.odb flow/extract_open.tcl
+	$(PWR_ENV) EXTRACT_STAGE=11_eco openroad -exit -no_splash -threads $(THREADS) \
+	  -log $(PWR_FLOW)/11_eco/open_rc.log flow/extract_open.tcl > /dev/null \
+	  || { tail -20 $(PWR_FLOW)/11_eco/open_rc.log; exit 1; }
+
+$(eval $(call pwr_stage_rule,12_skew,12_skew_grade,$(BACK_COMMON) $(PWR_FLOW)/11_eco/vdec.odb $(PWR_RC)))
+
+# Spare groups by the plan of release 1.4, placed again in the free sites of
+# the routed design, with every cell of the release locked.
+PWR_PLAN := $(PWR)/spare_plan.txt
+
+$(eval $(call content_stamp,$(STAMP)/pwr_plan,scripts/spare_plan.py $(PWR_FLOW)/12_skew/vdec.odb))
+
+$(PWR_PLAN): $(STAMP)/pwr_plan
+	$(PYTHON) scripts/spare_plan.py --def $(PWR_FLOW)/12_skew/vdec.def --lef $(CELL_LEF) $(BUILD)/views/$(SRAM).lef \
+	  --out $@
+
+$(eval $(call content_stamp,$(PWR_FLOW)/stamps/sp_base,flow/sp_base.tcl $(BACK_COMMON) $(PWR_SDC_FILES) $(PWR_PLAN) $(PWR_FLOW)/12_skew/vdec.odb))
+
+$(PWR_FLOW)/sp_base/vdec.odb: $(PWR_FLOW)/stamps/sp_base
+	@mkdir -p $(PWR_FLOW)/sp_0_start $(PWR_FLOW)/sp_base
+	cp $(PWR_FLOW)/12_skew/vdec.odb $(PWR_FLOW)/12_skew/vdec.ss.spef $(PWR_FLOW)/12_skew/vdec.ff.spef \
+	  $(PWR_FLOW)/sp_0_start/
+	$(PWR_ENV) SPARE_PLAN=$(abspath $(PWR_PLAN)) $(LAYOUT) -log $(PWR_FLOW)/sp_base/log.txt flow/sp_base.tcl > /dev/null \
+	  || { tail -40 $(PWR_FLOW)/sp_base/log.txt; exit 1; }
+	@grep '^spares:' $(PWR_FLOW)/sp_base/log.txt
+
+PWR_STAGE := sp_base
+
+pwr-place: $(PWR_FLOW)/7_detail/vdec.odb
+
+pwr-cts: $(PWR_FLOW)/8_cts/vdec.odb
+
+pwr-route: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
+
+pwr-early: $(PWR_FLOW)/7_detail/vdec.odb $(VIEWS)
+	$(PWR_SIGNOFF) --early $(PWR_FLOW)/7_detail/vdec.def --out $(BUILD)/signoff-pwr-early
+
+pwr-function: $(VIEWS) $(PWR_SRC)/applied
+	$(PWR_SIGNOFF) --only $(RELEASED_FUNCTION) --out $(BUILD)/signoff-pwr-function
+
+# tree figures at ss and ff before repair, hold endpoints by class in both
+# modes at ff
+pwr-tree: $(PWR_FLOW)/8_cts/vdec.odb scripts/tree_figures.tcl
+	@mkdir -p $(PWR)/measure
+	for run in func.ss func.ff shift.ff; do \
+	  $(PWR_ENV) TREE_MODE=$${run%.*} TREE_CORNER=$${run#*.} TREE_OUT=$(abspath $(PWR)/measure/tree_$$run.txt) \
+	    $(LAYOUT) -log $(PWR)/measure/tree_$$run.log scripts/tree_figures.tcl > /dev/null \
+	    || { grep tree_figures: $(PWR)/measure/tree_$$run.log; exit 1; }; \
+	  cat $(PWR)/measure/tree_$$run.txt; \
+	done
+
+PWR_OUT_SPEF := $(PWR_OUT)/parasitics
+MEASURE_LIBS := --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# power by group and unit, hold cells by class and clock figures, of a
+# routed release and its sign-off run: MEASURE_NAME, MEASURE_CONFIG,
+# MEASURE_OUT, MEASURE_FLOW, MEASURE_SDC and MEASURE_DIR
+measure:
+	@mkdir -p $(MEASURE_DIR)
+	$(PYTHON) scripts/power_groups.py --signoff $(MEASURE_OUT) --config $(MEASURE_CONFIG) \
+	  --netlist $(MEASURE_FLOW)/final/vdec.v $(MEASURE_LIBS) --liberty $(MEASURE_OUT)/power/macro0.lib \
+	  --out $(MEASURE_DIR)/power.txt
+	$(PYTHON) scripts/hold_classes.py --netlist $(MEASURE_FLOW)/final/vdec.v $(MEASURE_LIBS) \
+	  --liberty $(MEASURE_OUT)/power/macro0.lib --out $(MEASURE_DIR)/hold.txt
+	for corner in ss ff; do \
+	  spef=$$( [ $$corner = ss ] && echo ss_100C_1v60 || echo ff_n40C_1v95 ); \
+	  SDC_FUNC=$(abspath $(MEASURE_SDC)) CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(MEASURE_FLOW)/final/vdec.def \
+	    CLOCK_SPEF=$(MEASURE_OUT)/parasitics/$$spef.spef CLOCK_OUT=$(MEASURE_DIR)/clock_$$corner.txt \
+	    $(LAYOUT) -log $(MEASURE_DIR)/clock_$$corner.log scripts/clock_figures.tcl > /dev/null \
+	    || { grep clock_figures: $(MEASURE_DIR)/clock_$$corner.log; exit 1; }; \
+	done
+	@cat $(MEASURE_DIR)/clock_ss.txt $(MEASURE_DIR)/clock_ff.txt
+
+irq-measure:
+	$(MAKE) measure MEASURE_CONFIG=signoff/vdec_irq.toml MEASURE_OUT=$(IRQ_OUT) MEASURE_FLOW=$(IRQ_FLOW) \
+	  MEASURE_SDC=$(IRQ_SRC)/constraints/vdec_func.sdc MEASURE_DIR=$(IRQ)/measure
+
+pwr-measure:
+	$(MAKE) measure MEASURE_CONFIG=signoff/vdec_pwr.toml MEASURE_OUT=$(PWR_OUT) MEASURE_FLOW=$(PWR_FLOW) \
+	  MEASURE_SDC=$(PWR_SRC)/constraints/vdec_func.sdc MEASURE_DIR=$(PWR)/measure
+
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO) $(LP) $(F90) $(SP) $(SPT) $(IRQ)
+	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO) $(LP) $(F90) $(SP) $(SPT) $(IRQ) $(PWR)
 
 FORCE:
