@@ -31,7 +31,7 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
         sp-plan sp-base sp-reach sp-list sp-list-check sp-moved-nets sp-routed-checks sp-scan-checks sp-equiv-routed sp-early sp-trace \
         sp-handoff sp-picture sp-signoff sp-trial sp-trial-checks sp-trial-equiv sp-trial-signoff \
         clock-slack routed-checks layout-figures floorplan-check-final scan-shift-final \
-        pwr-src pwr-synth pwr-synth-ihp pwr-place pwr-cts pwr-route pwr-early pwr-function pwr-tree measure irq-measure pwr-measure
+        pwr-src pwr-synth pwr-synth-ihp pwr-place pwr-cts pwr-route pwr-early pwr-function pwr-tree pwr-floorplan-check pwr-scan-shift measure irq-measure pwr-measure
 .DELETE_ON_ERROR:
 
 all: place
@@ -1320,12 +1320,14 @@ $(PWR)/synth_ihp/vdec.v: $(STAMP)/pwr_synth $(PWR_SRC)/applied
 
 pwr-synth-ihp: $(PWR)/synth_ihp/vdec.v
 
-# the floorplan of the released layout: die, rows, tracks, macros and pins
-$(eval $(call content_stamp,$(STAMP)/pwr_floorplan,scripts/released_floorplan.py $(RELEASE_FLOW)/final/vdec.def))
+# The floorplan of the released layout: die, rows, tracks, macros and pins.
+# None of them changes after the 1.0 placement, whose DEF gives the same
+# floorplan as the final one, so CI can lay 1.6 out without routing 1.0.
+$(eval $(call content_stamp,$(STAMP)/pwr_floorplan,scripts/released_floorplan.py $(RELEASE_FLOW)/7_detail/vdec.def))
 
 $(PWR_FLOORPLAN): $(STAMP)/pwr_floorplan
 	@mkdir -p $(PWR)
-	$(PYTHON) scripts/released_floorplan.py --def $(RELEASE_FLOW)/final/vdec.def --out $@
+	$(PYTHON) scripts/released_floorplan.py --def $(RELEASE_FLOW)/7_detail/vdec.def --out $@
 
 # pwr_stage_rule STAGE, SCRIPT, INPUTS: one layout stage of release 1.6
 define pwr_stage_rule
@@ -1386,6 +1388,15 @@ pwr-place: $(PWR_FLOW)/7_detail/vdec.odb
 pwr-cts: $(PWR_FLOW)/8_cts/vdec.odb
 
 pwr-route: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
+
+# the floorplan and scan check of the placed design, with the macro places
+# of the released layout
+pwr-floorplan-check: $(PWR_FLOW)/7_detail/vdec.odb
+	$(PWR_ENV) CHECK_RELEASED_DEF=$(RELEASE_FLOW)/7_detail/vdec.def \
+	  $(LAYOUT) -log $(PWR_FLOW)/check_floorplan.log scripts/check_floorplan.tcl
+
+pwr-scan-shift: $(PWR_FLOW)/7_detail/vdec.odb
+	$(PYTHON) scripts/scan_shift.py --db $< --chains $(PWR_FLOW)/6_scan_stitch.chains --out $(BUILD)/sim_checks/scan_pwr
 
 pwr-early: $(PWR_FLOW)/7_detail/vdec.odb $(VIEWS)
 	$(PWR_SIGNOFF) --early $(PWR_FLOW)/7_detail/vdec.def --out $(BUILD)/signoff-pwr-early

@@ -264,7 +264,9 @@ set trunk_tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky1
 set trunk_cluster_span [setting_from_env TRUNK_TREE_SPAN 200]
 set trunk_tree_options [setting_from_env TRUNK_TREE_OPTIONS ""]
 
-set_cts_config -leaf_gates $leaf_gates
+if {[setting_from_env TRUNK_LEAF_GATES 1]} {
+  set_cts_config -leaf_gates $leaf_gates
+}
 estimate_parasitics -placement
 unset_dont_use sky130_fd_sc_hd__clkbuf_16
 clock_tree_synthesis -buf_list $trunk_tree_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \

@@ -67,7 +67,7 @@ step "90 MHz grade, bench at 11.111 ns"           make -s f90-function $released
 step "90 MHz grade, RTL and bench of 1.2"         make -s f90-tree
 
 # release 1.5, snapshot patch
-step "snapshot patch, sign-off function checks"   make -s irq-function
+step "snapshot patch, bench on the patched tree"  make -s irq-function $released
 step "snapshot patch, register unit testbench"    make -s irq-unit
 step "snapshot patch, equivalence to RTL"         make -s irq-equiv
 
