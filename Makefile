@@ -31,7 +31,7 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
         sp-plan sp-base sp-reach sp-list sp-list-check sp-moved-nets sp-routed-checks sp-scan-checks sp-equiv-routed sp-early sp-trace \
         sp-handoff sp-picture sp-signoff sp-trial sp-trial-checks sp-trial-equiv sp-trial-signoff \
         clock-slack routed-checks layout-figures floorplan-check-final scan-shift-final \
-        pwr-src pwr-synth pwr-synth-ihp pwr-place pwr-cts pwr-route pwr-early pwr-function pwr-tree pwr-floorplan-check pwr-scan-shift measure irq-measure pwr-measure
+        pwr-src pwr-synth pwr-synth-ihp pwr-place pwr-cts pwr-route pwr-early pwr-function pwr-tree pwr-floorplan-check pwr-scan-shift pwr-reach measure irq-measure pwr-measure
 .DELETE_ON_ERROR:
 
 all: place
@@ -1397,6 +1397,11 @@ pwr-floorplan-check: $(PWR_FLOW)/7_detail/vdec.odb
 
 pwr-scan-shift: $(PWR_FLOW)/7_detail/vdec.odb
 	$(PYTHON) scripts/scan_shift.py --db $< --chains $(PWR_FLOW)/6_scan_stitch.chains --out $(BUILD)/sim_checks/scan_pwr
+
+# every register within reach of a spare group, under the rule of 1.4
+pwr-reach: $(PWR_FLOW)/sp_base/vdec.odb
+	$(PYTHON) scripts/spare_reach.py --def $(PWR_FLOW)/final/vdec.def --lef $(CELL_LEF) \
+	  --dense-um 120 --dense-enforce --report $(PWR_FLOW)/reach.txt
 
 pwr-early: $(PWR_FLOW)/7_detail/vdec.odb $(VIEWS)
 	$(PWR_SIGNOFF) --early $(PWR_FLOW)/7_detail/vdec.def --out $(BUILD)/signoff-pwr-early

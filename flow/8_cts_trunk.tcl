@@ -249,8 +249,8 @@ foreach name $trunk_cells {
 # is fixed, so that it balances the leaves below the taps against the gated
 # subtrees and the fabric tree. Trees built net by net below the taps and
 # gates were 1.0 ns apart at ss, since the builder balances no two nets that
-# it is given separately. Gates that drive no more than a leaf stand at leaf
-# depth, in the place of a leaf buffer.
+# it is given separately. Gates that drive no more than a leaf can be marked
+# to stand at leaf depth, in the place of a leaf buffer.
 set leaf_gates {}
 foreach inst [$block getInsts] {
   if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]
@@ -260,12 +260,29 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $leaf_gates] gates as leaves"
 
+
 set trunk_tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set trunk_cluster_span [setting_from_env TRUNK_TREE_SPAN 200]
 set trunk_tree_options [setting_from_env TRUNK_TREE_OPTIONS ""]
 
-if {[setting_from_env TRUNK_LEAF_GATES 1]} {
+# Gates at leaf depth left 3,725 register clock pins over the sign-off's
+# 150 ps edge at tt (layout pwr-3), even at sdlclkp_4, because a gate's
+# registers lie far apart. The builder therefore builds below every gate,
+# unless TRUNK_LEAF_GATES is set.
+if {[setting_from_env TRUNK_LEAF_GATES 0]} {
   set_cts_config -leaf_gates $leaf_gates
+  # each leaf gate sized for its load
+  set resized 0
+  foreach name $leaf_gates {
+    set inst [$block findInst $name]
+    set loads [expr {[[[$inst findITerm GCLK] getNet] getITermCount] - 1}]
+    set size [expr {$loads > $leaf_gate_load(2) ? 4 : ($loads > $leaf_gate_load(1) ? 2 : 1)}]
+    if {$size > 1} {
+      replace_cell [get_cells $name] sky130_fd_sc_hd__sdlclkp_$size
+      incr resized
+    }
+  }
+  puts "cts: $resized leaf gates sized up"
 }
 estimate_parasitics -placement
 unset_dont_use sky130_fd_sc_hd__clkbuf_16

@@ -26,3 +26,8 @@ set gate_copy_least 16
 # the fabric_clk pin.
 set fabric_delay       {sky130_fd_sc_hd__clkdlybuf4s25_2}
 set fabric_delay_place {1690.0 40.0}
+
+# a leaf gate takes sdlclkp_2 above the first count of loads and sdlclkp_4
+# above the second
+set leaf_gate_load(1) 4
+set leaf_gate_load(2) 12
