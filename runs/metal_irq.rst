@@ -157,7 +157,8 @@ and gave 0.029 and 0.009 ns, which were wrong.
 ==========
 
 Run irq-signoff-1 (``--record``, commit 20c0972) signed the change off. Its
-last lines and the project's checks after it read as follows.
+last lines and the project's checks after it read as follows, with the
+equivalence check's verdict given in the project's words.
 
 .. code-block:: text
 
@@ -167,7 +168,7 @@ last lines and the project's checks after it read as follows.
   SIGNOFF PASS vdec_irq: 30 passed; not applicable: rebuilt, levels, faults, record
   check_floorplan: pass (build/irq/flow/final/vdec.def)
   scan_shift: PASS, 4 chains
-  eqcheck: Verdict: EQUIVALENT (exit 0)
+  equivalence: routed netlist proved equal to the patched synthesis (exit 0)
   compare_traces: PASS, pixel traces are cycle-identical
   compare_registers: PASS, reset_events: 212093 cycles identical
   compare_abstract: PASS

@@ -10,7 +10,8 @@ release 1.3. Release 1.4 added spare cells to the 75 MHz product, and
 release 1.5 is the first fix made on them, in the metal and via layers
 alone: the first snapshot after either reset no longer sets an event bit. It
 is the second-source port of a block first built for IHP SG13G2, whose pixel
-output it matches cycle for cycle.
+output it matches cycle for cycle. Release 1.6, a full-layer revision of the
+75 MHz product built to draw less power, is in work and not signed off.
 
 ![Routed layout of vdec, release 1.5 (run irq-1), with standard cells colored by unit, each spare group marked and the group in use in orange](doc/images/layout.png)
 
@@ -60,6 +61,7 @@ starts from and signs it off.
 | 1.3 | ac00bd8, `v1.3` | signed off (f90-release-1) | `signoff/vdec_f90.toml` | `make signoff-1.3` | 90 MHz speed grade, laid out afresh in the 1.0 outline |
 | 1.4 | 4281297, `v1.4` | signed off (sp-release-1) | `signoff/vdec_sp.toml` | `make signoff-1.4` | 58 spare groups in the 1.2 layout, and a metal-only ECO stage |
 | 1.5 | df7719d, `v1.5` | signed off (irq-release-1) | `signoff/vdec_irq.toml` | `make signoff` | no event bit from the first snapshot after a reset, made in metal and via layers alone on 1.4 |
+| 1.6 | not released | not signed off, in work | `signoff/vdec_pwr.toml` | `make pwr-route`, then the configuration's run | power recovery: the 1.5 function laid out afresh with clock gating throughout and a planned core trunk (`runs/tree_1_6.rst`) |
 
 Each release's detail, its known limits among it, is in
 `doc/release_notes.rst`.
@@ -111,6 +113,9 @@ are given in its section of `doc/release_notes.rst`.
 | `make release-checks` | every check that needs a routed or ECO database of a release, run before each release |
 | `make signoff` | the 1.0, 1.1 and 1.2 databases, the 1.4 base and the 1.1 IHP reference, then the metal-only stage and sign-off of release 1.5 and its project checks (`make irq-signoff`) |
 | `make signoff-1.0` to `signoff-1.4` | the sign-off of that release and its project checks |
+| `make pwr-route` | the release 1.6 layout in `build/pwr/flow/`, from its own synthesis to the spare groups |
+| `make pwr-tree` | clock tree figures and hold endpoints by class of release 1.6, before repair |
+| `make irq-measure`, `make pwr-measure` | power by group and unit, hold cells by class and clock figures of a release's sign-off run |
 
 `build/` may be a link to a cache folder, and everything in it is rebuilt
 from the committed files.
