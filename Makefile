@@ -31,7 +31,9 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
         sp-plan sp-base sp-reach sp-list sp-list-check sp-moved-nets sp-routed-checks sp-scan-checks sp-equiv-routed sp-early sp-trace \
         sp-handoff sp-picture sp-signoff sp-trial sp-trial-checks sp-trial-equiv sp-trial-signoff \
         clock-slack routed-checks layout-figures floorplan-check-final scan-shift-final \
-        pwr-src pwr-synth pwr-synth-ihp pwr-place pwr-cts pwr-route pwr-early pwr-function pwr-tree measure irq-measure pwr-measure
+        pwr-src pwr-synth pwr-synth-ihp pwr-place pwr-cts pwr-route pwr-early pwr-function pwr-tree measure irq-measure pwr-measure \
+        pwr-unit pwr-ihp-timing pwr-trace pwr-regtrace pwr-regtrace-bad pwr-equiv pwr-equiv-routed pwr-tree-check \
+        pwr-handoff pwr-gate-enables pwr-banks
 .DELETE_ON_ERROR:
 
 all: place
@@ -1434,6 +1436,114 @@ pwr-measure:
 	$(MAKE) measure MEASURE_CONFIG=signoff/vdec_pwr.toml MEASURE_OUT=$(PWR_OUT) MEASURE_FLOW=$(PWR_FLOW) \
 	  MEASURE_SDC=$(PWR_SRC)/constraints/vdec_func.sdc MEASURE_DIR=$(PWR)/measure
 
+# ----------------------------------------------------------------------------
+# Checks of release 1.6
+# ----------------------------------------------------------------------------
+
+# the register unit bench, on the register block with gated event counters
+pwr-unit: $(PWR_SRC)/applied
+	$(MAKE) -f tools/unit.mk regs REGS_TB=$(PWR_SRC)/tests/unit/regs_tb.sv REGS_RTL=$(PWR_SRC)/rtl/vdec_regs.sv \
+	  UNIT_DIR=$(PWR)/unit
+
+# The gating patch changes the common RTL, so the IHP reference is built
+# again from the 1.6 tree and timed at slow, 1.08 V, 125 C. Its clock gates
+# must be IHP cells with no sky130 cell left, a test that the sky130
+# synthesis must fail.
+pwr_ihp_cells = { grep -q '^ *sg13g2_slgcp_1 ' $(1) && ! grep -q 'sky130_fd_sc_hd__' $(1); }
+
+pwr-ihp-timing: $(PWR)/synth_ihp/vdec.v $(PWR_SYNTH)/vdec.v
+	@$(call pwr_ihp_cells,$(PWR)/synth_ihp/vdec.v) \
+	  || { echo "pwr-ihp-timing: FAIL, the IHP reference holds sky130 cells or no sg13g2_slgcp_1"; exit 1; }
+	@! $(call pwr_ihp_cells,$(PWR_SYNTH)/vdec.v) \
+	  || { echo "pwr-ihp-timing: FAIL, the cell test passes the sky130 synthesis"; exit 1; }
+	@echo "pwr-ihp-timing: $$(grep -c '^ *sg13g2_slgcp_1 ' $(PWR)/synth_ihp/vdec.v) sg13g2_slgcp_1 gates, no sky130 cell"
+	IHP_NETLIST=$(PWR)/synth_ihp/vdec.v IHP_REPORTS=$(PWR)/synth_ihp/reports \
+	  $(LAYOUT) -log $(PWR)/synth_ihp/timing.log scripts/ihp_timing.tcl > /dev/null \
+	  || { grep 'ihp timing' $(PWR)/synth_ihp/timing.log; exit 1; }
+	@grep 'ihp timing: PASS' $(PWR)/synth_ihp/timing.log
+
+# The routed 1.6 netlist is traced against the 1.6 IHP reference, and again
+# against the 1.5 reference, so that the gating is seen to change no cycle
+# at the pixel port, irq or the AHB-Lite read data.
+PWR_TRACE_NETLIST ?= $(PWR_FLOW)/final/vdec.v
+PWR_BENCH         := $(addprefix $(PWR_SRC)/,$(filter %.sv %.v,$(shell cat tb/bench.f)))
+PWR_TRACE_RUNS    := TRACE_SKY130=$(PWR_TRACE_NETLIST) TRACE_BENCH="$(PWR_BENCH)" TRACE_THREADS=1
+PWR_TRACE_TESTS   := workload lost restart
+PWR_REGS_TESTS    ?= reset_events
+PWR_REFERENCES    := $(PWR)/synth_ihp/vdec.v $(IRQ)/synth_ihp/vdec.v
+
+pwr-trace: $(PWR_TRACE_NETLIST) $(PWR_REFERENCES) $(PWR_SRC)/applied
+	$(PWR_TRACE_RUNS) TRACE_IHP=$(PWR)/synth_ihp/vdec.v TRACE_DIR=$(PWR)/trace TRACE_TESTS="$(PWR_TRACE_TESTS)" \
+	  $(MAKE) -f tools/sim.mk -j 4 trace
+	$(PWR_TRACE_RUNS) TRACE_IHP=$(IRQ)/synth_ihp/vdec.v TRACE_DIR=$(PWR)/trace_1_5 TRACE_TESTS="$(PWR_TRACE_TESTS)" \
+	  $(MAKE) -f tools/sim.mk -j 4 trace
+
+pwr-regtrace: $(PWR_TRACE_NETLIST) $(PWR_REFERENCES) $(PWR_SRC)/applied
+	$(PWR_TRACE_RUNS) TRACE_IHP=$(PWR)/synth_ihp/vdec.v TRACE_DIR=$(PWR)/regtrace TRACE_TESTS="$(PWR_REGS_TESTS)" \
+	  $(MAKE) -f tools/sim.mk -j 4 regtrace
+	$(PWR_TRACE_RUNS) TRACE_IHP=$(IRQ)/synth_ihp/vdec.v TRACE_DIR=$(PWR)/regtrace_1_5 TRACE_TESTS="$(PWR_REGS_TESTS)" \
+	  $(MAKE) -f tools/sim.mk -j 4 regtrace
+
+# The comparison must fail on the first run's IHP trace with irq flipped in
+# one cycle, and name that cycle.
+PWR_REGS_FIRST := $(firstword $(PWR_REGS_TESTS))
+
+pwr-regtrace-bad: pwr-regtrace
+	awk '$$1 == $(IRQ_REGS_FLIP) { $$2 = ($$2 == "1") ? "0" : "1" } 1' \
+	  $(PWR)/regtrace/ihp_$(PWR_REGS_FIRST).regs > $(PWR)/regtrace/flipped.regs
+	! $(PYTHON) scripts/compare_registers.py $(PWR)/regtrace/sky130_$(PWR_REGS_FIRST).regs \
+	  $(PWR)/regtrace/flipped.regs --name flipped > $(PWR)/regtrace/flipped.txt
+	@grep 'FAIL, flipped: first difference at cycle $(IRQ_REGS_FLIP),' $(PWR)/regtrace/flipped.txt \
+	  || { cat $(PWR)/regtrace/flipped.txt; exit 1; }
+
+# the synthesis against the patched RTL, and the routed database against it
+pwr-equiv: $(PWR_SYNTH)/vdec.v $(VIEWS)
+	EQUIV_NETLIST=$(PWR_SYNTH)/vdec.v EQUIV_DESIGN=signoff/vdec_pwr.design.json EQUIV_NAME=pwr_synth \
+	  $(MAKE) -f tools/equiv.mk equiv
+
+# Scan chains are found in the netlist, and scan_out is left out of the
+# proof with scan_en and scan_mode held low. The tree stage copies unit
+# gates to its taps (names ending _tapN), which the proof takes as enables.
+pwr-equiv-routed: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb $(PWR_SYNTH)/vdec.v $(VIEWS)
+	EQUIV_NETLIST=$(PWR_FLOW)/$(PWR_STAGE)/vdec.odb EQUIV_SYNTH=$(PWR_SYNTH) \
+	  EQUIV_DESIGN=signoff/vdec_pwr.design.json EQUIV_NAME=pwr_routed $(MAKE) -f tools/equiv.mk equiv
+
+# The 1.6 RTL and benches must be those of 1.5 with the gating patch alone.
+# The copy must differ from 1.5 before the patch is taken back out, or the
+# comparison would show nothing.
+PWR_TREE_COPY := $(PWR)/tree_check
+
+pwr-tree-check: $(PWR_SRC)/applied $(IRQ_SRC)/applied
+	rm -rf $(PWR_TREE_COPY)
+	cp -r $(PWR_SRC) $(PWR_TREE_COPY)
+	! diff -r -q -x applied $(IRQ_SRC) $(PWR_TREE_COPY) > /dev/null
+	patch -R -p1 -s -d $(PWR_TREE_COPY) < $(PWR_RTL_PATCH)
+	@diff -r -q -x applied $(IRQ_SRC) $(PWR_TREE_COPY) \
+	  && echo "pwr-tree-check: the 1.6 tree is that of 1.5 with $(PWR_RTL_PATCH) alone" \
+	  || { echo "pwr-tree-check: FAIL, the 1.6 tree differs from 1.5 beyond $(PWR_RTL_PATCH)"; exit 1; }
+
+# hand-off views of release 1.6, whose abstract must be that of 1.4
+pwr-handoff: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
+	$(PWR_SDC) $(MAKE) handoff FLOW=$(PWR_FLOW) HANDOFF=$(PWR)/handoff HANDOFF_STAGE=$(PWR_STAGE)
+	$(MAKE) sp-handoff
+	$(PYTHON) scripts/compare_abstract.py $(SP)/handoff/vdec.lef $(PWR)/handoff/vdec.lef
+
+# pix_ready and s_axis_tvalid at the gate enables, in both netlists even
+# when the first fails
+pwr-gate-enables: $(PWR_SYNTH)/vdec.v $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
+	@status=0; \
+	for netlist in $(PWR_SYNTH)/vdec.v $(PWR_FLOW)/final/vdec.v; do \
+	  $(PYTHON) scripts/gate_enables.py --netlist $$netlist $(GATE_ENABLES) || status=1; \
+	done; \
+	exit $$status
+
+# every ungated core bank of the routed netlist, with its reason
+PWR_BANK_REASONS := doc/ungated_banks.csv
+
+pwr-banks: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
+	@mkdir -p $(PWR)/measure
+	$(PYTHON) scripts/register_banks.py $(PWR_FLOW)/final/vdec.v --csv $(PWR)/measure/banks_final.csv \
+	  --reasons $(PWR_BANK_REASONS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO) $(LP) $(F90) $(SP) $(SPT) $(IRQ) $(PWR)
