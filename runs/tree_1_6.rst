@@ -150,11 +150,22 @@ written.
   PASS  bench        16 of 16 items passed, 66 s
   PASS  equiv        6 of 6 items passed, 104 s
   PASS  crossings    9 of 9 items passed, 122 s
+  PASS  power        4 of 4 items passed, 495 s
+  PASS  mutants      2 of 2 items passed, 484 s
   PASS  electrical   19 of 19 items passed, 318 s
   PASS  slack        48 of 48 items passed, 334 s
   FAIL  clocks       14 of 16 items passed, 518 s
           fail slew/func/tt_025C_1v80: 636.31 ps (at most 150), u_listener.in_data[22]$_DFFE_PP_/CLK; 3725 of 5864 pins over
   PASS  frozen       4 of 4 items passed, 542 s
+
+The power check passed at 62.3 mW (the 22.3 mW of the power report's rows,
+macro clock pins among them, and 40 mW fixed for the SRAMs), against the
+72 mW goal and the 76.26 mW of release 1.5. The figure is that of a tree whose
+gated leaves have no buffer, and the tree that the stage now builds will
+draw more. The mutant check passed, but one survivor lies in the new logic
+of the gating patch: ``u_regs.event_count[157]`` (bit 13 of the tenth event
+counter) stuck at 0, because no run counts that event 8,192 times. It is an
+open weakness of the bench, and the test it needs is not written yet.
 
 The clock edge fails at every gated leaf that the builder left without a
 buffer (section 4). The frozen outline, pins, pin order and ports of the 1.4
