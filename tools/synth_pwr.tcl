@@ -57,7 +57,8 @@ set_keep_registers
 # Clock gating
 # ============================================================================
 
-set_clock_gating -cells $gate_cell -min_bits 8 -max_bits 30 -shut_in_reset
+set_clock_gating -cells $gate_cell -min_bits 8 -max_bits 30 -shut_in_reset -not_behind_gates \
+  -except {u_idwt.pix_* u_listener.in_*}
 
 # Synthesis takes no load enable from a register whose clear is neither
 # timed nor a reset, and the bound on core_rst_n leaves the clear of every
