@@ -37,11 +37,7 @@ step "reference model tests"     python3 -m unittest discover -s model -q
 step "test cases up to date"     make -s cases-check
 step "unit testbenches"          make -s unit
 step "sign-off function checks"  make -s function
-step "flow through placement"    make -s place
-step "equivalence to RTL"        make -s equiv-placed
-step "sign-off early checks"     make -s early
-step "floorplan and scan targets" make -s floorplan-check
-step "scan shift through every chain" make -s scan-shift
+step "1.0 placement, the floorplan of later releases" make -s place
 step "four-state outputs after reset" make -s xcheck
 step "IHP reference timing"       make -s ihp-timing
 step "IHP and sky130 pixel traces" make -s trace
@@ -70,6 +66,18 @@ step "90 MHz grade, RTL and bench of 1.2"         make -s f90-tree
 step "snapshot patch, bench on the patched tree"  make -s irq-function $released
 step "snapshot patch, register unit testbench"    make -s irq-unit
 step "snapshot patch, equivalence to RTL"         make -s irq-equiv
+
+# release 1.6, the newest product: its flow through placement with its
+# checks, the proof of its synthesis and its IHP reference
+step "power revision, sign-off function checks"    make -s pwr-function
+step "power revision, RTL and bench of 1.5 and the patch" make -s pwr-tree-check
+step "power revision, register unit testbench"     make -s pwr-unit
+step "power revision, equivalence to RTL"          make -s pwr-equiv
+step "power revision, flow through placement"      make -s pwr-place
+step "power revision, sign-off early checks"       make -s pwr-early
+step "power revision, floorplan and scan targets"  make -s pwr-floorplan-check
+step "power revision, scan shift through every chain" make -s pwr-scan-shift
+step "power revision, IHP reference timing"        make -s pwr-ihp-timing
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then

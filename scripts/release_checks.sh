@@ -33,6 +33,12 @@ step() {
 
 mkdir -p build
 
+# release 1.0, placed checks, which CI now runs on the newest product
+step "1.0 placement, equivalence to RTL"           make -s equiv-placed
+step "1.0 placement, early checks"                 make -s early
+step "1.0 placement, floorplan and scan targets"   make -s floorplan-check
+step "1.0 placement, scan shift"                   make -s scan-shift
+
 # release 1.1, restart patch
 step "restart patch, coverage and mutants"        make -s eco-function
 step "restart patch, ECO layout and early checks" make -s eco-early

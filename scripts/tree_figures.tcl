@@ -31,6 +31,7 @@ set property [expr {$corner eq "ff" ? "arrival_min_rise" : "arrival_max_rise"}]
 set means {}
 foreach clock {core_clk fabric_clk} {
   set arrivals {}
+  set earlies {}
   foreach pin [get_pins -hierarchical -filter "is_clock" *] {
     if {[get_property $pin direction] ne "input"} {
       continue
@@ -45,10 +46,12 @@ foreach clock {core_clk fabric_clk} {
       continue
     }
     set arrival [get_property $pin $property]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    set early   [get_property $pin arrival_min_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF" || $early eq ""} {
       fail "no arrival at [get_full_name $pin]"
     }
     lappend arrivals $arrival
+    lappend earlies $early
   }
   if {[llength $arrivals] == 0} {
     fail "no sink of $clock"
@@ -57,8 +60,9 @@ foreach clock {core_clk fabric_clk} {
   set high [tcl::mathfunc::max {*}$arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   lappend means $mean
-  puts $report [format "%-10s sinks %5d insertion %.3f to %.3f ns, mean %.3f, skew %.3f" \
-    $clock [llength $arrivals] $low $high $mean [expr {$high - $low}]]
+  set earliest [tcl::mathfunc::min {*}$earlies]
+  puts $report [format "%-10s sinks %5d insertion %.3f to %.3f ns, mean %.3f, skew %.3f, earliest early %.3f, OCV skew %.3f" \
+    $clock [llength $arrivals] $low $high $mean [expr {$high - $low}] $earliest [expr {$high - $earliest}]]
 }
 puts $report [format "core mean minus fabric mean %.3f ns" [expr {[lindex $means 0] - [lindex $means 1]}]]
 
