@@ -57,6 +57,12 @@ listener_FILES   := tests/unit/listener_tb.sv rtl/vdec_listener.sv rtl/vdec_slic
                     $(SRAM_MODELS) $(GATE_MODELS)
 listener_PASS    := ^PASS listener_tb$$
 
+# Not in UNITS, since release 1.6 runs it on the patched register block
+# (make pwr-unit-counters). It passes on the released one too.
+regs_counters_ARGS  := --top regs_counters_tb
+regs_counters_FILES := tests/unit/regs_counters_tb.sv rtl/sync_2ff.sv rtl/reset_sync.sv $(REGS_RTL) $(GATE_MODELS)
+regs_counters_PASS  := ^PASS regs_counters_tb, [0-9]+ count words checked$$
+
 # not in UNITS, since it needs the patched copy (make lp-src)
 sram_gating_ARGS  := --top sram_gating_tb
 sram_gating_FILES := tests/unit/sram_gating_tb.sv $(LP_SRAM_RTL) $(LP_GATE_RTL) \
@@ -64,7 +70,7 @@ sram_gating_FILES := tests/unit/sram_gating_tb.sv $(LP_SRAM_RTL) $(LP_GATE_RTL) 
                      tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 sram_gating_PASS  := ^PASS sram_gating_tb, [0-9]+ requests, [0-9]+ clk0 edges$$
 
-.PHONY: unit $(UNITS) sram_gating
+.PHONY: unit $(UNITS) sram_gating regs_counters
 
 unit: $(UNITS)
 	@echo "unit: $(words $(UNITS)) benches passed"
@@ -75,7 +81,7 @@ unit: $(UNITS)
 
 # A run passes on exit status 0, its pass line and no FAIL anywhere in its log.
 # Anything else fails, a time-out too.
-$(UNITS) sram_gating:
+$(UNITS) sram_gating regs_counters:
 	@rm -rf $(UNIT_DIR)/$@
 	@mkdir -p $(UNIT_DIR)/$@
 	@start=$$EPOCHREALTIME; \
