@@ -32,7 +32,7 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
         sp-handoff sp-picture sp-signoff sp-trial sp-trial-checks sp-trial-equiv sp-trial-signoff \
         clock-slack routed-checks layout-figures floorplan-check-final scan-shift-final \
         pwr-src pwr-synth pwr-synth-ihp pwr-place pwr-cts pwr-route pwr-early pwr-function pwr-tree pwr-floorplan-check pwr-scan-shift pwr-reach measure irq-measure pwr-measure \
-        pwr-unit pwr-ihp-timing pwr-trace pwr-regtrace pwr-regtrace-bad pwr-equiv pwr-equiv-routed pwr-tree-check \
+        pwr-unit pwr-unit-counters pwr-ihp-timing pwr-trace pwr-regtrace pwr-regtrace-bad pwr-equiv pwr-equiv-routed pwr-tree-check \
         pwr-handoff pwr-gate-enables pwr-banks
 .DELETE_ON_ERROR:
 
@@ -1461,6 +1461,10 @@ pwr-unit: $(PWR_SRC)/applied
 	$(MAKE) -f tools/unit.mk regs REGS_TB=$(PWR_SRC)/tests/unit/regs_tb.sv REGS_RTL=$(PWR_SRC)/rtl/vdec_regs.sv \
 	  UNIT_DIR=$(PWR)/unit
 
+# each event counter counted across bits 13 and 15 and the wrap
+pwr-unit-counters: $(PWR_SRC)/applied
+	$(MAKE) -f tools/unit.mk regs_counters REGS_RTL=$(PWR_SRC)/rtl/vdec_regs.sv UNIT_DIR=$(PWR)/unit
+
 # The gating patch changes the common RTL, so the IHP reference is built
 # again from the 1.6 tree and timed at slow, 1.08 V, 125 C. Its clock gates
 # must be IHP cells with no sky130 cell left, a test that the sky130
@@ -1553,7 +1557,7 @@ pwr-gate-enables: $(PWR_SYNTH)/vdec.v $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
 	done; \
 	exit $$status
 
-# every ungated core bank of the routed netlist, with its reason
+# every ungated bank of the routed netlist, with its reason
 PWR_BANK_REASONS := doc/ungated_banks.csv
 
 pwr-banks: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
