@@ -173,9 +173,9 @@ def check_reasons(banks, reasons):
     faults = []
     for name, bank in sorted(banks.items()):
         ungated = bank["bits"] - bank["gated"]
-        if "core_clk" not in bank["clocks"] or ungated == 0:
+        if ungated == 0:
             if name in reasons:
-                faults.append(f"{name} is listed but has no ungated core bit")
+                faults.append(f"{name} is listed but has no ungated bit")
             continue
         if name not in reasons:
             faults.append(f"{name} ({ungated} ungated bits) has no reason")
@@ -194,7 +194,7 @@ def main():
     parser = argparse.ArgumentParser(description="Register banks of a sky130 netlist by clock and clock gate.")
     parser.add_argument("netlist")
     parser.add_argument("--csv", help="write the table of banks to this file")
-    parser.add_argument("--reasons", help="CSV (bank,bits,reason) of the ungated core banks")
+    parser.add_argument("--reasons", help="CSV (bank,bits,reason) of the ungated banks of both clocks")
     parser.add_argument("--skip-prefix", default="spare_",
                         help="instances left out, such as spare flops with a tied clock")
     arguments = parser.parse_args()
@@ -230,7 +230,7 @@ def main():
         if faults:
             print(f"register_banks: FAIL, {len(faults)} faults against {arguments.reasons}")
             return 1
-        print(f"register_banks: PASS, every ungated core bank has its reason in {arguments.reasons}")
+        print(f"register_banks: PASS, every ungated bank has its reason in {arguments.reasons}")
     return 0
 
 
