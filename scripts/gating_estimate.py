@@ -12,7 +12,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
-from register_banks import NetlistError, bank_of  # noqa: E402
+from register_banks import REGISTER, SUFFIX, NetlistError, bank_of, read_netlist, trace_clock  # noqa: E402
 
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 CORE_HZ = 75e6
@@ -57,11 +57,27 @@ def read_activity(path):
     return activity
 
 
+def gated_registers(path):
+    instances, drivers, aliases = read_netlist(path)
+    gated = set()
+    cache = {}
+    for name, (cell, connections) in instances.items():
+        if not REGISTER.match(cell):
+            continue
+        pin = connections.get("CLK") or connections.get("CLK_N")
+        if pin not in cache:
+            cache[pin] = trace_clock(pin, instances, drivers, aliases)
+        if cache[pin][1]:
+            gated.add(SUFFIX.sub("", name))
+    return gated
+
+
 def main():
     parser = argparse.ArgumentParser(description="Saving of new bank gates from the 1.5 power report and activity.")
     parser.add_argument("--power", required=True, help="power per instance (instance, cell, internal_w, ..., total_w)")
     parser.add_argument("--activity", required=True, help="workload activity per pin")
     parser.add_argument("--banks", required=True, help="bank table of the new synthesis (register_banks.py --csv)")
+    parser.add_argument("--netlist", help="the new synthesis, needed when a bank is only partly gated")
     parser.add_argument("--enable", action="append", default=[],
                         help="BANK=PIN_PATTERN[:pulses] for a bank whose registers have no enable pin")
     parser.add_argument("--max-bits", type=int, default=30, help="bits behind one gate")
@@ -97,6 +113,12 @@ def main():
         if re.search(r"__s?e?df", cell) and not name.startswith("spare_"):
             registers[bank_of(name)].append((name, internal))
 
+    # Of a bank that is only partly gated, the gated registers alone count.
+    partly = [bank for bank, row in banks.items() if row["clock"] == "core_clk" and row["state"] == "part"]
+    if partly and not arguments.netlist:
+        fail(f"bank {partly[0]} is partly gated ({len(partly)} in all), and no --netlist tells which registers count")
+    gated = gated_registers(arguments.netlist) if partly else set()
+
     rows = []
     for bank, row in sorted(banks.items()):
         if row["clock"] != "core_clk" or row["state"] == "ungated":
@@ -104,6 +126,11 @@ def main():
         members = registers.get(bank)
         if not members:
             fail(f"bank {bank} has no register in {arguments.power}")
+        if row["state"] == "part":
+            members = [member for member in members if SUFFIX.sub("", member[0]) in gated]
+            if len(members) != int(row["gated_bits"]):
+                fail(f"bank {bank} has {row['gated_bits']} gated bits, of which {len(members)} are found in "
+                     f"{arguments.power}")
         clock = [activity.get(f"{name}.CLK") for name, _ in members]
         if None in clock:
             fail(f"bank {bank} has a register with no clock activity")
