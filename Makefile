@@ -33,7 +33,7 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
         clock-slack routed-checks layout-figures floorplan-check-final scan-shift-final \
         pwr-src pwr-synth pwr-synth-ihp pwr-place pwr-cts pwr-route pwr-early pwr-function pwr-tree pwr-floorplan-check pwr-scan-shift pwr-reach measure irq-measure pwr-measure \
         pwr-unit pwr-unit-counters pwr-ihp-timing pwr-trace pwr-regtrace pwr-regtrace-bad pwr-equiv pwr-equiv-routed pwr-tree-check \
-        pwr-handoff pwr-gate-enables pwr-banks
+        pwr-handoff pwr-gate-enables pwr-banks pwr-routed-checks pwr-signoff signoff-1.5
 .DELETE_ON_ERROR:
 
 all: place
@@ -242,6 +242,10 @@ SIGNOFF_OUT := $(BUILD)/signoff/vdec
 # 1.1 IHP reference and the 1.2 layout. Each earlier release keeps a target
 # that signs it off with its own checks.
 signoff:
+	$(MAKE) route eco eco-synth-ihp lp-eco sp-base irq irq-synth-ihp
+	$(MAKE) pwr-signoff
+
+signoff-1.5:
 	$(MAKE) route eco eco-synth-ihp lp-eco
 	$(MAKE) irq-signoff
 
@@ -1564,6 +1568,36 @@ pwr-banks: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
 	@mkdir -p $(PWR)/measure
 	$(PYTHON) scripts/register_banks.py $(PWR_FLOW)/final/vdec.v --csv $(PWR)/measure/banks_final.csv \
 	  --reasons $(PWR_BANK_REASONS)
+
+# figures at ss and ff and clock slack on the sign-off's parasitics, the
+# floorplan and scan check of the final layout, and scan shift through every
+# chain of the final netlist
+pwr-routed-checks: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
+	$(PWR_ENV) FIGURES_STAGE=$(PWR_STAGE) FIGURES_CORNER=ss FIGURES_LAYERS=1 FIGURES_SPEF_DIR=$(PWR_OUT_SPEF) \
+	  $(LAYOUT) -log $(PWR_FLOW)/figures_ss.log scripts/layout_figures.tcl > /dev/null \
+	  || { grep layout_figures: $(PWR_FLOW)/figures_ss.log; exit 1; }
+	$(PWR_ENV) FIGURES_STAGE=$(PWR_STAGE) FIGURES_CORNER=ff FIGURES_SPEF_DIR=$(PWR_OUT_SPEF) \
+	  $(LAYOUT) -log $(PWR_FLOW)/figures_ff.log scripts/layout_figures.tcl > /dev/null \
+	  || { grep layout_figures: $(PWR_FLOW)/figures_ff.log; exit 1; }
+	@cat $(PWR_FLOW)/figures/ss.txt $(PWR_FLOW)/figures/ff.txt
+	$(PWR_ENV) FIGURES_STAGE=$(PWR_STAGE) FIGURES_CORNER=ss FIGURES_SPEF_DIR=$(PWR_OUT_SPEF) \
+	  $(LAYOUT) -log $(PWR_FLOW)/slack_ss.log scripts/clock_slack.tcl > /dev/null \
+	  || { grep clock_slack: $(PWR_FLOW)/slack_ss.log; exit 1; }
+	@cat $(PWR_FLOW)/figures/ss.slack.txt
+	$(PWR_ENV) CHECK_LAYOUT=$(PWR_FLOW)/final/vdec.def CHECK_RELEASED_DEF=$(SP_FLOW)/final/vdec.def \
+	  $(LAYOUT) -log $(PWR_FLOW)/check_floorplan_final.log scripts/check_floorplan.tcl
+	$(PYTHON) scripts/scan_shift.py --netlist $(PWR_FLOW)/final/vdec.v \
+	  --chains $(PWR_FLOW)/6_scan_stitch.chains --out $(BUILD)/sim_checks/scan_pwr_final
+
+# Release 1.6 is signed off with the project's checks of its layout. The
+# frozen table compares with the 1.4 final DEF, and the traces read the 1.5
+# IHP reference, so those are built first by make signoff.
+pwr-signoff: pwr-route $(PWR_SYNTH)/vdec.v $(PWR)/synth_ihp/vdec.v $(VIEWS) $(PWR_SRC)/applied
+	$(PWR_SIGNOFF) --out $(PWR_OUT); status=$$?; \
+	  $(MAKE) -k pwr-routed-checks pwr-reach pwr-equiv-routed pwr-tree-check pwr-unit pwr-unit-counters \
+	    pwr-ihp-timing pwr-trace pwr-regtrace pwr-regtrace-bad pwr-gate-enables pwr-banks pwr-handoff \
+	    pwr-measure || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO) $(LP) $(F90) $(SP) $(SPT) $(IRQ) $(PWR)

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] scenes.tcl]
-source [file join [file dirname [info script]] trunk.tcl]
+source [setting_from_env TRUNK_PLAN [file join [file dirname [info script]] trunk.tcl]]
 
 open_scenes 7_detail
 set_placement_padding -masters $tie_master -left 1 -right 1
@@ -233,7 +233,10 @@ foreach tap $tap_nets {
 puts "cts: $raised unit gates on the trunk, $copies copies at other taps"
 detailed_placement
 
-# The trunk stays as placed, and the builder works below the taps.
+# The trunk stays as placed, and the builder works below the taps. The
+# port nets are kept too, or the builder puts a clkbuf_16 between each clock
+# pin and its root, 0.29 ns at ss, as it does for a far port.
+lappend trunk_nets $core_net $fabric_net
 foreach net $trunk_nets {
   $net setDoNotTouch 1
 }
@@ -271,18 +274,6 @@ set trunk_tree_options [setting_from_env TRUNK_TREE_OPTIONS ""]
 # unless TRUNK_LEAF_GATES is set.
 if {[setting_from_env TRUNK_LEAF_GATES 0]} {
   set_cts_config -leaf_gates $leaf_gates
-  # each leaf gate sized for its load
-  set resized 0
-  foreach name $leaf_gates {
-    set inst [$block findInst $name]
-    set loads [expr {[[[$inst findITerm GCLK] getNet] getITermCount] - 1}]
-    set size [expr {$loads > $leaf_gate_load(2) ? 4 : ($loads > $leaf_gate_load(1) ? 2 : 1)}]
-    if {$size > 1} {
-      replace_cell [get_cells $name] sky130_fd_sc_hd__sdlclkp_$size
-      incr resized
-    }
-  }
-  puts "cts: $resized leaf gates sized up"
 }
 estimate_parasitics -placement
 unset_dont_use sky130_fd_sc_hd__clkbuf_16
@@ -290,6 +281,101 @@ clock_tree_synthesis -buf_list $trunk_tree_buffers -root_buf sky130_fd_sc_hd__cl
   -max_skew $cts_max_skew -max_slew $cts_max_slew -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $trunk_cluster_span {*}$trunk_tree_options
 set_dont_use sky130_fd_sc_hd__clkbuf_16
+
+# ============================================================================
+# Branch balance
+# ============================================================================
+
+# The builder leaves the core leaves up to 0.57 ns apart at ss, with gated
+# and ungated leaves of one tap on different paths. Each round walks down
+# from the taps and puts a clock buffer in front of the highest tree cell
+# whose registers all arrive more than the gap before the latest, so that
+# the early branches close up on the latest with few buffers.
+proc tree_input {inst} {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc core_branch_latest {} {
+  set block [ord::get_db_block]
+  set latest [dict create]
+  set overall 0
+  foreach pin [get_pins -hierarchical -filter "is_clock" *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "core_clk"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {sdlclkp|clkbuf|clkinv|clkdly} [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set overall [expr {max($overall, $arrival)}]
+    set net [[[$block findInst [get_full_name $cell]] findITerm [get_property $pin lib_pin_name]] getNet]
+    while {$net ne "NULL" && ![string match trunk_* [$net getName]]} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set name [$driver getName]
+      if {![dict exists $latest $name] || [dict get $latest $name] < $arrival} {
+        dict set latest $name $arrival
+      }
+      set net [[tree_input $driver] getNet]
+    }
+  }
+  return [list $overall $latest]
+}
+
+set padded 0
+for {set round 0} {$round < $leaf_pad_rounds} {incr round} {
+  estimate_parasitics -placement
+  lassign [core_branch_latest] overall latest
+  set pending {}
+  foreach tap $tap_nets {
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pending [$iterm getInst]
+      }
+    }
+  }
+  set count 0
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set name [$inst getName]
+    if {![dict exists $latest $name]} {
+      continue
+    }
+    if {[dict get $latest $name] < $overall - $leaf_pad_gap} {
+      insert_buffer -buffer_cell $leaf_pad_master -load_pins [get_pins $name/[[[tree_input $inst] getMTerm] getName]] \
+        -buffer_name branch_pad -net_name branch_pad
+      incr count
+      continue
+    }
+    foreach iterm [[[$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $latest [[$iterm getInst] getName]]} {
+        lappend pending [$iterm getInst]
+      }
+    }
+  }
+  puts [format "cts: branch balance round %d, latest %.3f ns, %d branches padded" $round $overall $count]
+  incr padded $count
+  if {$count == 0} {
+    break
+  }
+}
+puts "cts: $padded branch pad buffers"
 
 # The trunk's long nets must take antenna diodes in routing, so only its
 # cells stay fixed once the tree is built.

@@ -24,10 +24,12 @@ set gate_copy_least 16
 
 # The fabric tree is held back at its root by about 0.6 ns at ss, beside
 # the fabric_clk pin.
-set fabric_delay       {sky130_fd_sc_hd__clkdlybuf4s25_2}
+set fabric_delay       {sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2}
 set fabric_delay_place {1690.0 40.0}
 
-# a leaf gate takes sdlclkp_2 above the first count of loads and sdlclkp_4
-# above the second
-set leaf_gate_load(1) 4
-set leaf_gate_load(2) 12
+# Branch balance after the tree: the highest tree cell whose registers all
+# arrive more than the gap before the latest at ss takes one clkbuf_2 a
+# round, for at most the given rounds.
+set leaf_pad_master sky130_fd_sc_hd__clkbuf_2
+set leaf_pad_gap    0.12
+set leaf_pad_rounds [setting_from_env TRUNK_PAD_ROUNDS 2]

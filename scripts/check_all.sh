@@ -71,7 +71,7 @@ step "snapshot patch, equivalence to RTL"         make -s irq-equiv
 # checks, the proof of its synthesis and its IHP reference
 step "power revision, sign-off function checks"    make -s pwr-function
 step "power revision, RTL and bench of 1.5 and the patch" make -s pwr-tree-check
-step "power revision, register unit testbench"     make -s pwr-unit
+step "power revision, register unit testbenches"    make -s pwr-unit pwr-unit-counters
 step "power revision, equivalence to RTL"          make -s pwr-equiv
 step "power revision, flow through placement"      make -s pwr-place
 step "power revision, sign-off early checks"       make -s pwr-early

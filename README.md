@@ -85,14 +85,16 @@ Only the memory and clock-gate wrappers differ between the kits
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean
 clone. CI runs the base design's function checks with coverage and mutants,
-the flow through placement with its proof against the RTL, the early
-sign-off checks, the floorplan and scan check and the project's cheap checks,
-and for each release's patch its bench, unit testbenches, tree checks and
-synthesis proof (with coverage and mutants for release 1.5), in about
-17 minutes (`runs/ci_split.rst`). Every check that needs a routed or ECO
-database of a release, and the released patches' coverage and mutants, is
-left to `make release-checks`, which rebuilds those databases from release
-1.0 on, takes about 45 minutes and is run before each release. The main targets are listed below, and the targets of each release
+the 1.0 placement (whose floorplan the later layouts reuse), the project's
+cheap checks, and for each release's patch its bench, unit testbenches, tree
+checks and synthesis proof. For the newest product, release 1.6, it runs the
+function checks with coverage and mutants, its flow through placement, the
+early sign-off checks, the floorplan and scan check, scan shift, the proof of
+its synthesis and its IHP reference timing (`runs/ci_split.rst`). Every check
+that needs a routed or ECO database of a release, the 1.0 placed checks and
+the released patches' coverage and mutants are left to `make release-checks`,
+which rebuilds those databases from release 1.0 on and is run before each
+release. The main targets are listed below, and the targets of each release
 are given in its section of `doc/release_notes.rst`.
 
 | Target | Result |
