@@ -57,8 +57,10 @@ tree-7   tree-6 without the leaf marking of the gates              3.471-4.230  
 tree-8   tree-6 with each leaf gate sized for its load             2.700-4.059        3.624      3.292-3.435         +0.275       1,819
 =======  ========================================================  =================  =========  ==================  ===========  ===========
 
-Tree-1 to tree-5 ran on the 1.5 synthesis, tree-6 and tree-7 on the gated
-synthesis of ``tools/synth_pwr.tcl``. In tree-1 each tap and gate net was a
+Tree-1 to tree-5 ran on the 1.5 synthesis, tree-6 to tree-8 on the first
+gated synthesis (216 gates, many of them behind a unit gate), and the tries
+of section 2.1 on the final one, which puts no synthesis gate behind a unit
+gate. In tree-1 each tap and gate net was a
 tree of its own. The builder balances no two nets that it is given
 separately, so the subtrees of the taps and the unit gates ended 1.0 ns
 apart. Given the whole of both clocks, the builder keeps the fixed trunk,
@@ -66,6 +68,38 @@ builds below the taps and balanced the leaves to 0.51 ns (tree-2). The
 trunk of tree-1 to tree-3 took 2.0 to 2.3 ns to reach the taps at ss on
 placement parasitics, since the hub drove 1,600 um of wire with a 0.49 ns
 edge. Three hubs (tree-4 and tree-5) brought the taps 0.4 to 0.6 ns earlier.
+
+2.1 Tries on the final synthesis
+--------------------------------
+
+The tries on the final synthesis are listed below. The OCV skew runs from
+the earliest early arrival to the latest late one, as the targets count it,
+and the 5% derates alone make up about 0.32 ns of it at 3.6 ns of insertion.
+
+=======  ===========================================================  ===========  =========  ===========  ===========  ==========
+Try      Tree                                                         Core (ns)    OCV skew   Fabric (ns)  Core-fabric  Hold cells
+=======  ===========================================================  ===========  =========  ===========  ===========  ==========
+tree-9   tree-5's trunk, builder below every gate                     3.234-3.801  0.875      2.992-3.022  +0.604       1,537
+tree-10  tree-9, a clkbuf_2 before each early leaf (721 in 3 rounds)  3.719-3.957  0.592      2.991-3.016  +0.848       1,665
+tree-11  tree-9, a clkbuf_2 before each early branch (156, 3 rounds)  3.668-3.958  0.640      2.995-3.023  +0.825       1,604
+tree-12  tree-11, a 0.12 ns gap, fabric root delay +clkbuf_2          3.678-4.008  0.680      3.156-3.192  +0.747       1,565
+tree-13  tree-12 with the hubs as taps (no tap cells)                 3.790-4.030  0.601      3.149-3.185  +0.765       1,520
+tree-14  tree-12 in one round                                         3.410-3.852  0.767      3.155-3.187  +0.573       1,518
+tree-15  tree-12 without pads, every gate sized to sdlclkp_4          3.236-3.781  0.853      3.155-3.185  +0.448       1,537
+tree-16  tree-15 with the clock port nets kept from the builder       3.052-3.597  0.835      2.936-2.967  +0.488       1,529
+tree-17  tree-16 with branch pads in two rounds (taken)               3.389-3.748  0.682      2.938-2.970  +0.681       1,590
+grade    the 90 MHz grade's tree stage, no trunk                      3.884-4.145  0.632      2.401-2.569  +1.579       2,102
+=======  ===========================================================  ===========  =========  ===========  ===========  ==========
+
+Tree-9 follows the synthesis change of ``runs/gating_1_6.rst``: with gates
+behind the unit gates, two gates stood in series on most gated paths and
+the core tree reached 4.06 to 4.23 ns. The builder sized the gates itself
+whatever size they came with (tree-15). The latest sink of tree-15 lay six
+cells below its tap, and a clkbuf_16 that the builder put between each clock
+pin and the trunk root took 0.29 ns. Kept from the builder, the port nets
+brought the whole core tree 0.18 ns earlier (tree-16). Padding the early
+branches closes the late arrivals up to 0.36 ns, but each round also moves
+the latest arrival 0.05 to 0.08 ns later, so two rounds were taken.
 
 Hold endpoints of tree-3 at ff, before repair, fall mostly on the fabric
 clock, whose 0.6 ns hold uncertainty holds in both modes:
@@ -93,13 +127,13 @@ is tree-3 with one delay cell at the fabric root in place of two, since two
 put the fabric tree too late (0.28 ns between the means at ss and 0.10 ns
 at ff). Its own tree figures were not taken before routing.
 
-=======  ======  ==========  =========  ===========  =============  ===========  ===========
-Layout   Tree    Setup (ns)  Hold (ns)  Cell area    Core late, ss  Hold cells   Clock bufs
-=======  ======  ==========  =========  ===========  =============  ===========  ===========
-pwr-1    tree-2  +1.938      +0.151     338,729      3.014-3.955    2,089        484
-pwr-2    tree-3' +1.840      +0.151     337,281      3.380-3.946    1,697        485
-pwr-3    tree-6  +1.427      +0.141     311,726      3.022-4.062    2,207        460
-=======  ======  ==========  =========  ===========  =============  ===========  ===========
+=======  =======  ==========  =========  ===========  =============  ===========  ===========
+Layout   Tree     Setup (ns)  Hold (ns)  Cell area    Core late, ss  Hold cells   Clock bufs
+=======  =======  ==========  =========  ===========  =============  ===========  ===========
+pwr-1    tree-2   +1.938      +0.151     338,729      3.014-3.955    2,089        484
+pwr-2    tree-3'  +1.840      +0.151     337,281      3.380-3.946    1,697        485
+pwr-3    tree-6   +1.427      +0.141     311,726      3.022-4.062    2,207        460
+=======  =======  ==========  =========  ===========  =============  ===========  ===========
 
 Pwr-3 is the first layout of the gated synthesis (216 inferred gates, 4,088
 bits) with the spare groups placed again (56 groups, 976 cells). Its cell
