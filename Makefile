@@ -33,7 +33,7 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
         clock-slack routed-checks layout-figures floorplan-check-final scan-shift-final \
         pwr-src pwr-synth pwr-synth-ihp pwr-place pwr-cts pwr-route pwr-early pwr-function pwr-tree pwr-floorplan-check pwr-scan-shift pwr-reach measure irq-measure pwr-measure \
         pwr-unit pwr-unit-counters pwr-ihp-timing pwr-trace pwr-regtrace pwr-regtrace-bad pwr-equiv pwr-equiv-routed pwr-tree-check \
-        pwr-handoff pwr-gate-enables pwr-banks pwr-routed-checks pwr-signoff signoff-1.5
+        pwr-handoff pwr-gate-enables pwr-banks pwr-routed-checks pwr-signoff signoff-1.5 pwr-picture pwr-list pwr-list-check
 .DELETE_ON_ERROR:
 
 all: place
@@ -1404,6 +1404,16 @@ pwr-floorplan-check: $(PWR_FLOW)/7_detail/vdec.odb
 pwr-scan-shift: $(PWR_FLOW)/7_detail/vdec.odb
 	$(PYTHON) scripts/scan_shift.py --db $< --chains $(PWR_FLOW)/6_scan_stitch.chains --out $(BUILD)/sim_checks/scan_pwr
 
+# the spare list of the hand-off notes of release 1.6, written again and
+# checked
+PWR_LIST := doc/spare_cells_1_6.csv
+
+pwr-list: $(PWR_FLOW)/sp_base/vdec.odb
+	$(PYTHON) scripts/spare_list.py --def $(PWR_FLOW)/final/vdec.def --lef $(CELL_LEF) --release 1.6 --out $(PWR_LIST)
+
+pwr-list-check: $(PWR_FLOW)/sp_base/vdec.odb
+	$(PYTHON) scripts/spare_list.py --def $(PWR_FLOW)/final/vdec.def --lef $(CELL_LEF) --release 1.6 --out $(PWR_LIST) --check
+
 # every register within reach of a spare group, under the rule of 1.4
 pwr-reach: $(PWR_FLOW)/sp_base/vdec.odb
 	$(PYTHON) scripts/spare_reach.py --def $(PWR_FLOW)/final/vdec.def --lef $(CELL_LEF) \
@@ -1439,14 +1449,14 @@ measure:
 	  --out $(MEASURE_DIR)/power.txt
 	$(PYTHON) scripts/hold_classes.py --netlist $(MEASURE_FLOW)/final/vdec.v $(MEASURE_LIBS) \
 	  --liberty $(MEASURE_OUT)/power/macro0.lib --out $(MEASURE_DIR)/hold.txt
-	for corner in ss ff; do \
-	  spef=$$( [ $$corner = ss ] && echo ss_100C_1v60 || echo ff_n40C_1v95 ); \
+	for corner in ss tt ff; do \
+	  spef=$$(case $$corner in ss) echo ss_100C_1v60;; tt) echo tt_025C_1v80;; ff) echo ff_n40C_1v95;; esac); \
 	  SDC_FUNC=$(abspath $(MEASURE_SDC)) CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(MEASURE_FLOW)/final/vdec.def \
 	    CLOCK_SPEF=$(MEASURE_OUT)/parasitics/$$spef.spef CLOCK_OUT=$(MEASURE_DIR)/clock_$$corner.txt \
 	    $(LAYOUT) -log $(MEASURE_DIR)/clock_$$corner.log scripts/clock_figures.tcl > /dev/null \
 	    || { grep clock_figures: $(MEASURE_DIR)/clock_$$corner.log; exit 1; }; \
 	done
-	@cat $(MEASURE_DIR)/clock_ss.txt $(MEASURE_DIR)/clock_ff.txt
+	@cat $(MEASURE_DIR)/clock_ss.txt $(MEASURE_DIR)/clock_tt.txt $(MEASURE_DIR)/clock_ff.txt
 
 irq-measure:
 	$(MAKE) measure MEASURE_CONFIG=signoff/vdec_irq.toml MEASURE_OUT=$(IRQ_OUT) MEASURE_FLOW=$(IRQ_FLOW) \
@@ -1528,9 +1538,14 @@ pwr-equiv: $(PWR_SYNTH)/vdec.v $(VIEWS)
 # Scan chains are found in the netlist, and scan_out is left out of the
 # proof with scan_en and scan_mode held low. The tree stage copies unit
 # gates to its taps (names ending _tapN), which the proof takes as enables.
+# The tree stage copies unit gates, whose latches then have no partner, and
+# the gates that synthesis shuts in reset hold an unknown enable until the
+# first clock, so the routed design is proved equal from reset, as the
+# metal-only trial of release 1.4 is.
 pwr-equiv-routed: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb $(PWR_SYNTH)/vdec.v $(VIEWS)
 	EQUIV_NETLIST=$(PWR_FLOW)/$(PWR_STAGE)/vdec.odb EQUIV_SYNTH=$(PWR_SYNTH) \
-	  EQUIV_DESIGN=signoff/vdec_pwr.design.json EQUIV_NAME=pwr_routed $(MAKE) -f tools/equiv.mk equiv
+	  EQUIV_DESIGN=signoff/vdec_pwr.design.json EQUIV_NAME=pwr_routed \
+	  EQUIV_RESETS="core_rst_n=0 fabric_rst_n=0" $(MAKE) -f tools/equiv.mk equiv
 
 # The 1.6 RTL and benches must be those of 1.5 with the gating patch alone.
 # The copy must differ from 1.5 before the patch is taken back out, or the
@@ -1554,11 +1569,14 @@ pwr-handoff: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
 
 # pix_ready and s_axis_tvalid at the gate enables, in both netlists even
 # when the first fails
+# The tree stage copies the listener's gate to the taps that its registers
+# reach, and s_axis_tvalid may reach those copies in the final netlist.
 pwr-gate-enables: $(PWR_SYNTH)/vdec.v $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
 	@status=0; \
-	for netlist in $(PWR_SYNTH)/vdec.v $(PWR_FLOW)/final/vdec.v; do \
-	  $(PYTHON) scripts/gate_enables.py --netlist $$netlist $(GATE_ENABLES) || status=1; \
-	done; \
+	$(PYTHON) scripts/gate_enables.py --netlist $(PWR_SYNTH)/vdec.v $(GATE_ENABLES) || status=1; \
+	copies=$$(grep -o 'u_listener\.u_clock_gate\.u_gate_tap[0-9]*' $(PWR_FLOW)/final/vdec.v | sort -u \
+	  | sed 's/^/--expect s_axis_tvalid=/'); \
+	$(PYTHON) scripts/gate_enables.py --netlist $(PWR_FLOW)/final/vdec.v $(GATE_ENABLES) $$copies || status=1; \
 	exit $$status
 
 # every ungated bank of the routed netlist, with its reason
@@ -1589,12 +1607,16 @@ pwr-routed-checks: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
 	$(PYTHON) scripts/scan_shift.py --netlist $(PWR_FLOW)/final/vdec.v \
 	  --chains $(PWR_FLOW)/6_scan_stitch.chains --out $(BUILD)/sim_checks/scan_pwr_final
 
+pwr-picture: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(PWR_FLOW)) PICTURE_STAGE=$(PWR_STAGE) PICTURE_WIDTH=900 \
+	  PICTURE_SPARES=1 PICTURE_TRUNK=1 PICTURE_FILE=$(abspath doc/images/layout.png) openroad -exit -no_splash flow/picture.tcl
+
 # Release 1.6 is signed off with the project's checks of its layout. The
 # frozen table compares with the 1.4 final DEF, and the traces read the 1.5
 # IHP reference, so those are built first by make signoff.
 pwr-signoff: pwr-route $(PWR_SYNTH)/vdec.v $(PWR)/synth_ihp/vdec.v $(VIEWS) $(PWR_SRC)/applied
 	$(PWR_SIGNOFF) --out $(PWR_OUT); status=$$?; \
-	  $(MAKE) -k pwr-routed-checks pwr-reach pwr-equiv-routed pwr-tree-check pwr-unit pwr-unit-counters \
+	  $(MAKE) -k pwr-routed-checks pwr-reach pwr-list-check pwr-equiv-routed pwr-tree-check pwr-unit pwr-unit-counters \
 	    pwr-ihp-timing pwr-trace pwr-regtrace pwr-regtrace-bad pwr-gate-enables pwr-banks pwr-handoff \
 	    pwr-measure || status=1; \
 	  exit $$status

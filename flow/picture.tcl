@@ -8,6 +8,7 @@ set stage  [setting_from_env PICTURE_STAGE 11_eco]
 set width  [setting_from_env PICTURE_WIDTH 900]
 set image  [setting_from_env PICTURE_FILE  $build_dir/$stage/layout.png]
 set spares [setting_from_env PICTURE_SPARES 0]
+set trunk  [setting_from_env PICTURE_TRUNK 0]
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -47,6 +48,10 @@ foreach inst [$block getInsts] {
       }
     }
     continue
+  }
+  if {$trunk && [string match trunk_* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend trunk_cells [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
   }
   if {$type eq "CORE"} {
     set logic($inst) 1
@@ -197,12 +202,23 @@ if {$spares} {
   puts "picture: [dict size $spare_boxes] spare groups marked, [array size used_group] with used spares"
 }
 
+# core trunk cells
+if {$trunk} {
+  foreach {x y} $trunk_cells {
+    lappend labels [list [expr {$x / $dbu}] [expr {$y / $dbu}] center lime 11 "\u25cf"]
+  }
+  puts "picture: [expr {[llength $trunk_cells] / 2}] trunk cells marked"
+}
+
 # legend, four entries to a row
 set entries {}
 foreach {unit prefixes group color} $units {
   lappend entries $unit $color
 }
 lappend entries {clock tree and other} $gray
+if {$trunk} {
+  lappend entries {core trunk} lime
+}
 if {$spares} {
   lappend entries {spare group} white
   if {[array size used_group] > 0} {

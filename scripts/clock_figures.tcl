@@ -13,8 +13,8 @@ set corner [setting_from_env CLOCK_CORNER ss]
 set layout [setting_from_env CLOCK_LAYOUT ""]
 set spef   [setting_from_env CLOCK_SPEF ""]
 set out    [setting_from_env CLOCK_OUT ""]
-if {$corner ni {ss ff}} {
-  fail "corner '$corner' is neither ss nor ff"
+if {$corner ni {ss tt ff}} {
+  fail "corner '$corner' is none of ss, tt and ff"
 }
 foreach {name file} [list CLOCK_LAYOUT $layout CLOCK_SPEF $spef SDC_FUNC $sdc_func] {
   if {$file eq "" || ![file readable $file]} {
@@ -35,7 +35,9 @@ if {![file exists $sram_lef] || ![file exists $sram_lib]} {
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_liberty [expr {$corner eq "ff" ? $lib_ff : $lib_ss}]
+set libraries [dict create ss $lib_ss ff $lib_ff \
+  tt [file join [file dirname $lib_ss] sky130_fd_sc_hd__tt_025C_1v80.lib]]
+read_liberty [dict get $libraries $corner]
 read_liberty $sram_lib
 if {[file extension $layout] eq ".odb"} {
   read_db $layout
@@ -61,7 +63,7 @@ set block [ord::get_db_block]
 
 # Buffers, inverters and gates are passed through, and every other input on
 # a tree net is a sink.
-set tree_masters {*__clkbuf_* *__buf_* *__clkinv_* *__inv_* *__clkinvlp_* *__bufinv_*}
+set tree_masters {*__clkbuf_* *__buf_* *__clkinv_* *__inv_* *__clkinvlp_* *__bufinv_* *__clkdlybuf4s*}
 set gate_masters {*__sdlclkp_* *__dlclkp_*}
 
 proc matches {name patterns} {
