@@ -23,6 +23,7 @@ EQUIV_SYNTH   ?= $(if $(wildcard $(NETLIST_DIR)/stages),$(NETLIST_DIR),build/syn
 EQUIV_SCAN    ?= auto
 EQUIV_WALL    ?= 900
 EQUIV_RESETS  ?=
+EQUIV_CLONED  ?=
 
 EQUIV_DESIGN  ?= design.json
 SOURCES       := $(shell python3 -c "import json; print(' '.join(json.load(open('$(EQUIV_DESIGN)'))['files']))")
@@ -60,7 +61,7 @@ equiv:
 	  --lib $(CELL_LIB) --lib $(SRAM_LIB) \
 	  --clock core_clk --clock fabric_clk \
 	  --constant scan_en --constant scan_mode \
-	  --scan $(EQUIV_SCAN) --wall $(EQUIV_WALL) --threads $(THREADS) $(addprefix --reset ,$(EQUIV_RESETS))
+	  --scan $(EQUIV_SCAN) --wall $(EQUIV_WALL) --threads $(THREADS) $(addprefix --reset ,$(EQUIV_RESETS)) $(if $(EQUIV_CLONED),--cloned-gates)
 
 # ----------------------------------------------------------------------------
 # Reference

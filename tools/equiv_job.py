@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--scan", choices=["auto", "yes", "no"], default="auto")
     parser.add_argument("--reset", action="append", default=[], help="NAME=0|1 held at the start")
+    parser.add_argument("--cloned-gates", action="store_true", help="registers may take copies of clock gates")
     arguments = parser.parse_args()
 
     run = Path(arguments.run)
@@ -82,6 +83,7 @@ def main():
         "coarse_cells: true",
         f"clock: [{clocks}]",
         "clock_gates: as_enables",
+        *(["cloned_gates: allow"] if arguments.cloned_gates else []),
         "control_rule: off",
         f"constants: {{{constants}}}",
         *([f"reset: {{{resets}}}", "reset_cycles: 3"] if resets else []),
