@@ -1538,14 +1538,12 @@ pwr-equiv: $(PWR_SYNTH)/vdec.v $(VIEWS)
 # Scan chains are found in the netlist, and scan_out is left out of the
 # proof with scan_en and scan_mode held low. The tree stage copies unit
 # gates to its taps (names ending _tapN), which the proof takes as enables.
-# The tree stage copies unit gates, whose latches then have no partner, and
-# the gates that synthesis shuts in reset hold an unknown enable until the
-# first clock, so the routed design is proved equal from reset, as the
-# metal-only trial of release 1.4 is.
+# The tree stage copies unit gates to the taps, so registers may take copies
+# of their clock gates in the proof.
 pwr-equiv-routed: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb $(PWR_SYNTH)/vdec.v $(VIEWS)
 	EQUIV_NETLIST=$(PWR_FLOW)/$(PWR_STAGE)/vdec.odb EQUIV_SYNTH=$(PWR_SYNTH) \
-	  EQUIV_DESIGN=signoff/vdec_pwr.design.json EQUIV_NAME=pwr_routed \
-	  EQUIV_RESETS="core_rst_n=0 fabric_rst_n=0" $(MAKE) -f tools/equiv.mk equiv
+	  EQUIV_DESIGN=signoff/vdec_pwr.design.json EQUIV_NAME=pwr_routed EQUIV_CLONED=1 \
+	  $(MAKE) -f tools/equiv.mk equiv
 
 # The 1.6 RTL and benches must be those of 1.5 with the gating patch alone.
 # The copy must differ from 1.5 before the patch is taken back out, or the
@@ -1609,7 +1607,7 @@ pwr-routed-checks: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
 
 pwr-picture: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(PWR_FLOW)) PICTURE_STAGE=$(PWR_STAGE) PICTURE_WIDTH=900 \
-	  PICTURE_SPARES=1 PICTURE_TRUNK=1 PICTURE_FILE=$(abspath doc/images/layout.png) openroad -exit -no_splash flow/picture.tcl
+	  PICTURE_SPARES=1 PICTURE_TRUNK=1 PICTURE_FILE=$(abspath doc/images/layout_1_6.png) openroad -exit -no_splash flow/picture.tcl
 
 # Release 1.6 is signed off with the project's checks of its layout. The
 # frozen table compares with the 1.4 final DEF, and the traces read the 1.5

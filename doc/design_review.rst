@@ -347,3 +347,35 @@ a guide (run branch-4). Hold at ff with the spare clock buffer's earlier
 clock is met with one delay cell on every hop, at +0.287 ns or more in the
 stage's timing. The abstract against release 1.4's, and the mask list with
 li1 and mcon, are given with the sign-off of release 1.5.
+
+10 Release 1.6 review
+=====================
+
+The plan of release 1.6 (*flatbill-vdec specification*, section 13) was read
+once against the requirements, the plan, the locked ``vdec_pwr`` limits, the
+released specification and integration notes, the clock-tree, gating and
+90 MHz records, the tree stage and its settings, and the register block's
+RTL, with gate delays from the kit's ss Liberty. The findings and their
+outcome on layout pwr-4 are listed below, with the runs of *Core trunk of
+release 1.6* and *Clock gating of release 1.6*. Clock figures are those of
+``scripts/clock_figures.tcl`` with the sign-off's parasitics.
+
+====  ===========================================  ========  ==========================================  ============================  ============
+No.   Failing case                                 Severity  Change                                      Covered by                    State
+====  ===========================================  ========  ==========================================  ============================  ============
+35    A bank gate under each unit gate and a       high      No synthesis gate stands behind a unit      the tree record against the   open: skew
+      tighter tree put the deepest paths near                gate; the builder builds below every gate   routed figures at ss: core    0.791 ns
+      3.9 to 4.5 ns and the gated banks 0.4 to               from the planned trunk; early branches      insertion 3.200 to 3.990 ns,  against 0.55
+      0.6 ns after their neighbours                          are padded; targets 4.0 ns and 0.55 ns      skew 0.791 ns (pwr-4)
+36    The core tree at 3.0 ns against the          medium    A fixed delay at the fabric root puts the   core minus fabric mean        open: 1,905
+      fabric tree's 2.9 to 3.6 ns brings 190 to              core mean after the fabric mean; hold       +0.784 ns at ss, +0.287 ns    hold cells
+      380 hold cells back on core-to-fabric                  cells counted by class, 1,800 or fewer      at ff; 47 hold cells core to  against 1,800
+      paths in shift mode                                                                                fabric, 1,905 in all
+37    The goal rests on the leaf nets and the      low       Saving estimated bank by bank from load     the gating record's           see sign-off
+      shallower tree, since the gross saving is              duty; the event counters get an increment   estimate (4.07 mW) against
+      4.6 mW against 4.26 mW                                 enable by RTL patch                         the sign-off's power
+38    With an RTL patch the IHP reference has      low       The IHP reference is synthesized again      ``make pwr-ihp-timing``       closed
+      gates that were traced but never timed at              from the patched tree, timed and traced     (+1.582 ns at slow, 1.08 V,
+      slow, 1.08 V, 125 C                                                                                125 C) and the traces of
+                                                                                                         ``make pwr-trace``
+====  ===========================================  ========  ==========================================  ============================  ============

@@ -639,3 +639,39 @@ fabric_clk  ff      0.986 to 1.248  1.076            0.113
 The block draws 76.26 mW at tt on the sustained workload (estimate), against
 76.25 mW for release 1.4. ``doc/spare_cells_1_5.csv`` lists the spares with
 the eight that release 1.5 uses marked.
+
+13 Full-layer revision of release 1.6
+=====================================
+
+Release 1.6 is the function of release 1.5 laid out afresh (*flatbill-vdec
+specification*, section 13). Every layer changes, so it is a new full mask
+set. The outline, pins, pin order and ports are those of release 1.4, and its
+LEF abstract equals 1.4's, so a chip built for release 1.4 or 1.5 takes it
+with no change of floorplan or wiring. Software sees no change: the pixel
+output, ``irq`` and the AHB-Lite read data are those of release 1.5 cycle for
+cycle. ``make pwr-handoff`` writes its views into ``build/pwr/handoff/`` and
+reads them back, as section 9 describes.
+
+13.1 Clocks
+-----------
+
+The clock trees are new, and the chip's clock balancing must take the new
+insertion. The figures of layout pwr-4 with the sign-off's parasitics are
+listed below, in the form of section 3.1, at each corner of the sign-off.
+
+==========  ======  ==============  ===============  =========
+Clock       Corner  Insertion (ns)  Port registers,  Port skew
+                                    mean (ns)        (ns)
+==========  ======  ==============  ===============  =========
+core_clk    ss      3.200 to 3.990  3.627            0.119
+core_clk    tt      1.770 to 2.184  1.997            0.058
+core_clk    ff      1.164 to 1.434  1.310            0.035
+fabric_clk  ss      2.686 to 3.047  2.880            0.052
+fabric_clk  tt      1.457 to 1.663  1.571            0.037
+fabric_clk  ff      0.964 to 1.096  1.037            0.021
+==========  ======  ==============  ===============  =========
+
+The core tree is 1.4 to 1.6 ns shallower than that of release 1.5 at ss and
+the fabric tree 0.2 to 0.5 ns, and the fabric port skew falls from 0.304 to
+0.052 ns. The block draws 69.61 mW at tt on the sustained workload
+(estimate), against 76.26 mW for release 1.5.

@@ -988,3 +988,86 @@ runs across the pins of its spares, so it is routed afresh. The stage fails
 when the remaining base wiring of a kept net differs from the base, and the
 record gives the clock arrival at every sink below the tapped trunk against
 release 1.4.
+
+13 Release 1.6: power recovery on a full-layer revision
+========================================================
+
+Release 1.6 is the function of release 1.5, cycle for cycle, synthesized
+and laid out afresh in the released outline with the released macro places,
+pins and power grid. It is built to draw less power: every register bank
+with a load enable is clock-gated, and the core clock tree is planned. The
+pixel trace, ``irq`` and the AHB-Lite read data equal those of release 1.5.
+
+13.1 Clock gating
+-----------------
+
+Synthesis gates a bank whose load enable it can see, with sdlclkp gates of at
+most 30 bits each, whose test enable the scan stage ties to ``scan_en``. The
+enables of most core banks come from registers cleared through
+``reset_sync``, whose scan bypass reaches the ``core_rst_n`` pin, and the
+functional constraints bound that pin by a delay alone. Synthesis takes no
+enable behind such an untimed clear, so it times ``core_rst_n`` and
+``scan_mode`` as core inputs for itself alone. Layout and sign-off keep the
+bound. The register block's event counters were written every cycle with a
+zero increment, and an RTL patch on the 1.5 tree gives each an increment
+enable, since the 1.5 power report shows 160 counter bits loading every
+cycle.
+
+Two kinds of register get no synthesis gate. A register already behind a
+unit gate gets none, so that no gate stands behind another in the core tree.
+The pixel output and stream input registers keep their unit's clock, since
+their enables come from ``pix_ready`` and ``s_axis_tvalid``, which reach no
+other gate (finding 24). The bank count of the final synthesis is listed
+below, and every ungated bank is listed with its reason in
+``doc/ungated_banks.csv``.
+
+==============  =====  =======  ========  ===============================================
+Clock           Bits   Gated    Ungated   Reasons of the ungated bits
+==============  =====  =======  ========  ===============================================
+``core_clk``    5,183  4,537    646       loading every cycle (pacer time and difference
+                                          pipeline, control state, SRAM request and read
+                                          pipeline), the snapshot bank under its
+                                          crossing bound, sets of fewer than 8 bits,
+                                          synchronizers
+``fabric_clk``  680    656      24        sets of fewer than 8 bits, synchronizers
+==============  =====  =======  ========  ===============================================
+
+Before layout, the saving was estimated bank by bank from each bank's load
+duty in the workload's activity of release 1.5 and each register's clock-pin
+power in its power report (finding 37). The newly gated banks save about
+4.07 mW of register power against the 4.26 mW that 72 mW needs from 76.26
+mW, so the goal also rests on the leaf nets below the new gates and on the
+shallower tree. The record is *Clock gating of release 1.6*.
+
+13.2 Core trunk
+---------------
+
+``core_clk`` enters at the south edge in the middle macro gap. The trunk is
+three stages of clkbuf_16:
+
+=========  ===========================  ======================================================
+Stage      Place                        Drives
+=========  ===========================  ======================================================
+root       at the pin, (1650, 60) um    816 um north through the gap to three hubs
+hubs       in the channel at y 876 um   west (x 1600) and east (x 1800): 1,080 to 1,100 um to
+                                        two taps each; middle (x 1700): 60 um to one tap
+taps       at y 876 um                  the tree builder's leaves of their stretch of the channel
+=========  ===========================  ======================================================
+
+The five taps stand over the four SRAM columns (x 520, 1262, 2156 and 2899
+um) and the middle of the channel (x 1700 um), near the unit gates. About
+3,100 um of trunk wire reaches them. Every core sink goes to the nearest tap
+along the channel, and a unit gate with 16 or more registers at another
+tap's stretch gets a copy there. The trunk is fixed, and the builder builds
+below the taps and below every gate. A gate that drives its registers alone
+in the place of a leaf buffer left edges of up to 1 ns, because a bank's
+registers lie far apart, so the builder puts its buffers below every gate
+(*Core trunk of release 1.6*, section 2). After the tree, the highest branch
+whose registers all arrive more than 0.12 ns before the latest takes a
+clkbuf_2 in front of it, in two rounds.
+
+At ss on the routed design the trunk reaches the hub inputs at 0.68 ns and
+the tap outputs at 1.48 to 1.78 ns, and the tree below them takes about 2.1
+ns more. The fabric tree is held back by a clkdlybuf4s25_2 and a clkbuf_2 at
+its root, so that the core tree's mean arrival lands after the fabric
+tree's, as shift mode needs (finding 36).

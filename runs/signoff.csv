@@ -74,6 +74,21 @@ vdec_lp,setup_slack_ns,0.895859
 vdec_lp,synth_cells,18878
 vdec_lp,timed_endpoints,40334
 vdec_lp,wire_length_um,2.52022e+06
+vdec_pwr,bench_line_cycles,999
+vdec_pwr,bench_release_latency_cycles,26
+vdec_pwr,cell_area_um2,336384
+vdec_pwr,core_area_um2,5.70625e+06
+vdec_pwr,die_area_um2,5.9978e+06
+vdec_pwr,excepted_endpoints,984
+vdec_pwr,exceptions,15
+vdec_pwr,hold_slack_ns,0.114896
+vdec_pwr,max_delays_ns,13.333
+vdec_pwr,period_ns,13.333
+vdec_pwr,power_mw,69.6142
+vdec_pwr,setup_slack_ns,1.78885
+vdec_pwr,synth_cells,18863
+vdec_pwr,timed_endpoints,38264
+vdec_pwr,wire_length_um,2.46336e+06
 vdec_sp,bench_line_cycles,999
 vdec_sp,bench_release_latency_cycles,26
 vdec_sp,cell_area_um2,357492

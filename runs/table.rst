@@ -126,8 +126,10 @@ irq-signoff-2        2026-12-24  sign-off      +0.884    0         +0.102     n/
 release-checks-2     2026-12-24  release chk   n/a       n/a       n/a        n/a       n/a    n/a        d6dedd4  ``ci_split.rst``
 pwr-1                2026-12-24  routing       +1.938    0         +0.151     1         0      25,513     none     ``tree_1_6.rst``
 pwr-2                2026-12-24  skew round    +1.840    0         +0.151     0         0      25,150     none     ``tree_1_6.rst``
-pwr-3                2026-12-25  spares        +1.427    0         +0.141     0         0      26,556     4dbde57  ``tree_1_6.rst``
-pwr-signoff-1        2026-12-25  sign-off      n/a       n/a       n/a        n/a       n/a    26,556     b21b512  ``tree_1_6.rst``
+pwr-3                2026-12-24  spares        +1.427    0         +0.141     0         0      26,556     4dbde57  ``tree_1_6.rst``
+pwr-signoff-1        2026-12-24  sign-off      n/a       n/a       n/a        n/a       n/a    26,556     b21b512  ``tree_1_6.rst``
+pwr-4                2026-12-24  spares        +1.577    0         +0.134     0         0      26,572     c030a90  ``tree_1_6.rst``
+pwr-signoff-2        2026-12-24  sign-off      +1.789    0         +0.115     n/a       0      26,572     bc96b73  ``tree_1_6.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================
 
 Overflow is the number of tracks by which the last global route of the stage

@@ -46,6 +46,34 @@ the commit that the run was made on.
 | IHP reference | 75 MHz at slow 1.08 V 125 C, cycle-identical | +1.945 ns; pixel trace identical on workload, lost-slice and restart; `irq` and AHB-Lite read data identical for 212,093 cycles of `reset_events` | irq-signoff-1 (project checks) | 20c0972 |
 | Abstract | equal to 1.4's | equal | irq-signoff-1 (hand-off) | 20c0972 |
 
+## Release 1.6, not signed off
+
+Release 1.6 lays the 1.5 function out afresh with clock gating throughout
+and a planned core trunk (`runs/gating_1_6.rst`, `runs/tree_1_6.rst`). Its
+sign-off run pwr-signoff-2 (layout pwr-4, commit bc96b73) ended in `SIGNOFF
+PASS vdec_pwr: 30 passed` at every corner in both modes, but two of the
+release's own targets are missed after the tries of the tree record, and
+the project's proof of the routed netlist is not decided, so release 1.6 is
+not signed off. The figures of pwr-4 are listed below against the targets.
+
+![Routed layout of release 1.6 (layout pwr-4), with standard cells colored by unit, the spare groups marked and the core trunk's root, hubs and taps in green](doc/images/layout_1_6.png)
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup, ss, func | at least +0.5 ns | +1.789 ns (1.5: +0.884 ns) | pwr-signoff-2 |
+| Hold, ff, both modes | at least 0 | +0.115 ns | pwr-signoff-2 |
+| Power, tt, workload | at most 72 mW | 69.61 mW (1.5: 76.26 mW) | pwr-signoff-2 |
+| Cell area | at most 350,000 um2 | 336,384 um2 with 57 spare groups (1.5: 357,492 um2) | pwr-signoff-2 |
+| Core insertion, ss, routed | at most 4.0 ns | 3.200 to 3.990 ns (1.5: 4.635 to 5.542 ns) | pwr-signoff-2 parasitics |
+| Core skew, ss, routed | at most 0.55 ns | 0.791 ns, missed (1.5: 0.907 ns) | pwr-signoff-2 parasitics |
+| Fabric insertion, ss | no larger than 1.5's | 2.686 to 3.047 ns (1.5: 2.865 to 3.558 ns) | pwr-signoff-2 parasitics |
+| Port skew, ss | at most 0.5 and 0.6 ns | 0.119 ns core_clk, 0.052 ns fabric_clk | pwr-signoff-2 parasitics |
+| Core minus fabric mean | about 0.6 ns at ss | +0.784 ns at ss, +0.287 ns at ff | pwr-signoff-2 parasitics |
+| Hold cells | at most 1,800 | 1,905 and 6 synchronizer delay cells, missed (1.5: 2,617) | layout pwr-4 |
+| Gating | every bank with a load enable | 4,537 of 5,183 core bits gated, every ungated bank listed with its reason | layout pwr-4 |
+| IHP reference | 75 MHz at slow 1.08 V 125 C, cycle-identical | +1.582 ns; pixel traces identical on workload, lost-slice and restart, `irq` and read data for 212,093 cycles of `reset_events`, against the 1.6 and the 1.5 reference | project checks |
+| Equivalence | proved | the sign-off's proof against the synthesis and its RTL check pass; the project's proof of the synthesis against the RTL passes, that of the routed netlist ends undecided (open) | pwr-signoff-2, `make pwr-equiv-routed` |
+
 ## Releases
 
 The releases are listed below, each with the commit of its build files, its
@@ -60,8 +88,8 @@ starts from and signs it off.
 | 1.2 | c8ff8a4, `v1.2` | signed off (lp-release-1) | `signoff/vdec_lp.toml` | `make signoff-1.2` | SRAM clock gating, a power ECO on 1.1 (76.2 mW against 104.7 mW) |
 | 1.3 | ac00bd8, `v1.3` | signed off (f90-release-1) | `signoff/vdec_f90.toml` | `make signoff-1.3` | 90 MHz speed grade, laid out afresh in the 1.0 outline |
 | 1.4 | 4281297, `v1.4` | signed off (sp-release-1) | `signoff/vdec_sp.toml` | `make signoff-1.4` | 58 spare groups in the 1.2 layout, and a metal-only ECO stage |
-| 1.5 | df7719d, `v1.5` | signed off (irq-release-1) | `signoff/vdec_irq.toml` | `make signoff` | no event bit from the first snapshot after a reset, made in metal and via layers alone on 1.4 |
-| 1.6 | not released | not signed off, in work | `signoff/vdec_pwr.toml` | `make pwr-route`, then the configuration's run | power recovery: the 1.5 function laid out afresh with clock gating throughout and a planned core trunk (`runs/tree_1_6.rst`) |
+| 1.5 | df7719d, `v1.5` | signed off (irq-release-1) | `signoff/vdec_irq.toml` | `make signoff-1.5` | no event bit from the first snapshot after a reset, made in metal and via layers alone on 1.4 |
+| 1.6 | not released | not signed off: sign-off passes (pwr-signoff-2), core skew, hold cell count and the routed proof open | `signoff/vdec_pwr.toml` | `make signoff` | power recovery: the 1.5 function laid out afresh with clock gating throughout and a planned core trunk (`runs/tree_1_6.rst`) |
 
 Each release's detail, its known limits among it, is in
 `doc/release_notes.rst`.
@@ -113,8 +141,8 @@ are given in its section of `doc/release_notes.rst`.
 | `make routed-checks` | figures at ss and ff, clock slack, floorplan targets and scan shift on the final views |
 | `make handoff` | GDS, LEF, Liberty at ss and ff, netlists, SPEF and SDC in `build/handoff/`, read back and compared with the routed design |
 | `make release-checks` | every check that needs a routed or ECO database of a release, run before each release |
-| `make signoff` | the 1.0, 1.1 and 1.2 databases, the 1.4 base and the 1.1 IHP reference, then the metal-only stage and sign-off of release 1.5 and its project checks (`make irq-signoff`) |
-| `make signoff-1.0` to `signoff-1.4` | the sign-off of that release and its project checks |
+| `make signoff` | the 1.0, 1.1 and 1.2 databases, the 1.4 base, the 1.5 layout and the IHP references, then the layout and sign-off of release 1.6 and its project checks (`make pwr-signoff`) |
+| `make signoff-1.0` to `signoff-1.5` | the sign-off of that release and its project checks |
 | `make pwr-route` | the release 1.6 layout in `build/pwr/flow/`, from its own synthesis to the spare groups |
 | `make pwr-tree` | clock tree figures and hold endpoints by class of release 1.6, before repair |
 | `make irq-measure`, `make pwr-measure` | power by group and unit, hold cells by class and clock figures of a release's sign-off run |
