@@ -133,34 +133,49 @@ Layout   Tree     Setup (ns)  Hold (ns)  Cell area    Core late, ss  Hold cells 
 pwr-1    tree-2   +1.938      +0.151     338,729      3.014-3.955    2,089        484
 pwr-2    tree-3'  +1.840      +0.151     337,281      3.380-3.946    1,697        485
 pwr-3    tree-6   +1.427      +0.141     311,726      3.022-4.062    2,207        460
+pwr-4    tree-17  +1.577      +0.134     336,384      3.507-3.959    1,905        787
 =======  =======  ==========  =========  ===========  =============  ===========  ===========
 
 Pwr-3 is the first layout of the gated synthesis (216 inferred gates, 4,088
-bits) with the spare groups placed again (56 groups, 976 cells). Its cell
+bits) with the spare groups placed again (56 groups, 976 cells). Pwr-4 is
+the layout of the final synthesis (66 inferred gates, no gate behind a unit
+gate) with tree-17 and 57 spare groups (991 cells), and the one signed off
+in section 5. Its cell
 area includes the spares. The skew round resized no tree cell on it: each of
 its changes moved the early and the late sinks alike.
 
 4 Against the targets
 =====================
 
-The tree targets of release 1.6 are not met by any try so far. The best
-figures and what limits them are listed below.
+The tree and hold targets of pwr-4, measured by ``scripts/clock_figures.tcl``
+with the sign-off's parasitics (``make pwr-measure``), are listed below.
 
 ===================================  ===========  ======================  ==========================================================
-Target                               Bound        Best so far             Limit
+Target                               Bound        pwr-4                   Limit
 ===================================  ===========  ======================  ==========================================================
-Core insertion, ss, routed           4.0 ns       3.946 ns (pwr-2)        met on the 1.5 synthesis, 4.062 ns on the gated one
-Core skew, ss, routed                0.55 ns      0.889 ns (pwr-2)        gated leaves stand 0.4 to 1.1 ns apart from ungated leaves
-Core minus fabric mean, ss           about 0.6    +0.661 ns (tree-7)      tree-7 misses the insertion bound
-Hold cells                           1,800        1,697 (pwr-2)           2,207 on the gated synthesis (pwr-3)
+Core insertion, ss, routed           4.0 ns       3.200 to 3.990 ns       met, 10 ps in hand
+Core skew, ss, routed (OCV)          0.55 ns      0.791 ns, missed        0.454 ns between late arrivals, and about 0.34 ns from
+                                                                          the 5% derates at 3.6 to 4.0 ns of insertion
+Fabric insertion, ss                 3.558 ns     2.686 to 3.047 ns       met
+Port skew, core and fabric, ss       0.5, 0.6 ns  0.119, 0.052 ns         met
+Core minus fabric mean               about 0.6    +0.784 ns ss, +0.447    the fabric root delay scales less than the trunk from ss
+                                                  tt, +0.287 ns ff        to ff
+Hold cells                           1,800        1,905, missed           fabric to fabric 619, input port to register 323, fabric
+                                                                          to core 426; the route stages add 275 after the tree
 ===================================  ===========  ======================  ==========================================================
 
-The 90 MHz grade's tree stage, run on the same 1.5 synthesis at 75 MHz,
-reached 3.359 to 3.902 ns and 0.543 ns at its routed stage, so the stock
-builder with clock gate copies meets both tree targets where the planned
-trunk does not yet. The next try should put the gated leaves one level
-higher than the ungated ones in the builder's balance, or delay the
-ungated leaf buffers, and take the fabric delay from the routed figures.
+The skew target is missed after the tries of section 2: trees built net by
+net below the taps (tree-1), the whole clocks given to the builder with the
+gates on the trunk or at their taps (tree-2 to tree-5), gates marked as
+leaves (tree-6, tree-8), the early leaves or branches padded (tree-10 to
+tree-14, tree-17) and the port nets kept (tree-16). The padding closes the
+late arrivals but moves the latest later with each round, and the derates
+alone take about 0.34 ns of the 0.55 ns at this insertion, so a tree that
+meets the target must be both shallower and closer than 0.2 ns at ss. The
+90 MHz grade's stock tree on the same synthesis (row grade) is no better
+(3.884 to 4.145 ns, 0.632 ns). The hold count is missed by 105 cells: most
+hold cells pad fabric paths against the fabric clock's 0.6 ns hold
+uncertainty, which no tree removes, and the 1.5 count was 2,617.
 
 Marking the inferred gates as leaves (tree-6) also fails the sign-off's clock
 edge (section 5): a gate's registers lie far apart, so a gate that drives 18
@@ -168,15 +183,14 @@ to 30 of them alone gives edges near 1 ns at ss. Sizing each leaf gate to
 sdlclkp_2 or sdlclkp_4 by its load (tree-8) left the worst edge at 1.02 ns
 and 3,869 register clock pins over 0.25 ns at ss, against 1.03 ns and 3,814
 in tree-6. The tree stage therefore lets the builder build below every gate
-unless ``TRUNK_LEAF_GATES`` is set, as in tree-7, which has not been routed
-yet.
+unless ``TRUNK_LEAF_GATES`` is set.
 
-5 Sign-off of pwr-3
-===================
+5 Sign-off
+==========
 
 Run pwr-signoff-1 (``signoff run signoff/vdec_pwr.toml`` on layout pwr-3,
-commit b21b512) is listed below as far as it came before this record was
-written.
+commit b21b512) was stopped in its DRC check, once pwr-4 was on its way, and
+decided nothing more. Its lines up to then are listed below.
 
 .. code-block:: text
 
@@ -198,15 +212,51 @@ macro clock pins among them, and 40 mW fixed for the SRAMs), against the
 gated leaves have no buffer, and the tree that the stage now builds will
 draw more. The mutant check passed, but one survivor lies in the new logic
 of the gating patch: ``u_regs.event_count[157]`` (bit 13 of the tenth event
-counter) stuck at 0, because no run counts that event 8,192 times. It is an
-open weakness of the bench, and the test it needs is not written yet.
+counter) stuck at 0, because no run of the top-level testbench counts that
+event 8,192 times. The counter unit testbench (``make pwr-unit-counters``)
+kills it, as the gating record shows, but the sign-off's draw counts the
+top-level testbench alone, and the survivor stays in its notes.
 
 The clock edge fails at every gated leaf that the builder left without a
 buffer (section 4). The frozen outline, pins, pin order and ports of the 1.4
 layout hold, and setup and hold pass in both modes at every corner.
 
+Run pwr-signoff-2 (``signoff run signoff/vdec_pwr.toml --record`` on layout
+pwr-4, commit bc96b73, 3,730 s) ended as below and wrote the rows of
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+  PASS  equiv        6 of 6 items passed, 159 s
+  PASS  slack        48 of 48 items passed, 253 s
+  PASS  clocks       16 of 16 items passed, 434 s
+  PASS  power        4 of 4 items passed, 502 s
+  PASS  frozen       4 of 4 items passed, 500 s
+  PASS  rtl          7 of 7 items passed, 906 s
+  PASS  lvs          10 of 10 items passed, 1973 s
+  PASS  drc          3 of 3 items passed, 3712 s
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF PASS vdec_pwr: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup is +1.789 ns at ss, hold +0.115 ns at ff, the power 69.61 mW and the
+cell area 336,384 um2. The project's checks on pwr-4 passed, except one:
+the routed figures (half-cycle read +5.160 ns at ss), the floorplan and
+scan check and scan shift through four chains, the spare reach (57 groups,
+worst register 147.2 um from a group) and spare list, the gate-enable check,
+the bank count against ``doc/ungated_banks.csv``, the IHP reference (+1.582
+ns at slow, 1.08 V, 125 C), the pixel and register traces against the 1.6
+and the 1.5 IHP references, the hand-off views with the abstract equal to
+1.4's, and the proof of the synthesis against the RTL. The project's proof
+of the routed netlist against the RTL ends undecided (exit 2): without a
+reset it finds no relation between the registers in 290 s, with the resets
+held it spends its budget in 861 s, with the clock gate copies allowed in
+204 s, and with both in 1,428 s. Its diagnosis lists the 71 clock gates of the routed
+netlist without a partner. The sign-off's own proof against the synthesis
+and its RTL check pass on the same netlist, but the project's check stays
+open and is not counted as passed.
+
 6 Not checked here
-===================
+==================
 
 - The tree figures are on placement parasitics with clock wires estimated as
   met1 and met2, which puts the trunk about 0.2 ns later than its routed
