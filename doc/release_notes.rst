@@ -26,10 +26,82 @@ laid out afresh in the same outline, and release 1.4 adds spare cells to the
 configuration and make target. Each figure is given with its run, listed in
 *Runs of vdec*, and with the commit that the run was made on.
 
-2 Release 1.5
-=============
+2 Release 1.6, not signed off
+=============================
 
 2.1 Change
+----------
+
+Release 1.6 is the function of release 1.5, synthesized and laid out afresh
+in the released outline with the released macro places, pins and grid, to
+draw less power (*flatbill-vdec specification*, section 13). Synthesis gates
+every bank whose load enable it can see, and an RTL patch
+(``eco/pwr_rtl.patch``) gives the register block's event counters an
+increment enable. The core tree starts from a planned trunk of clkbuf_16
+cells from the core_clk pin to five taps in the channel. The spare groups of
+the 1.4 plan are placed again. Every layer changes, and the abstract equals
+1.4's.
+
+2.2 Sign-off and checks
+-----------------------
+
+Run pwr-signoff-2 (layout pwr-4, commit bc96b73) ended in ``SIGNOFF PASS
+vdec_pwr: 30 passed`` with the record written. The project's checks passed
+on pwr-4 except the proof of the routed netlist, which ends undecided. Two
+targets of the release are missed, so release 1.6 is not signed off and
+carries no tag (*Core trunk of release 1.6*, sections 4 and 5).
+
+2.3 Against release 1.5
+-----------------------
+
+The figures of release 1.6 are listed below against those of release 1.5
+(runs irq-signoff-1 and pwr-signoff-2, with the project's measurement
+scripts on each sign-off run's parasitics and power report).
+
+===================================  =================  =================
+Figure                               1.5                1.6 (pwr-4)
+===================================  =================  =================
+Setup, func ss                       +0.884 ns          +1.789 ns
+Hold, ff                             +0.102 ns          +0.115 ns
+Half-cycle SRAM read, ss             +4.606 ns          +5.160 ns
+Core insertion, ss                   4.635 to 5.542 ns  3.200 to 3.990 ns
+Core skew, ss                        0.907 ns           0.791 ns
+Fabric insertion, ss                 2.865 to 3.558 ns  2.686 to 3.047 ns
+Port skew, core and fabric, ss       0.107, 0.304 ns    0.119, 0.052 ns
+Clock buffers and inverters          1,106              787
+Clock gates                          44                 85
+Hold cells                           2,617              1,905
+Ungated core register bits           2,027              646
+Cell area                            357,492 um2        336,384 um2
+Power, tt, workload                  76.26 mW           69.61 mW
+===================================  =================  =================
+
+2.4 Open items
+--------------
+
+- Core skew at ss is 0.791 ns against the target of 0.55 ns.
+- The design has 1,905 hold cells against the target of 1,800.
+- The project's proof of the routed netlist against the RTL ends undecided,
+  with the 71 clock gates of the routed netlist listed without a partner.
+  The sign-off's proof and RTL check pass.
+- One mutant in the patch's new logic survives the top-level testbench and
+  is killed only by the counter unit testbench.
+- The clean-clone run of ``make signoff`` for release 1.6 is recorded in
+  *Core trunk of release 1.6* once it ends.
+
+2.5 Make targets
+----------------
+
+``make signoff`` builds releases 1.0 to 1.5 and signs off release 1.6 with
+its project checks (``make pwr-signoff``). ``make pwr-route`` builds the
+layout, ``make pwr-tree`` gives the tree figures before repair, ``make
+pwr-measure`` the power by group, hold cells by class and clock figures of
+the sign-off run, and ``make signoff-1.5`` signs off release 1.5.
+
+3 Release 1.5
+=============
+
+3.1 Change
 ----------
 
 Release 1.5 is the first fix made on the spares of release 1.4, a change of
@@ -51,7 +123,7 @@ and one delay cell. The metal-only stage now keeps the base wiring of every
 net that keeps its driver, cuts it back from the pins that leave it and
 routes only the branch to each new pin (*Metal-only change of release 1.5*).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Run irq-signoff-1 (``--record``, commit 20c0972) ended in ``SIGNOFF PASS
@@ -75,7 +147,7 @@ to 1.4 equal their digests (0f85b09d, a433bf24, 37a83f36, 89b41d69). The
 1.5 final DEF came out as in run irq-1 (1f87d65c). Tag ``v1.5`` marks the
 commit that records these runs.
 
-2.3 Change against release 1.4
+3.3 Change against release 1.4
 ------------------------------
 
 The figures of release 1.5 are compared below with those of release 1.4,
@@ -101,7 +173,7 @@ Power at tt                  76.25 mW   76.26 mW                one more flop cl
 Placed cells                 27,947     27,947                  none added
 ===========================  =========  ======================  ============================================
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 The limits of release 1.5 are listed below.
@@ -128,7 +200,7 @@ The limits of release 1.5 are listed below.
   and every SRAM path rest on the macro's typical view, and the sign-off's
   DRC did not check density.
 
-2.5 Make targets
+3.5 Make targets
 ----------------
 
 The targets of release 1.5 are listed below. ``make signoff`` builds the
@@ -158,10 +230,10 @@ databases that the release starts from and then runs ``make irq-signoff``.
 | ``make irq-signoff``                           | the sign-off of release 1.5 and its checks      |
 +------------------------------------------------+-------------------------------------------------+
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.4 is the 75 MHz product of release 1.2 with 58 groups of spare
@@ -193,7 +265,7 @@ sign-off configuration is ``signoff/vdec_sp.toml``, with the locked
 layout, and the trial has its own, ``signoff/vdec_sp_trial.toml``. The runs
 are recorded in *Spare cells and the metal-only ECO stage of release 1.4*.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Release 1.4 is signed off. Its layout is sp-base-4, and its build files are
@@ -220,7 +292,7 @@ its layout: the routed and scan checks, the reach of every register, the spare
 list, the proof against the 1.2 synthesis, the IHP trace, the gated wrapper's
 unit bench and the hand-off views, whose abstract equals 1.2's.
 
-3.3 Targets and results
+4.3 Targets and results
 -----------------------
 
 The table below gives each target against the figure of release 1.4, with
@@ -295,7 +367,7 @@ Trial change                      SIGNOFF PASS, scan      ``SIGNOFF PASS vdec_sp
                                                           passed
 ================================  ======================  ===============================  ==================  =======
 
-3.4 Change against release 1.2
+4.4 Change against release 1.2
 ------------------------------
 
 The figures of release 1.4 are compared below with those of release 1.2,
@@ -313,7 +385,7 @@ Nets rerouted          none       443                           58 tie nets and 
 Fill and decap                    1,109 fewer under the spares  cleared at the groups' sites only
 =====================  =========  ============================  ===================================
 
-3.5 Known limits
+4.5 Known limits
 ----------------
 
 The limits of release 1.4 are listed below.
@@ -340,7 +412,7 @@ The limits of release 1.4 are listed below.
   in release 1.2. Power and every SRAM path rest on the macro's typical view,
   and the sign-off's DRC did not check density.
 
-3.6 Make targets
+4.6 Make targets
 ----------------
 
 The targets of release 1.4 are listed below. ``make signoff-1.4`` runs
@@ -373,10 +445,10 @@ The targets of release 1.4 are listed below. ``make signoff-1.4`` runs
 |                                                | its proof against the 1.2 synthesis             |
 +------------------------------------------------+-------------------------------------------------+
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.3 is a second speed grade of the same block, with ``core_clk`` at
@@ -402,7 +474,7 @@ locked ``vdec_f90`` limits, the power file and a frozen table of the 1.0
 layout's outline, pins, pin order and ports. The runs are recorded in
 *90 MHz grade of release 1.3*.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Release 1.3 is signed off. Its layout is f90-4, and its build files are
@@ -424,7 +496,7 @@ wrote the grade's rows of ``runs/signoff.csv``. ``.ci/run`` passed in a clean
 clone of f49fdf3 (25 passed, 0 failed, 2,016 s). Since release 1.4,
 ``make signoff-1.3`` signs release 1.3 off with its own checks.
 
-4.3 Targets and results
+5.3 Targets and results
 -----------------------
 
 The table below gives each target against the figure of release 1.3, with
@@ -540,7 +612,7 @@ same rules, while corners, derates and clock reconvergence gave no
 difference. The grade's skew round and final timing therefore read the open
 extractor's parasitics (*90 MHz grade of release 1.3*, section 5).
 
-4.4 Change against release 1.2
+5.4 Change against release 1.2
 ------------------------------
 
 The grade differs from release 1.2 in the figures below, each for the reason
@@ -559,7 +631,7 @@ Power at tt                    76.24 mW           82.84 mW                    th
 Layout                         ECO on 1.1         afresh in the same outline  a new synthesis at 11.111 ns
 =============================  =================  ==========================  =======================================
 
-4.5 Known limits
+5.5 Known limits
 ----------------
 
 The limits of release 1.3 are listed below.
@@ -573,7 +645,7 @@ The limits of release 1.3 are listed below.
 - Repair put inverter pairs into the scan chains and the ``scan_en`` tree.
   The scan checks pass them and fail on an odd count.
 
-4.6 Make targets
+5.6 Make targets
 ----------------
 
 The targets of release 1.3 are listed below.
@@ -608,10 +680,10 @@ The targets of release 1.3 are listed below.
 |                                                | 1.2's, and the README picture                   |
 +------------------------------------------------+-------------------------------------------------+
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.2 gates the SRAM clocks. In release 1.1 both clock pins of every
@@ -637,7 +709,7 @@ cells and routes and repairs incrementally, with every 1.1 cell fixed
 ``vdec`` and a goal of 82 mW on ``power_mw``) and a frozen table against the
 1.1 layout.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Release 1.2 is signed off. Its layout is gating-2, and its RTL, patches,
@@ -664,7 +736,7 @@ c8ff8a4 mends. The runs are recorded in *SRAM clock-gating ECO of release
 own checks, and ``make signoff`` builds its database before the sign-off of
 the newest release.
 
-5.3 Targets and results
+6.3 Targets and results
 -----------------------
 
 The table below gives each target against the figure of release 1.2, with
@@ -738,7 +810,7 @@ read slack fell by 0.20 ns, because the gated clock's falling edge leaves the
 gate later than it left the leaf buffer and the worst read moved to another
 bit of coefficient RAM 3 (*SRAM clock-gating ECO of release 1.2*, section 5).
 
-5.4 Change against release 1.1
+6.4 Change against release 1.1
 ------------------------------
 
 The change to the layout is listed below, from the frozen check of the
@@ -754,7 +826,7 @@ Nets rerouted                    at most 245  158
 Outline, pins, pin order, ports  unchanged    unchanged
 ===============================  ===========  ===================================
 
-5.5 Known limits
+6.5 Known limits
 ----------------
 
 The limits of release 1.2 are listed below.
@@ -778,7 +850,7 @@ The limits of release 1.2 are listed below.
   section 5). The skew stays within its limit of 0.6 ns, and no fabric path
   was repaired for it.
 
-5.6 Make targets
+6.6 Make targets
 ----------------
 
 The targets of release 1.2 are listed below.
@@ -811,10 +883,10 @@ The targets of release 1.2 are listed below.
 | ``make lp-frozen``                             | the frozen table of the 1.2 sign-off            |
 +------------------------------------------------+-------------------------------------------------+
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.1 adds a restart of the stream (*flatbill-vdec specification*,
@@ -837,7 +909,7 @@ rewired pin proved with an SMT solver, with every other cell locked in place
 sign-off configuration, ``signoff/vdec_eco.toml``, with the same locked limits
 and a frozen table against the 1.0 layout.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 Release 1.1 is signed off. Its layout is restart-14, and its RTL, patch,
@@ -857,7 +929,7 @@ the ECO's rows of ``runs/signoff.csv``, and the three later runs gave the same
 figures line. The runs are recorded in *Restart ECO of release 1.1*,
 section 6.
 
-6.3 Targets and results
+7.3 Targets and results
 -----------------------
 
 The table below gives each target against the figure of release 1.1, with
@@ -930,7 +1002,7 @@ rebuffered. From the slot's AND tree to the D pin the path takes 6.90 ns in
 1.1 against 4.64 ns in 1.0. 119 core endpoints, 95 of them arrival bits, lie
 below 1.0's worst slack.
 
-6.4 Change against release 1.0
+7.4 Change against release 1.0
 ------------------------------
 
 The change to the layout is listed below, from the frozen check of the
@@ -946,7 +1018,7 @@ Nets rerouted                    at most 6,393  5,275
 Outline, pins, pin order, ports  unchanged      unchanged
 ===============================  =============  =========
 
-6.5 Known limits
+7.5 Known limits
 ----------------
 
 The limits of release 1.1 are listed below.
@@ -968,7 +1040,7 @@ The limits of release 1.1 are listed below.
   restart has no figure of release 1.0 to compare with. The bench checks that
   a restart adds no wait to the stream port.
 
-6.6 Make targets
+7.6 Make targets
 ----------------
 
 The targets of release 1.1 are listed below.
@@ -997,10 +1069,10 @@ The targets of release 1.1 are listed below.
 |                                                | start and final DEF                             |
 +------------------------------------------------+-------------------------------------------------+
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Sign-off
+8.1 Sign-off
 ------------
 
 Release 1.0 is commit acb16f9, tagged ``v1.0`` where tags are carried. Its
@@ -1019,7 +1091,7 @@ from run signoff-5 on the same layout (eco-8, built at commit 2dcb442), which
 renewed ``runs/signoff.csv``. ``signoff/pending`` does not exist. The records
 are *SRAM pin limits, antennas and the record* and *Runs of vdec*.
 
-7.2 Targets and results
+8.2 Targets and results
 -----------------------
 
 The table below gives each target of the specification against the measured
@@ -1082,7 +1154,7 @@ the parasitics, which put the port budgets' reference clock arrival 27 ps
 off. Read in the sign-off's order, the same layout gives +3.487 ns, and the
 recovery from ``fabric_rst_n`` matches the sign-off's 3.8036 ns.
 
-7.3 RTL freeze
+8.3 RTL freeze
 --------------
 
 The RTL is frozen at commit e8eeb5f, the last commit that changed ``rtl/`` or
@@ -1100,7 +1172,7 @@ Core    3378.24     1689.12      5.706
 
 Utilization is 45.3% at the floorplan, 46.2% placed and 46.9% routed.
 
-7.4 Hand-off views
+8.4 Hand-off views
 ------------------
 
 ``make handoff`` writes the views for chip integration into
@@ -1121,7 +1193,7 @@ SPEF, slow and fast                                   ``vdec_ss_100C_1v60.spef``
 SDC after the clock tree                              ``vdec_func.sdc``, ``vdec_shift.sdc``
 ====================================================  ======================================================
 
-7.5 Known limits
+8.5 Known limits
 ----------------
 
 The limits of release 1.0 are listed below. The first two hold for every
@@ -1152,7 +1224,7 @@ release.
   software keep, not by a change of the design (*flatbill-vdec interface*,
   section 5). R5 is closed at its cause by the restart of release 1.1.
 
-7.6 Make targets
+8.6 Make targets
 ----------------
 
 The targets of release 1.0 are listed below, besides those of the main flow
