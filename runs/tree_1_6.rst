@@ -251,9 +251,16 @@ of the routed netlist against the RTL ends undecided (exit 2): without a
 reset it finds no relation between the registers in 290 s, with the resets
 held it spends its budget in 861 s, with the clock gate copies allowed in
 204 s, and with both in 1,428 s. Its diagnosis lists the 71 clock gates of the routed
-netlist without a partner. The sign-off's own proof against the synthesis
-and its RTL check pass on the same netlist, but the project's check stays
-open and is not counted as passed.
+netlist without a partner. The cause is the five unit gate copies of the
+tree stage: with each copy folded back into its gate in a copy of the
+routed netlist (its loads moved to the gate's own output net), the same job
+proves the netlist equal to the RTL (exit 0, 13 s of search). The job with the
+registers paired refuses the copies, and the job in the settled mode finds
+no relation either. The sign-off's own proof against the synthesis and its
+RTL check pass on the real netlist, but the project's check stays open and
+is not counted as passed. The next layout should leave the copies to the
+tree builder, which copies a gate only where the proof can follow, or make
+none.
 
 6 Not checked here
 ==================
