@@ -83,8 +83,9 @@ Power, tt, workload                  76.26 mW           69.61 mW
 - The design has 1,905 hold cells against the target of 1,800.
 - The project's proof of the routed netlist against the RTL ends undecided,
   because of the five unit gate copies that the tree stage makes: with them
-  folded back into their gates the proof passes. The sign-off's proof and
-  RTL check pass on the real netlist.
+  folded back into their gates the proof passes, and a layout without the
+  copies (pwr-5, not signed off) is proved. The sign-off's proof and RTL
+  check pass on the real netlist.
 - One mutant in the patch's new logic survives the top-level testbench and
   is killed only by the counter unit testbench.
 - The clean-clone run of ``make signoff`` for release 1.6 is recorded in

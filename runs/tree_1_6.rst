@@ -262,7 +262,34 @@ is not counted as passed. The next layout should leave the copies to the
 tree builder, which copies a gate only where the proof can follow, or make
 none.
 
-6 Not checked here
+6 Layout without gate copies
+============================
+
+Layout pwr-5 is pwr-4's flow with no unit gate copied to another tap (the
+plan's ``gate_copy_least`` raised to 100,000, through ``TRUNK_PLAN`` on
+commit c57cc92), run after the sign-off of pwr-4 and not signed off. It is
+compared with pwr-4 below, on the stage figures and the skew round's
+estimate.
+
+=============================  ==================  ==================
+Figure                         pwr-4               pwr-5
+=============================  ==================  ==================
+Setup, ss (router's RC)        +1.577 ns           +2.111 ns
+Hold, ff (router's RC)         +0.134 ns           +0.126 ns
+Core late arrivals, ss         3.507 to 3.959 ns   3.646 to 4.034 ns
+Skew round, before and after   0.787, 0.754 ns     0.736, 0.651 ns
+Hold cells                     1,905               1,852
+Clock buffers and inverters    787                 852
+Cell area                      336,384 um2         336,398 um2
+Routed proof against the RTL   undecided           proved (17 s)
+=============================  ==================  ==================
+
+Without the copies the project's proof of the routed netlist passes, and
+skew and hold cells fall, but the latest arrival moves over the 4.0 ns
+bound before the skew round and both targets stay missed. It is the start
+of the next try.
+
+7 Not checked here
 ==================
 
 - The tree figures are on placement parasitics with clock wires estimated as
