@@ -1066,7 +1066,8 @@ registers lie far apart, so the builder puts its buffers below every gate
 whose registers all arrive more than 0.12 ns before the latest takes a
 clkbuf_2 in front of it, in two rounds.
 
-At ss on the routed design the trunk reaches the hub inputs at 0.68 ns and
+At ss on the routed design (layout pwr-4, with the parasitics of run
+pwr-signoff-2) the trunk reaches the hub inputs at 0.68 ns and
 the tap outputs at 1.48 to 1.78 ns, and the tree below them takes about 2.1
 ns more. The fabric tree is held back by a clkdlybuf4s25_2 and a clkbuf_2 at
 its root, so that the core tree's mean arrival lands after the fabric
