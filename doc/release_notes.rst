@@ -88,8 +88,10 @@ Power, tt, workload                  76.26 mW           69.61 mW
   check pass on the real netlist.
 - One mutant in the patch's new logic survives the top-level testbench and
   is killed only by the counter unit testbench.
-- The clean-clone run of ``make signoff`` for release 1.6 is recorded in
-  *Core trunk of release 1.6* once it ends.
+- One ``make signoff`` in a clean clone of f41596e (run pwr-signoff-3)
+  ended in ``SIGNOFF PASS vdec_pwr: 30 passed`` with the record compared and
+  every final DEF of 1.0 to 1.6 equal to its digest, and with status 2,
+  because of the undecided routed proof.
 
 2.5 Make targets
 ----------------

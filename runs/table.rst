@@ -130,6 +130,7 @@ pwr-3                2026-12-24  spares        +1.427    0         +0.141     0 
 pwr-signoff-1        2026-12-24  sign-off      n/a       n/a       n/a        n/a       n/a    26,556     b21b512  ``tree_1_6.rst``
 pwr-4                2026-12-24  spares        +1.577    0         +0.134     0         0      26,572     c030a90  ``tree_1_6.rst``
 pwr-signoff-2        2026-12-24  sign-off      +1.789    0         +0.115     n/a       0      26,572     bc96b73  ``tree_1_6.rst``
+pwr-signoff-3        2026-12-25  sign-off      +1.789    0         +0.115     n/a       0      26,572     f41596e  ``tree_1_6.rst``
 pwr-5                2026-12-25  spares        +2.111    0         +0.126     0         0      26,880     c57cc92  ``tree_1_6.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================
 

@@ -262,6 +262,15 @@ is not counted as passed. The next layout should leave the copies to the
 tree builder, which copies a gate only where the proof can follow, or make
 none.
 
+Run pwr-signoff-3 was one ``make signoff`` in a clean clone of f41596e with
+an empty home. It built releases 1.0 to 1.5 and laid 1.6 out again, and
+ended in ``SIGNOFF PASS vdec_pwr: 30 passed`` with the record compared (17
+of 17 figures). The final DEFs of 1.0 to 1.5 equal their digests (0f85b09d,
+a433bf24, 37a83f36, 89b41d69, 1f87d65c), and the 1.6 DEF equals pwr-4's
+(a64d2c79). Every project check passed but the routed proof, which ended
+undecided as above (exit 2 after 180 s), so ``make signoff`` ended with
+status 2 after 5,528 s.
+
 6 Layout without gate copies
 ============================
 

@@ -54,7 +54,10 @@ sign-off run pwr-signoff-2 (layout pwr-4, commit bc96b73) ended in `SIGNOFF
 PASS vdec_pwr: 30 passed` at every corner in both modes, but two of the
 release's own targets are missed after the tries of the tree record, and
 the project's proof of the routed netlist is not decided, so release 1.6 is
-not signed off. The figures of pwr-4 are listed below against the targets.
+not signed off. One `make signoff` in a clean clone of f41596e
+(pwr-signoff-3) passed the sign-off again with the record compared and the
+final DEFs of 1.0 to 1.6 equal to their digests, and ended with status 2 on
+the routed proof. The figures of pwr-4 are listed below against the targets.
 
 ![Routed layout of release 1.6 (layout pwr-4), with standard cells colored by unit, the spare groups marked and the core trunk's root, hubs and taps in green](doc/images/layout_1_6.png)
 
