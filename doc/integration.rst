@@ -299,16 +299,17 @@ and once both slots are full the stream waits.
 
 The stream and pixel figures are listed below with their runs.
 
-========================================  ===================  ================
+========================================  ===================  ==================
 Figure                                    Value                Run
-========================================  ===================  ================
+========================================  ===================  ==================
 Release to first pair, no backpressure    26 cycles            signoff-5, bench
-Line time, workload, back to back         999 cycles           signoff-5, bench
 Pairs of a line                           960 in consecutive   trace-2, workload
                                           cycles
-Idle cycles between lines, back to back   39                   trace-2, workload
+Line time, back to back                   986 cycles           the two rows above
+Idle cycles between lines, back to back   26                   the two rows above
+Timestamp spacing of the workload         999 cycles           signoff-5, bench
 Longest wait for a slot, stall run        846 cycles           signoff-5, bench
-========================================  ===================  ================
+========================================  ===================  ==================
 
 The release-to-pair delay is the same for all lines sent from coefficients,
 within the specification's 48 cycles, and a line of zeros comes no later. The

@@ -186,8 +186,10 @@ clears that bit after a core reset.
 The counters count in the core, wrap at 16 bits and are cleared by the core
 reset. A line is counted as sent once at its release decision, whether it is
 sent from its own data, as a repeat or as zeros, and a repeat or zero line is
-also counted as lost. A fragment found short at its end is counted as
-malformed only. The status registers hold the last snapshot and are cleared by the
+also counted as lost. A fragment written into a slot and found short at its
+end is counted as malformed, and not as accepted. A fragment dropped at its
+header is counted there as duplicate, stale or ahead, also when its frame then
+ends short. The status registers hold the last snapshot and are cleared by the
 fabric reset. A snapshot is taken about every 16 core cycles.
 
 4 Ordering rules
@@ -294,10 +296,11 @@ lines the stream never waits, because line N + 2 is already stale.
 A commit without ``CTRL.RESTART`` changes the stream ID and line count while
 the pacer waits for line 0 and flushes nothing, as in release 1.0. Slices and
 decoded lines of the old stream are then kept and sent as lines of the next
-frame. A commit with ``CTRL.RESTART`` applies every field at once and flushes
-the old stream (*flatbill-vdec specification*, section 6.5), so it serves in
-mid-frame too, also when the old talker has stopped with lines of its frame
-unsent. The sequence below starts a new stream in this way.
+frame. A commit without ``CTRL.RESTART`` may raise the line count. Lower it
+with a restart. A commit with ``CTRL.RESTART`` applies every field at once and
+flushes the old stream (*flatbill-vdec specification*, section 6.5), so it
+serves in mid-frame too, also when the old talker has stopped with lines of
+its frame unsent. The sequence below starts a new stream in this way.
 
 ====  ========  ==================================================================
 Step  By        Action

@@ -238,7 +238,8 @@ Bytes after the slice data (Ethernet padding) are ignored.
 ---------------------
 
 A frame whose EtherType, subtype, sv, version or stream ID does not match is
-dropped and counted as foreign. A matching frame is a fragment. A fragment is
+dropped and counted as foreign. A frame that ends before the last byte of its
+stream ID is counted as foreign. A matching frame is a fragment. A fragment is
 malformed, dropped and counted as such when any of these hold:
 
 - the frame ends before the end of its payload header or of its slice data
@@ -262,11 +263,11 @@ keeps its line number, slice length and a 64-bit arrival map with one bit for
 each 64-byte unit. A slot is complete when every unit below
 ceil(length / 64) has arrived.
 
-The checks of section 4.2 come first, so a fragment that fails one is counted
-as malformed whatever its line. Line numbers wrap at the active-lines count A,
-which is at least 4. The distance of line L ahead of
-the pacer's next line N is (L - N) mod A. L is behind when that distance is A/2
-or more (rounded down), and one line is older than another when it is nearer
+The checks of section 4.2 that the header shows come first, so a fragment that
+fails one is counted as malformed whatever its line. Line numbers wrap at the
+active-lines count A, which is at least 4. The distance of line L ahead of the
+pacer's next line N is (L - N) mod A. L is behind when that distance is A/2 or
+more (rounded down), and one line is older than another when it is nearer
 ahead of N. For a fragment of line L the listener decides in this order:
 
 1. L is held in a complete slot: dropped and counted as duplicate.
@@ -277,14 +278,15 @@ ahead of N. For a fragment of line L the listener decides in this order:
 5. Both slots are held and L is the line after the newer held line W:
 
    - if the older held slice is incomplete, it is lost at once, and its slot is
-     cleared and opened for L (its line still goes out as a repeat at its
-     release time);
+     cleared and opened for L (its timestamp is cleared with the slot, so the
+     line goes out as a repeat at its predicted or derived time);
    - if the older held slice is complete, the listener holds
      ``s_axis_tready`` low until a slot is freed, then decides again.
 
 6. Otherwise: dropped and counted as ahead.
 
-The wait in case 5 lasts until the older held slice has been decoded, which is
+A fragment waiting for a slot is decided again by this section alone. The
+wait in case 5 lasts until the older held slice has been decoded, which is
 at most its decode time after the release of the line before it. Back to back,
 the slot of line L-2 is freed about 2,550 cycles before the release of line L,
 so a talker that sends each slice d cycles ahead of its release makes the
@@ -299,10 +301,10 @@ that has its tv bit set. When the pacer frees a slot while one of its fragments
 is still arriving, the rest of the fragment is written, no arrival bit is set,
 and the fragment is counted as stale. A free that meets the opening of the same
 slot, in that cycle or the next, was decided for the line the slot held before
-and is ignored. The pacer frees a held slot whose line is at or above a new
-active-lines count. The listener accepts data only while a configuration has
-been applied since the core reset (section 6.3), and holds ``s_axis_tready``
-low otherwise.
+and is ignored. The pacer frees a held slot and a decoded line at or above a
+new active-lines count. The listener accepts data only while a configuration
+has been applied since the core reset (section 6.3), and holds
+``s_axis_tready`` low otherwise.
 
 5 Line timing
 =============
@@ -340,9 +342,11 @@ sent as zeros needs no reads and comes earlier.
 
 The 32-bit AVTP timestamp is extended against the 64-bit gPTP time t to the
 nearest value: T = t + sext32(ts - t[31:0]). The presentation time is T plus
-the signed presentation offset register. A timestamp is usable when T lies no
-more than the lead-limit register ahead of t on arrival. Otherwise it is
-counted, and T is clamped to t plus the lead limit.
+the signed presentation offset register. The offset is added when a timestamp
+arrives, so a new offset applies to the timestamps that arrive after it. A
+timestamp is usable when T lies no more than the lead-limit register ahead of
+t on arrival. Otherwise it is counted, and T is clamped to t plus the lead
+limit.
 
 Every line's slice must carry a timestamp (tv set) in its first fragment. A
 line for which no time of any kind can be found waits. The pacer keeps times
@@ -388,8 +392,14 @@ bank is free, which is a bank that holds neither the last output line nor a
 decoded line waiting for release. A complete newer slice waits while the older
 held one is incomplete. The slot is freed when its last group has been written.
 The decoder's window for a line runs from the release decision of the line
-before it to its own release, about 1,008 cycles back to back. It takes about
+before it to its own release, about 986 cycles back to back. It takes about
 520 cycles at four lanes.
+
+A line that is decoded and waiting for release can open a slot again with
+fragments that arrive after its decode has freed the slot, and that slot can
+be decoded as well while a bank is free. Which decoded copy of such a line is
+output is free, and the line takes the timestamp of the copy output. A second
+decode still running at the line's release is aborted.
 
 6 Clocks, resets and modes
 ==========================
@@ -463,8 +473,8 @@ The copy goes to the core's pending configuration, which is applied as follows:
   slice, so a slice never mixes gains.
 - The stream ID and active-lines count apply at a frame boundary, which is while
   the pacer's next line is 0. The first configuration after a core reset
-  applies at once. The pacer then frees a held slot of a line at or above a
-  new active-lines count.
+  applies at once. The pacer then frees a held slot and a decoded line at or
+  above a new active-lines count.
 
 ``cfg_valid`` rises with the first applied stream ID after a core reset.
 
