@@ -17,6 +17,12 @@ UNIT_TIMEOUT  ?= 300
 REGS_TB       ?= tests/unit/regs_tb.sv
 REGS_RTL      ?= rtl/vdec_regs.sv
 
+# and a release's copies of the pacer and listener benches and RTL
+PACER_TB      ?= tests/unit/pacer_tb.sv
+PACER_RTL     ?= rtl/vdec_pacer.sv
+LISTENER_TB   ?= tests/unit/listener_tb.sv
+LISTENER_RTL  ?= rtl/vdec_listener.sv rtl/vdec_slice_buffer.sv
+
 # the gated SRAM wrapper exists only in the release 1.2 copy of the tree
 LP_SRAM_RTL   ?= build/lp/src/rtl/sky130/sram_512x32.sv
 LP_GATE_RTL   ?= build/lp/src/rtl/sky130/clock_gate.sv
@@ -44,7 +50,7 @@ regs_FILES       := $(REGS_TB) rtl/sync_2ff.sv rtl/reset_sync.sv $(REGS_RTL) $(G
 regs_PASS        := ^1 passed, 0 failed$$
 
 pacer_ARGS       := --top pacer_tb
-pacer_FILES      := tests/unit/pacer_tb.sv rtl/vdec_pacer.sv $(GATE_MODELS)
+pacer_FILES      := $(PACER_TB) $(PACER_RTL) $(GATE_MODELS)
 pacer_PASS       := ^PASS pacer_tb, [0-9]+ releases checked$$
 
 idwt_ARGS        := --top idwt_tb
@@ -53,8 +59,7 @@ idwt_FILES       := tests/unit/idwt_tb.sv rtl/vdec_idwt.sv rtl/vdec_lift53.sv rt
 idwt_PASS        := ^PASS$$
 
 listener_ARGS    := --top listener_tb
-listener_FILES   := tests/unit/listener_tb.sv rtl/vdec_listener.sv rtl/vdec_slice_buffer.sv \
-                    $(SRAM_MODELS) $(GATE_MODELS)
+listener_FILES   := $(LISTENER_TB) $(LISTENER_RTL) $(SRAM_MODELS) $(GATE_MODELS)
 listener_PASS    := ^PASS listener_tb$$
 
 # Not in UNITS, since release 1.6 runs it on the patched register block
