@@ -43,7 +43,8 @@ No.   Failing case                                 Severity  Change             
 7     A far-future timestamp holds its bank for    medium    Lead-limit and window registers, the        ``+test=timestamps``          closed
       about 67,500 line periods                              prediction replaces such a timestamp
 8     Two lanes and a worst-case slice overrun     medium    Bank freed at the release decision, four    ``+test=workload``,           closed
-      the decoder's window                                   lanes, sustained slice size from the link   ``+test=maxslice``
+      the decoder's window                                   lanes, sustained slice size from the link,  ``+test=maxslice``, lanes
+                                                             other lane counts refused at elaboration    check of release 1.7
 9     A bit-granular pointer loop needs about      medium    Nibble pointer, 33-to-1 nibble select,      placed timing at ss, runs/    closed
       10.6 ns against 9 ns                                   sixteen parallel sums selected by b
 10    Taps left out of the outline put             medium    Utilization counts cells, taps and macros   floorplan check on the first  closed

@@ -151,8 +151,10 @@ Offset   Name              Access  Reset        Function
 
 ``COMMIT_BUSY`` is high while the commit request or its acknowledge is high.
 ``COMMIT_PENDING`` is high from a commit until the commit bank is loaded.
-``CORE_RESET`` is high while the fabric sees the core in reset. ``COMMITTED`` is
-high once a commit bank has been loaded since the fabric reset.
+``CORE_RESET`` is high while the fabric sees the core in reset. The fabric
+sees the fall of ``core_rst_n`` within two ``fabric_clk`` cycles and its rise
+within four. ``COMMITTED`` is high once a commit bank has been
+loaded since the fabric reset.
 
 ``CTRL.RESTART`` (release 1.1) acts only in a write that also sets
 ``CTRL.COMMIT``, and makes that commit restart the stream (*flatbill-vdec
@@ -207,7 +209,10 @@ Case                                            Outcome
                                                 idle
 shadow write after ``COMMIT``, before the load  included in that commit
 shadow write after the load                     not in that commit, only in the next
-``COMMIT`` during a core reset                  pending until the core leaves reset
+``COMMIT`` during a core reset                  pending until the core leaves reset; a
+                                                commit loaded in the first two
+                                                ``fabric_clk`` cycles of the reset is
+                                                repeated when the core leaves it
 fabric reset with a commit in flight            the core copies the whole commit or nothing
 core reset                                      the fabric repeats the last loaded commit
                                                 bank when the core leaves reset
@@ -266,7 +271,8 @@ Port or register    Outcome
 ``IRQ_STATUS``      ``FRAG_DROPPED`` and ``LINE_LOST`` set
 Pixel port          line L sent as a repeat of the last output line, or as zeros
                     before any output, at its predicted time or at the time derived
-                    from a later held line
+                    from the nearest later line that is held in a slot or decoded
+                    and waiting for release
 ``LINE_COUNT``      line L counted as sent and as lost
 ==================  ==============================================================
 

@@ -268,7 +268,10 @@ fails one is counted as malformed whatever its line. Line numbers wrap at the
 active-lines count A, which is at least 4. The distance of line L ahead of the
 pacer's next line N is (L - N) mod A. L is behind when that distance is A/2 or
 more (rounded down), and one line is older than another when it is nearer
-ahead of N. For a fragment of line L the listener decides in this order:
+ahead of N. A fragment is decided against the next line as it stands after
+every release decided before it, so a fragment of a line that a release has
+passed is dropped and counted as stale. For a fragment of line L the listener
+decides in this order:
 
 1. L is held in a complete slot: dropped and counted as duplicate.
 2. L is held in an incomplete slot: written, and its arrival bits are merged.
@@ -368,15 +371,18 @@ both invalid after reset:
   of its own. After four lines in a row have been lost, the prediction also
   becomes invalid, so the next line waits for a time of its own. This brings
   the pacer back to the stream when it has run ahead of it.
-- When line N has no usable timestamp and no valid prediction, and a held slot
-  of a later line L of the same frame has a usable timestamp T_L, line N's time
-  is T_L - (L - N) * P, or T_L while P is invalid. This covers a lost line 0.
-  The time so derived is kept until line N is decided.
+- When line N has no usable timestamp and no valid prediction, its time is
+  derived from the nearest later line L of the frame that is held in a slot or
+  decoded and waiting for release and has a usable timestamp T_L. Line N's
+  time is then T_L - (L - N) * P, or T_L while P is invalid. This covers a
+  lost line 0.
+  The time so derived is ready at most 13 cycles after line N becomes the next
+  line, and is kept until line N is decided.
 - P is seeded from the first two usable timestamps of consecutive lines of one
   frame. Each later pair of consecutive lines of one frame whose times are both
   their own timestamps updates it, P += (T_N - T_(N-1) - P) / 8, rounded toward
-  zero. Lines A-1 and 0 are never a pair. A spacing of 2^24 ns or more is not
-  used.
+  zero. Lines A-1 and 0 are never a pair. A spacing that is negative or 2^24 ns
+  or more is not used.
 - Replaced timestamps of successive lines form a run. The second starts it, and
   each later one extends it when its spacing from the one before agrees with the
   previous spacing within the window, and otherwise restarts it from the last
@@ -393,7 +399,9 @@ decoded line waiting for release. A complete newer slice waits while the older
 held one is incomplete. The slot is freed when its last group has been written.
 The decoder's window for a line runs from the release decision of the line
 before it to its own release, about 986 cycles back to back. It takes about
-520 cycles at four lanes.
+520 cycles at four lanes. The block is built with four lanes
+(``UNPACK_LANES`` = 4), and elaboration refuses any other value, because the
+two-lane decoder does not decode the longest slice within a 1,024-cycle line.
 
 A line that is decoded and waiting for release can open a slot again with
 fragments that arrive after its decode has freed the slot, and that slot can
@@ -443,7 +451,11 @@ A reset of one domain leaves the other running.
 
 - During a core reset ``s_axis_tready`` and ``pix_valid`` are low, and the
   fabric reports the core as in reset. The fabric sees the core reset through a
-  ``reset_sync`` of its own, which asserts at once.
+  ``reset_sync`` of its own, which asserts at once, and its logic reads that
+  only through a ``sync_2ff``, so it sees both edges of the core reset two
+  ``fabric_clk`` cycles later, synchronously. The core's snapshot hold bank
+  keeps its value through a core reset, because the fabric may still copy it
+  in those two cycles.
 - When the core leaves reset, the fabric repeats the last commit. The listener
   accepts data only after a configuration has been applied.
 - During a fabric reset the core keeps its active configuration and keeps
@@ -490,7 +502,8 @@ differs from the one before.
 From release 1.5 the fabric holds a register, ``counts_valid``, that is set
 while the status registers hold a snapshot taken since the last reset of
 either domain. The fabric reset clears it, and every copy, or a cycle in which
-the fabric sees the core in reset, loads it with ``core_running``. The set
+the fabric sees the core in reset, loads it with the fabric's synchronized view
+of the core being out of reset. The set
 terms of ``LINE_LOST``, ``TS_REPLACED`` and ``FRAG_DROPPED`` act only on a copy
 made while it is set, so the first copy after either reset loads the status
 registers and sets no event bit (section 12).

@@ -266,6 +266,24 @@ class Pacer(unittest.TestCase):
         simulation.period = 16000
         self.assertEqual(simulation.presentation(), (50000, "derived"))
 
+    def test_derived_time_takes_a_decoded_line_too(self):
+        simulation = self.simulation()
+        simulation.period = 16000
+        self.hold(simulation, 4, 90000)
+        simulation.banks[0] = ("decoded", 3, [], 0, 0)
+        simulation.timestamps[3] = (80000, True)
+        self.assertEqual(simulation.presentation(), (80000 - 3 * 16000, "derived"))
+
+        # a decoded line alone gives the time, one of the next frame does not
+        simulation = self.simulation()
+        simulation.next_line = 5
+        simulation.banks[1] = ("decoded", 1, [], 0, 0)
+        simulation.timestamps[1] = (30000, True)
+        self.assertEqual(simulation.presentation(), (None, None))
+        simulation.banks[0] = ("decoded", 6, [], 0, 0)
+        simulation.timestamps[6] = (70000, True)
+        self.assertEqual(simulation.presentation(), (70000, "derived"))
+
     def test_run_agrees_pairwise(self):
         simulation = self.simulation()
         for time in (100000, 113000, 127500):
@@ -319,6 +337,18 @@ class Pacer(unittest.TestCase):
             self.hold(simulation, index, time)
             simulation.release(simulation.wake())
         self.assertIsNone(simulation.period)
+
+    def test_update_needs_a_spacing_that_fits(self):
+        simulation = self.simulation(lead_limit=20000000, window=(1 << 24) - 1)
+        spacings = (0, 15000, 15000, -1000000, 1 << 24)
+        time = vm.ptp_time(100000)
+        for index, spacing in enumerate(spacings):
+            time += spacing
+            self.hold(simulation, index, time)
+            simulation.release(simulation.wake())
+            self.assertEqual(simulation.period, 15000 if index else None)
+        kinds = [entry[4] for entry in simulation.log if entry[1] == "release"]
+        self.assertEqual(kinds, ["own"] * 5)
 
 
 class Restart(unittest.TestCase):

@@ -793,10 +793,12 @@ class Simulation:
             return own[0], "clamped"
         return None, None
 
-    # T_L - (L - N) * P from the nearest held later slot with a usable
-    # timestamp, kept until the line is decided
+    # T_L - (L - N) * P from the nearest later line with a usable timestamp
+    # that is held in a slot or decoded and waiting for release, kept until
+    # the line is decided
     def derive(self, line):
-        later = sorted(s.line for s in self.held() if s.line > line)
+        waiting = [b[1] for b in self.banks if b and b[0] == "decoded"]
+        later = sorted(other for other in [s.line for s in self.held()] + waiting if other > line)
         for other in later:
             entry = self.timestamps.get(other)
             if entry and entry[1]:
@@ -856,12 +858,13 @@ class Simulation:
             self.run_count = 0
 
         # Period estimate. Lines A-1 and 0 are never a pair, because they
-        # belong to different frames.
+        # belong to different frames, and a spacing that does not fit neither
+        # seeds nor updates it.
         consecutive = (self.previous is not None and self.previous[2] == self.frame
                        and self.previous[0] == line - 1)
         if kind == "own" and consecutive and self.previous[3] in ("own", "reacquired"):
             spacing = time - self.previous[1]
-            if self.period is not None:
+            if spacing_fits(spacing) and self.period is not None:
                 self.period += toward_zero_eighth(spacing - self.period)
             elif spacing_fits(spacing):
                 self.period = spacing
