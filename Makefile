@@ -33,7 +33,8 @@ export SRAM_VIEWS := $(abspath $(BUILD)/views)
         clock-slack routed-checks layout-figures floorplan-check-final scan-shift-final \
         pwr-src pwr-synth pwr-synth-ihp pwr-place pwr-cts pwr-route pwr-early pwr-function pwr-tree pwr-floorplan-check pwr-scan-shift pwr-reach measure irq-measure pwr-measure \
         pwr-unit pwr-unit-counters pwr-ihp-timing pwr-trace pwr-regtrace pwr-regtrace-bad pwr-equiv pwr-equiv-routed pwr-tree-check \
-        pwr-handoff pwr-gate-enables pwr-banks pwr-routed-checks pwr-signoff signoff-1.5 pwr-picture pwr-list pwr-list-check
+        pwr-handoff pwr-gate-enables pwr-banks pwr-routed-checks pwr-signoff signoff-1.5 pwr-picture pwr-list pwr-list-check \
+        signoff-1.6 signoff-1.7 gating-figures pwr-reset-uses pwr-reset-uses-final pwr-reset-uses-bad pwr-lanes
 .DELETE_ON_ERROR:
 
 all: place
@@ -241,7 +242,13 @@ SIGNOFF_OUT := $(BUILD)/signoff/vdec
 # and is checked against are built: the 1.0 layout (outline and pins), the
 # 1.1 IHP reference and the 1.2 layout. Each earlier release keeps a target
 # that signs it off with its own checks.
-signoff:
+signoff: signoff-1.7
+
+signoff-1.7:
+	$(MAKE) route eco eco-synth-ihp lp-eco sp-base irq irq-synth-ihp
+	$(MAKE) FIX=1 pwr-signoff
+
+signoff-1.6:
 	$(MAKE) route eco eco-synth-ihp lp-eco sp-base irq irq-synth-ihp
 	$(MAKE) pwr-signoff
 
@@ -1280,29 +1287,59 @@ irq-equiv: $(IRQ_SYNTH)/vdec.v $(VIEWS)
 # is synthesized afresh with clock gating throughout and laid out in the
 # released outline, with the released macro places, pins and grid, a
 # designed core trunk and spare groups placed again.
-PWR           := $(BUILD)/pwr
+#
+# Release 1.7 is built by the same rules with FIX=1 (or as fix-NAME for
+# pwr-NAME): the 1.6 tree with the fault mends on top, in a build folder of
+# its own, with a trunk plan that copies no unit gate.
+ifeq ($(FIX),1)
+PWR_NAME      := fix
+PWR_RELEASE   := 1.7
+PWR_PATCHES   := eco/pwr_rtl.patch eco/fix_rtl.patch eco/fix_tb.patch
+PWR_TRUNK     := flow/trunk_1_7.tcl flow/trunk.tcl
+PWR_LIST      := doc/spare_cells_1_7.csv
+PWR_BANK_REASONS := doc/ungated_banks_1_7.csv
+PWR_PICTURE   := doc/images/layout_1_7.png
+PWR_CHECKS    := pwr-reset-uses pwr-reset-uses-final pwr-reset-uses-bad pwr-lanes
+PWR_SCRIPT    := tools/synth_fix.tcl
+PWR_UNITS     := pacer listener
+else
+PWR_NAME      := pwr
+PWR_RELEASE   := 1.6
+PWR_PATCHES   := eco/pwr_rtl.patch
+PWR_TRUNK     := flow/trunk.tcl
+PWR_LIST      := doc/spare_cells_1_6.csv
+PWR_BANK_REASONS := doc/ungated_banks.csv
+PWR_PICTURE   := doc/images/layout_1_6.png
+PWR_CHECKS    :=
+PWR_SCRIPT    := tools/synth_pwr.tcl
+PWR_UNITS     :=
+endif
+
+PWR           := $(BUILD)/$(PWR_NAME)
 PWR_SRC       := $(PWR)/src
 PWR_SYNTH     := $(PWR)/synth
 PWR_FLOW      := $(PWR)/flow
-PWR_RTL_PATCH := $(wildcard eco/pwr_rtl.patch)
-PWR_SCRIPT    := $(if $(wildcard tools/synth_pwr.tcl),tools/synth_pwr.tcl,$(SYNTH_ECO))
-PWR_SIGNOFF   := signoff run signoff/vdec_pwr.toml
-PWR_OUT       := $(BUILD)/signoff/vdec_pwr
+PWR_CONFIG    := signoff/vdec_$(PWR_NAME)
+PWR_SIGNOFF   := signoff run $(PWR_CONFIG).toml
+PWR_OUT       := $(BUILD)/signoff/vdec_$(PWR_NAME)
 PWR_FLOORPLAN := $(PWR)/released_floorplan.def
 PWR_SDC_FILES := $(PWR_SRC)/constraints/vdec_func.sdc $(PWR_SRC)/constraints/vdec_shift.sdc
 PWR_SDC       := SDC_FUNC=$(abspath $(PWR_SRC)/constraints/vdec_func.sdc) \
                  SDC_SHIFT=$(abspath $(PWR_SRC)/constraints/vdec_shift.sdc)
 PWR_ENV       := FLOW_BUILD=$(abspath $(PWR_FLOW)) NETLIST=$(abspath $(PWR_SYNTH)/vdec.v) $(PWR_SDC) \
-                 RELEASED_FLOORPLAN=$(abspath $(PWR_FLOORPLAN))
+                 RELEASED_FLOORPLAN=$(abspath $(PWR_FLOORPLAN)) TRUNK_PLAN=$(abspath $(firstword $(PWR_TRUNK)))
 PWR_CTS       ?= 8_cts_trunk
 
-$(eval $(call content_stamp,$(STAMP)/pwr_src,$(PWR_RTL_PATCH) $(IRQ_RTL_PATCH) $(IRQ_TB_PATCH) $(LP_RTL_PATCH) $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(RTL_SKY130) $(wildcard rtl/ihp/*.sv) $(BENCH_SOURCES) $(wildcard tests/unit/*.sv) $(SDC)))
+fix-%:
+	$(MAKE) FIX=1 pwr-$*
 
-$(PWR_SRC)/applied: $(STAMP)/pwr_src $(IRQ_SRC)/applied
+$(eval $(call content_stamp,$(STAMP)/$(PWR_NAME)_src,$(PWR_PATCHES) $(IRQ_RTL_PATCH) $(IRQ_TB_PATCH) $(LP_RTL_PATCH) $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(RTL_SKY130) $(wildcard rtl/ihp/*.sv) $(BENCH_SOURCES) $(wildcard tests/unit/*.sv) $(SDC)))
+
+$(PWR_SRC)/applied: $(STAMP)/$(PWR_NAME)_src $(IRQ_SRC)/applied
 	rm -rf $(PWR_SRC)
 	mkdir -p $(PWR_SRC)
 	cp -r $(IRQ_SRC)/rtl $(IRQ_SRC)/tb $(IRQ_SRC)/constraints $(IRQ_SRC)/tests $(PWR_SRC)/
-	$(if $(PWR_RTL_PATCH),patch -p1 -s -d $(PWR_SRC) < $(PWR_RTL_PATCH))
+	$(foreach patch,$(PWR_PATCHES),patch -p1 -s -d $(PWR_SRC) < $(patch);)
 	@touch $@
 
 pwr-src: $(PWR_SRC)/applied
@@ -1310,16 +1347,16 @@ pwr-src: $(PWR_SRC)/applied
 $(PWR_SDC_FILES): $(PWR_SRC)/applied
 
 # synthesis afresh, with gating throughout
-$(eval $(call content_stamp,$(STAMP)/pwr_synth,$(PWR_RTL_PATCH) $(IRQ_RTL_PATCH) $(LP_RTL_PATCH) $(ECO_RTL_PATCH) $(RTL_SKY130) $(PWR_SCRIPT) $(SDC)))
+$(eval $(call content_stamp,$(STAMP)/$(PWR_NAME)_synth,$(PWR_PATCHES) $(IRQ_RTL_PATCH) $(LP_RTL_PATCH) $(ECO_RTL_PATCH) $(RTL_SKY130) $(PWR_SCRIPT) $(SDC)))
 
-$(PWR_SYNTH)/vdec.v: $(STAMP)/pwr_synth $(PWR_SRC)/applied $(VIEWS)
+$(PWR_SYNTH)/vdec.v: $(STAMP)/$(PWR_NAME)_synth $(PWR_SRC)/applied $(VIEWS)
 	$(SYNTHESIS) $(PWR_SCRIPT) sky130 $(PWR_SYNTH) $(PWR_SRC) $(LANES) $(PWR_SYNTH)/choices.txt \
 	  > $(PWR)/synth.log 2>&1 || { tail -40 $(PWR)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area)' $(PWR)/synth.log
 
 pwr-synth: $(PWR_SYNTH)/vdec.v
 
-$(PWR)/synth_ihp/vdec.v: $(STAMP)/pwr_synth $(PWR_SRC)/applied
+$(PWR)/synth_ihp/vdec.v: $(STAMP)/$(PWR_NAME)_synth $(PWR_SRC)/applied
 	$(SYNTHESIS) $(PWR_SCRIPT) ihp $(PWR)/synth_ihp $(PWR_SRC) $(LANES) $(PWR)/synth_ihp/choices.txt \
 	  > $(PWR)/synth_ihp.log 2>&1 || { tail -40 $(PWR)/synth_ihp.log; exit 1; }
 	@grep -E '^(cells|registers|area)' $(PWR)/synth_ihp.log
@@ -1329,9 +1366,9 @@ pwr-synth-ihp: $(PWR)/synth_ihp/vdec.v
 # The floorplan of the released layout: die, rows, tracks, macros and pins.
 # None of them changes after the 1.0 placement, whose DEF gives the same
 # floorplan as the final one, so CI can lay 1.6 out without routing 1.0.
-$(eval $(call content_stamp,$(STAMP)/pwr_floorplan,scripts/released_floorplan.py $(RELEASE_FLOW)/7_detail/vdec.def))
+$(eval $(call content_stamp,$(STAMP)/$(PWR_NAME)_floorplan,scripts/released_floorplan.py $(RELEASE_FLOW)/7_detail/vdec.def))
 
-$(PWR_FLOORPLAN): $(STAMP)/pwr_floorplan
+$(PWR_FLOORPLAN): $(STAMP)/$(PWR_NAME)_floorplan
 	@mkdir -p $(PWR)
 	$(PYTHON) scripts/released_floorplan.py --def $(RELEASE_FLOW)/7_detail/vdec.def --out $@
 
@@ -1351,7 +1388,7 @@ $(eval $(call pwr_stage_rule,4_scan_swap,4_scan_swap,$(FLOW_COMMON) $(PWR_FLOW)/
 $(eval $(call pwr_stage_rule,5_place,5_place,$(FLOW_COMMON) $(PWR_FLOW)/4_scan_swap/vdec.odb $(PWR_SDC_FILES)))
 $(eval $(call pwr_stage_rule,6_scan_stitch,6_scan_stitch,$(FLOW_COMMON) $(PWR_FLOW)/5_place/vdec.odb))
 $(eval $(call pwr_stage_rule,7_detail,7_detail,$(FLOW_COMMON) $(PWR_FLOW)/6_scan_stitch/vdec.odb $(PWR_SDC_FILES)))
-$(eval $(call pwr_stage_rule,8_cts,$(PWR_CTS),$(BACK_COMMON) flow/trunk.tcl $(PWR_FLOW)/7_detail/vdec.odb $(PWR_SDC_FILES)))
+$(eval $(call pwr_stage_rule,8_cts,$(PWR_CTS),$(BACK_COMMON) $(PWR_TRUNK) $(PWR_FLOW)/7_detail/vdec.odb $(PWR_SDC_FILES)))
 $(eval $(call pwr_stage_rule,9_route,9_route,$(BACK_COMMON) $(PWR_FLOW)/8_cts/vdec.odb))
 $(eval $(call pwr_stage_rule,10_finish,10_finish,$(BACK_COMMON) $(PWR_FLOW)/9_route/vdec.odb))
 $(eval $(call pwr_stage_rule,11_eco,11_eco,$(BACK_COMMON) $(PWR_FLOW)/10_finish/vdec.odb))
@@ -1371,9 +1408,9 @@ $(eval $(call pwr_stage_rule,12_skew,12_skew_grade,$(BACK_COMMON) $(PWR_FLOW)/11
 # the routed design, with every cell of the release locked.
 PWR_PLAN := $(PWR)/spare_plan.txt
 
-$(eval $(call content_stamp,$(STAMP)/pwr_plan,scripts/spare_plan.py $(PWR_FLOW)/12_skew/vdec.odb))
+$(eval $(call content_stamp,$(STAMP)/$(PWR_NAME)_plan,scripts/spare_plan.py $(PWR_FLOW)/12_skew/vdec.odb))
 
-$(PWR_PLAN): $(STAMP)/pwr_plan
+$(PWR_PLAN): $(STAMP)/$(PWR_NAME)_plan
 	$(PYTHON) scripts/spare_plan.py --def $(PWR_FLOW)/12_skew/vdec.def --lef $(CELL_LEF) $(BUILD)/views/$(SRAM).lef \
 	  --out $@
 
@@ -1402,17 +1439,16 @@ pwr-floorplan-check: $(PWR_FLOW)/7_detail/vdec.odb
 	  $(LAYOUT) -log $(PWR_FLOW)/check_floorplan.log scripts/check_floorplan.tcl
 
 pwr-scan-shift: $(PWR_FLOW)/7_detail/vdec.odb
-	$(PYTHON) scripts/scan_shift.py --db $< --chains $(PWR_FLOW)/6_scan_stitch.chains --out $(BUILD)/sim_checks/scan_pwr
+	$(PYTHON) scripts/scan_shift.py --db $< --chains $(PWR_FLOW)/6_scan_stitch.chains --out $(BUILD)/sim_checks/scan_$(PWR_NAME)
 
-# the spare list of the hand-off notes of release 1.6, written again and
+# the spare list of the hand-off notes of the release, written again and
 # checked
-PWR_LIST := doc/spare_cells_1_6.csv
 
 pwr-list: $(PWR_FLOW)/sp_base/vdec.odb
-	$(PYTHON) scripts/spare_list.py --def $(PWR_FLOW)/final/vdec.def --lef $(CELL_LEF) --release 1.6 --out $(PWR_LIST)
+	$(PYTHON) scripts/spare_list.py --def $(PWR_FLOW)/final/vdec.def --lef $(CELL_LEF) --release $(PWR_RELEASE) --out $(PWR_LIST)
 
 pwr-list-check: $(PWR_FLOW)/sp_base/vdec.odb
-	$(PYTHON) scripts/spare_list.py --def $(PWR_FLOW)/final/vdec.def --lef $(CELL_LEF) --release 1.6 --out $(PWR_LIST) --check
+	$(PYTHON) scripts/spare_list.py --def $(PWR_FLOW)/final/vdec.def --lef $(CELL_LEF) --release $(PWR_RELEASE) --out $(PWR_LIST) --check
 
 # every register within reach of a spare group, under the rule of 1.4
 pwr-reach: $(PWR_FLOW)/sp_base/vdec.odb
@@ -1420,10 +1456,10 @@ pwr-reach: $(PWR_FLOW)/sp_base/vdec.odb
 	  --dense-um 120 --dense-enforce --report $(PWR_FLOW)/reach.txt
 
 pwr-early: $(PWR_FLOW)/7_detail/vdec.odb $(VIEWS)
-	$(PWR_SIGNOFF) --early $(PWR_FLOW)/7_detail/vdec.def --out $(BUILD)/signoff-pwr-early
+	$(PWR_SIGNOFF) --early $(PWR_FLOW)/7_detail/vdec.def --out $(BUILD)/signoff-$(PWR_NAME)-early
 
 pwr-function: $(VIEWS) $(PWR_SRC)/applied
-	$(PWR_SIGNOFF) --only $(RELEASED_FUNCTION) --out $(BUILD)/signoff-pwr-function
+	$(PWR_SIGNOFF) --only $(RELEASED_FUNCTION) --out $(BUILD)/signoff-$(PWR_NAME)-function
 
 # tree figures at ss and ff before repair, hold endpoints by class in both
 # modes at ff
@@ -1462,18 +1498,37 @@ irq-measure:
 	$(MAKE) measure MEASURE_CONFIG=signoff/vdec_irq.toml MEASURE_OUT=$(IRQ_OUT) MEASURE_FLOW=$(IRQ_FLOW) \
 	  MEASURE_SDC=$(IRQ_SRC)/constraints/vdec_func.sdc MEASURE_DIR=$(IRQ)/measure
 
+# Ungated core register bits of every release, from its final netlist. The
+# 1.3 layout is not built by make signoff, and its synthesis holds the same
+# registers and gates.
+GATING_NETLISTS := 1.0:$(FLOW)/final/vdec.v 1.1:$(ECO_FLOW)/final/vdec.v 1.2:$(LP_FLOW)/final/vdec.v \
+                   1.3:$(F90_SYNTH)/vdec.v 1.4:$(SP_FLOW)/final/vdec.v 1.5:$(IRQ_FLOW)/final/vdec.v \
+                   1.6:$(BUILD)/pwr/flow/final/vdec.v 1.7:$(BUILD)/fix/flow/final/vdec.v
+
+gating-figures:
+	@for pair in $(GATING_NETLISTS); do \
+	  release=$${pair%%:*}; netlist=$${pair#*:}; \
+	  line=$$($(PYTHON) scripts/register_banks.py $$netlist | grep '^register_banks: core_clk:') \
+	    || { echo "gating-figures: FAIL, no count for $$release from $$netlist"; exit 1; }; \
+	  echo "$$release $${line#register_banks: }"; \
+	done
+
 pwr-measure:
-	$(MAKE) measure MEASURE_CONFIG=signoff/vdec_pwr.toml MEASURE_OUT=$(PWR_OUT) MEASURE_FLOW=$(PWR_FLOW) \
+	$(MAKE) measure MEASURE_CONFIG=$(PWR_CONFIG).toml MEASURE_OUT=$(PWR_OUT) MEASURE_FLOW=$(PWR_FLOW) \
 	  MEASURE_SDC=$(PWR_SRC)/constraints/vdec_func.sdc MEASURE_DIR=$(PWR)/measure
 
 # ----------------------------------------------------------------------------
 # Checks of release 1.6
 # ----------------------------------------------------------------------------
 
-# the register unit bench, on the register block with gated event counters
+# the register unit bench on the release's register block, and in 1.7 the
+# pacer and listener benches on its tree
 pwr-unit: $(PWR_SRC)/applied
-	$(MAKE) -f tools/unit.mk regs REGS_TB=$(PWR_SRC)/tests/unit/regs_tb.sv REGS_RTL=$(PWR_SRC)/rtl/vdec_regs.sv \
-	  UNIT_DIR=$(PWR)/unit
+	$(MAKE) -f tools/unit.mk regs $(PWR_UNITS) UNIT_DIR=$(PWR)/unit \
+	  REGS_TB=$(PWR_SRC)/tests/unit/regs_tb.sv REGS_RTL=$(PWR_SRC)/rtl/vdec_regs.sv \
+	  PACER_TB=$(PWR_SRC)/tests/unit/pacer_tb.sv PACER_RTL=$(PWR_SRC)/rtl/vdec_pacer.sv \
+	  LISTENER_TB=$(PWR_SRC)/tests/unit/listener_tb.sv \
+	  LISTENER_RTL="$(PWR_SRC)/rtl/vdec_listener.sv $(PWR_SRC)/rtl/vdec_slice_buffer.sv"
 
 # each event counter counted across bits 13 and 15 and the wrap
 pwr-unit-counters: $(PWR_SRC)/applied
@@ -1532,7 +1587,7 @@ pwr-regtrace-bad: pwr-regtrace
 
 # the synthesis against the patched RTL, and the routed database against it
 pwr-equiv: $(PWR_SYNTH)/vdec.v $(VIEWS)
-	EQUIV_NETLIST=$(PWR_SYNTH)/vdec.v EQUIV_DESIGN=signoff/vdec_pwr.design.json EQUIV_NAME=pwr_synth \
+	EQUIV_NETLIST=$(PWR_SYNTH)/vdec.v EQUIV_DESIGN=$(PWR_CONFIG).design.json EQUIV_NAME=$(PWR_NAME)_synth \
 	  $(MAKE) -f tools/equiv.mk equiv
 
 # Scan chains are found in the netlist, and scan_out is left out of the
@@ -1542,24 +1597,26 @@ pwr-equiv: $(PWR_SYNTH)/vdec.v $(VIEWS)
 # of their clock gates in the proof.
 pwr-equiv-routed: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb $(PWR_SYNTH)/vdec.v $(VIEWS)
 	EQUIV_NETLIST=$(PWR_FLOW)/$(PWR_STAGE)/vdec.odb EQUIV_SYNTH=$(PWR_SYNTH) \
-	  EQUIV_DESIGN=signoff/vdec_pwr.design.json EQUIV_NAME=pwr_routed EQUIV_CLONED=1 \
+	  EQUIV_DESIGN=$(PWR_CONFIG).design.json EQUIV_NAME=$(PWR_NAME)_routed EQUIV_CLONED=1 \
 	  $(MAKE) -f tools/equiv.mk equiv
 
-# The 1.6 RTL and benches must be those of 1.5 with the gating patch alone.
-# The copy must differ from 1.5 before the patch is taken back out, or the
-# comparison would show nothing.
+# The RTL and benches must be those of 1.5 with the release's patches alone.
+# The copy must differ from 1.5 before the patches are taken back out, or
+# the comparison would show nothing.
 PWR_TREE_COPY := $(PWR)/tree_check
 
 pwr-tree-check: $(PWR_SRC)/applied $(IRQ_SRC)/applied
 	rm -rf $(PWR_TREE_COPY)
 	cp -r $(PWR_SRC) $(PWR_TREE_COPY)
 	! diff -r -q -x applied $(IRQ_SRC) $(PWR_TREE_COPY) > /dev/null
-	patch -R -p1 -s -d $(PWR_TREE_COPY) < $(PWR_RTL_PATCH)
+	$(foreach patch,$(call reverse,$(PWR_PATCHES)),patch -R -p1 -s -d $(PWR_TREE_COPY) < $(patch);)
 	@diff -r -q -x applied $(IRQ_SRC) $(PWR_TREE_COPY) \
-	  && echo "pwr-tree-check: the 1.6 tree is that of 1.5 with $(PWR_RTL_PATCH) alone" \
-	  || { echo "pwr-tree-check: FAIL, the 1.6 tree differs from 1.5 beyond $(PWR_RTL_PATCH)"; exit 1; }
+	  && echo "pwr-tree-check: the $(PWR_RELEASE) tree is that of 1.5 with $(PWR_PATCHES) alone" \
+	  || { echo "pwr-tree-check: FAIL, the $(PWR_RELEASE) tree differs from 1.5 beyond $(PWR_PATCHES)"; exit 1; }
 
-# hand-off views of release 1.6, whose abstract must be that of 1.4
+reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
+
+# hand-off views of the release, whose abstract must be that of 1.4
 pwr-handoff: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
 	$(PWR_SDC) $(MAKE) handoff FLOW=$(PWR_FLOW) HANDOFF=$(PWR)/handoff HANDOFF_STAGE=$(PWR_STAGE)
 	$(MAKE) sp-handoff
@@ -1578,8 +1635,6 @@ pwr-gate-enables: $(PWR_SYNTH)/vdec.v $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
 	exit $$status
 
 # every ungated bank of the routed netlist, with its reason
-PWR_BANK_REASONS := doc/ungated_banks.csv
-
 pwr-banks: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
 	@mkdir -p $(PWR)/measure
 	$(PYTHON) scripts/register_banks.py $(PWR_FLOW)/final/vdec.v --csv $(PWR)/measure/banks_final.csv \
@@ -1603,11 +1658,35 @@ pwr-routed-checks: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
 	$(PWR_ENV) CHECK_LAYOUT=$(PWR_FLOW)/final/vdec.def CHECK_RELEASED_DEF=$(SP_FLOW)/final/vdec.def \
 	  $(LAYOUT) -log $(PWR_FLOW)/check_floorplan_final.log scripts/check_floorplan.tcl
 	$(PYTHON) scripts/scan_shift.py --netlist $(PWR_FLOW)/final/vdec.v \
-	  --chains $(PWR_FLOW)/6_scan_stitch.chains --out $(BUILD)/sim_checks/scan_pwr_final
+	  --chains $(PWR_FLOW)/6_scan_stitch.chains --out $(BUILD)/sim_checks/scan_$(PWR_NAME)_final
 
 pwr-picture: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(PWR_FLOW)) PICTURE_STAGE=$(PWR_STAGE) PICTURE_WIDTH=900 \
-	  PICTURE_SPARES=1 PICTURE_TRUNK=1 PICTURE_FILE=$(abspath doc/images/layout_1_6.png) openroad -exit -no_splash flow/picture.tcl
+	  PICTURE_SPARES=1 PICTURE_TRUNK=1 PICTURE_FILE=$(abspath $(PWR_PICTURE)) openroad -exit -no_splash flow/picture.tcl
+
+# Checks of release 1.7 alone. No fabric register may take the core-reset
+# state as data unsynchronized, in the synthesis and the final netlist, and
+# the check must fail on the 1.5 synthesis. Lane counts other than four are
+# refused at elaboration.
+RESET_USES := $(PYTHON) scripts/reset_data_uses.py \
+  --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  --liberty $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
+
+pwr-reset-uses: $(PWR_SYNTH)/vdec.v $(VIEWS)
+	$(RESET_USES) $(PWR_SYNTH)/vdec.v
+
+pwr-reset-uses-final: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
+	$(RESET_USES) $(PWR_FLOW)/final/vdec.v
+
+pwr-reset-uses-bad: $(IRQ_SYNTH)/vdec.v $(VIEWS)
+	$(RESET_USES) $(IRQ_SYNTH)/vdec.v > $(PWR)/reset_uses_1_5.txt; \
+	  test $$? -eq 1 || { cat $(PWR)/reset_uses_1_5.txt; echo "pwr-reset-uses-bad: FAIL, the 1.5 synthesis passes"; exit 1; }
+	@tail -1 $(PWR)/reset_uses_1_5.txt
+
+pwr-lanes: $(PWR_SRC)/applied $(IRQ_SRC)/applied
+	bash scripts/lanes_refused.sh $(PWR_SRC)/rtl
+	! bash scripts/lanes_refused.sh $(IRQ_SRC)/rtl > $(PWR)/lanes_1_5.txt 2>&1
+	@echo "pwr-lanes: the 1.5 tree fails the check"
 
 # Release 1.6 is signed off with the project's checks of its layout. The
 # frozen table compares with the 1.4 final DEF, and the traces read the 1.5
@@ -1616,10 +1695,11 @@ pwr-signoff: pwr-route $(PWR_SYNTH)/vdec.v $(PWR)/synth_ihp/vdec.v $(VIEWS) $(PW
 	$(PWR_SIGNOFF) --out $(PWR_OUT); status=$$?; \
 	  $(MAKE) -k pwr-routed-checks pwr-reach pwr-list-check pwr-equiv-routed pwr-tree-check pwr-unit pwr-unit-counters \
 	    pwr-ihp-timing pwr-trace pwr-regtrace pwr-regtrace-bad pwr-gate-enables pwr-banks pwr-handoff \
-	    pwr-measure || status=1; \
+	    pwr-measure $(PWR_CHECKS) || status=1; \
 	  exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO) $(LP) $(F90) $(SP) $(SPT) $(IRQ) $(PWR)
+	rm -rf $(BUILD)/synth $(BUILD)/synth_ihp $(FLOW) $(BUILD)/stamps $(BUILD)/views $(ECO) $(LP) $(F90) $(SP) $(SPT) $(IRQ) \
+	  $(BUILD)/pwr $(BUILD)/fix
 
 FORCE:

@@ -67,18 +67,19 @@ step "snapshot patch, bench on the patched tree"  make -s irq-function $released
 step "snapshot patch, register unit testbench"    make -s irq-unit
 step "snapshot patch, equivalence to RTL"         make -s irq-equiv
 
-# release 1.6, the newest product: its flow through placement with its
+# release 1.7, the newest product: its flow through placement with its
 # checks, the proof of its synthesis and its IHP reference
-step "power revision, sign-off function checks"    make -s pwr-function
-step "power revision, RTL and bench of 1.5 and the patch" make -s pwr-tree-check
-step "power revision, register unit testbenches"    make -s pwr-unit pwr-unit-counters
-step "power revision, equivalence to RTL"          make -s pwr-equiv
-step "power revision, flow through placement"      make -s pwr-place
-step "power revision, sign-off early checks"       make -s pwr-early
-step "power revision, floorplan and scan targets"  make -s pwr-floorplan-check
-step "power revision, scan shift through every chain" make -s pwr-scan-shift
-step "power revision, IHP reference timing"        make -s pwr-ihp-timing
-
+step "fault mends, sign-off function checks"       make -s fix-function
+step "fault mends, RTL and bench of 1.5 and the patches" make -s fix-tree-check
+step "fault mends, register unit testbenches"      make -s fix-unit fix-unit-counters
+step "fault mends, core reset as fabric data"      make -s fix-reset-uses fix-reset-uses-bad
+step "fault mends, lane counts refused"            make -s fix-lanes
+step "fault mends, equivalence to RTL"             make -s fix-equiv
+step "fault mends, flow through placement"         make -s fix-place
+step "fault mends, sign-off early checks"          make -s fix-early
+step "fault mends, floorplan and scan targets"     make -s fix-floorplan-check
+step "fault mends, scan shift through every chain" make -s fix-scan-shift
+step "fault mends, IHP reference timing"           make -s fix-ihp-timing
 echo
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
