@@ -1551,9 +1551,11 @@ pwr-ihp-timing: $(PWR)/synth_ihp/vdec.v $(PWR_SYNTH)/vdec.v
 	  || { grep 'ihp timing' $(PWR)/synth_ihp/timing.log; exit 1; }
 	@grep 'ihp timing: PASS' $(PWR)/synth_ihp/timing.log
 
-# The routed 1.6 netlist is traced against the 1.6 IHP reference, and again
-# against the 1.5 reference, so that the gating is seen to change no cycle
-# at the pixel port, irq or the AHB-Lite read data.
+# The routed netlist is traced against the release's IHP reference, and
+# again against the 1.5 reference, so that the gating is seen to change no
+# cycle at the pixel port, irq or the AHB-Lite read data. In release 1.7 the
+# fabric sees a core reset two cycles later than 1.5 does, so its irq and
+# read data are compared with its own reference alone.
 PWR_TRACE_NETLIST ?= $(PWR_FLOW)/final/vdec.v
 PWR_BENCH         := $(addprefix $(PWR_SRC)/,$(filter %.sv %.v,$(shell cat tb/bench.f)))
 PWR_TRACE_RUNS    := TRACE_SKY130=$(PWR_TRACE_NETLIST) TRACE_BENCH="$(PWR_BENCH)" TRACE_THREADS=1
@@ -1570,8 +1572,8 @@ pwr-trace: $(PWR_TRACE_NETLIST) $(PWR_REFERENCES) $(PWR_SRC)/applied
 pwr-regtrace: $(PWR_TRACE_NETLIST) $(PWR_REFERENCES) $(PWR_SRC)/applied
 	$(PWR_TRACE_RUNS) TRACE_IHP=$(PWR)/synth_ihp/vdec.v TRACE_DIR=$(PWR)/regtrace TRACE_TESTS="$(PWR_REGS_TESTS)" \
 	  $(MAKE) -f tools/sim.mk -j 4 regtrace
-	$(PWR_TRACE_RUNS) TRACE_IHP=$(IRQ)/synth_ihp/vdec.v TRACE_DIR=$(PWR)/regtrace_1_5 TRACE_TESTS="$(PWR_REGS_TESTS)" \
-	  $(MAKE) -f tools/sim.mk -j 4 regtrace
+	$(if $(filter 1.6,$(PWR_RELEASE)),$(PWR_TRACE_RUNS) TRACE_IHP=$(IRQ)/synth_ihp/vdec.v TRACE_DIR=$(PWR)/regtrace_1_5 \
+	  TRACE_TESTS="$(PWR_REGS_TESTS)" $(MAKE) -f tools/sim.mk -j 4 regtrace)
 
 # The comparison must fail on the first run's IHP trace with irq flipped in
 # one cycle, and name that cycle.

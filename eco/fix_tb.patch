@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -43,53 +43,66 @@
+@@ -43,53 +43,70 @@
  
  Every run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the reason. A
  watchdog ends a run 20,000 cycles after the last frame or presentation time of
@@ -90,7 +90,11 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                                    before it and goes out at that time (section 2.3)
 +``negative_spacing``  built here    a timestamp 1 ms before the line before's leaves ``PERIOD``
 +                                    unchanged (section 2.3)
-+``faults``            restart       the steps of ``restart``, then those of the five runs above,
++``spacing_limit``     built here    a spacing of 2^24 ns leaves ``PERIOD`` unchanged and one of
++                                    2^24 - 1 ns updates it (section 2.3)
++``restart_lead``      built here    a timestamp beyond the lead limit just before a restart is
++                                    not kept for the new stream's line 0 (section 2.3)
++``faults``            restart       the steps of ``restart``, then those of the seven runs above,
 +                                    each from a core reset and its own commit (section 2.4)
 +====================  ============  ============================================================
  
@@ -104,7 +108,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  In ``core_reset`` the first reset cuts a frame, whose remaining beats are
  then offered as they come. Each later reset follows a snapshot that has just
-@@ -291,6 +304,87 @@
+@@ -291,6 +308,112 @@
  On releases 1.0 to 1.4 the run fails at its first reset, whose first snapshot
  sets the three bits.
  
@@ -158,19 +162,42 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +read 15,000 after line 10 and again during line 15. Line 11 must go out as a
 +repeat of line 10 right after it, and lines 12 to 15 at their own times.
 +
++``spacing_limit`` tests both sides of the limit of 2^24 ns on a spacing. It
++commits six active lines and a window of 16,777,215 ns, the largest, so that
++a timestamp almost 2^24 ns from its prediction is still its line's own. Lines
++0 and 1 are 15,004 ns apart and seed P. Line 2's timestamp lies 2^24 ns
++before line 3's and line 4's 2^24 - 1 ns before line 5's, with lines 3 and 5
++at 3 P and 5 P after line 0, so lines 2 and 4 are past and go out right after
++the line before them. Every line goes out from its own slice at its own
++time. ``PERIOD`` must read 15,004 after line 3, whose spacing is not used,
++and 2,110,280 (15,004 + 16,762,211 / 8) after line 5, whose spacing is. With
++P at 15,004 the error against the prediction at line 3 has bit 2 set, so the
++test of the limit is made on a sum in which that bit counts.
++
++``restart_lead`` commits a lead limit of 20 us and makes four restarts,
++placed against a fragment as in the slot sweep of section 2.1.1. The
++fragment is line 1 of the old stream in slot 0, with a timestamp 200 us
++ahead, beyond the lead limit, and its last beat comes 1 to 4 cycles before
++the restart cycle, one step each. The restart comes 3 cycles after the last
++cycle of the timed write, as the sweep measures. The timestamp belongs to a
++cleared slot and must not be kept, also not as clamped. Once its clamped
++time has passed, line 0 of the new stream arrives with its own timestamp
++16 us ahead and must go out at that time, whole and with ``pix_sof``.
++
 +2.4 Runs of release 1.7
 +-----------------------
 +
-+Release 1.7 adds the five runs of section 2.3 and the run ``faults``, which
++Release 1.7 adds the seven runs of section 2.3 and the run ``faults``, which
 +takes the place of ``restart`` in the sign-off's list of twelve runs and makes
 +every step of ``restart`` first, with the same checks. It then makes the steps
-+of ``late_fragment``, ``late_duplicate``, ``derived_far``, ``derived_decoded``
-+and ``negative_spacing`` in that order, each as a part of its own. A part
++of ``late_fragment``, ``late_duplicate``, ``derived_far``, ``derived_decoded``,
++``negative_spacing``, ``spacing_limit`` and ``restart_lead`` in that order,
++each as a part of its own. A part
 +starts with a core reset of 20 cycles, which cuts the line in output and stops
 +the talker. The fabric repeats the last commit, and the part then commits its
 +own configuration as its run does. The expected lines, frames and counters
 +start again from zero, so every check of a part is the one that its run makes,
-+and a failure names the part. The five runs stay in the bench so that a part
++and a failure names the part. The seven runs stay in the bench so that a part
 +can be repeated alone. On the RTL of release 1.6, ``faults`` fails in
 +``late_fragment`` at the first late slice, which is not counted as stale.
 +
@@ -184,8 +211,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +``derived_far``       about 24,000   two steps of ten lines
 +``derived_decoded``   about 43,000   four steps of 4 to 7 lines
 +``negative_spacing``  about 20,000   16 lines
-+``faults``            about 487,000  the steps of ``restart`` (about 286,000 cycles),
-+                                     then the five runs above, each after a core
++``spacing_limit``     about 9,000    6 lines
++``restart_lead``      about 24,000   a line 0, then four restarts, each with a line 0
++``faults``            about 520,000  the steps of ``restart`` (about 286,000 cycles),
++                                     then the seven runs above, each after a core
 +                                     reset
 +====================  =============  ================================================
 +
@@ -252,7 +281,7 @@ diff -ruN a/tb/vdec_tb.sv b/tb/vdec_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2914,6 +2918,372 @@
+@@ -2914,6 +2918,482 @@
    endtask
  
    // ==========================================================================
@@ -277,6 +306,13 @@ diff -ruN a/tb/vdec_tb.sv b/tb/vdec_tb.sv
 +  localparam int SPACING_LINES   = 32;
 +  localparam int SPACING_PERIOD  = 15000;
 +  localparam int SPACING_BACK    = 1000000;
++  localparam int LIMIT_STREAM    = 63;
++  localparam int LIMIT_LINES     = 6;
++  localparam int LIMIT_PERIOD    = 15004;
++  localparam int LIMIT_WINDOW    = 16777215;
++  localparam int LEAD_STREAM     = 64;
++  localparam int LEAD_SHORT      = 20000;
++  localparam int LEAD_RESTART    = 3;
 +
 +  // The fabric repeats the last commit after the reset.
 +  task automatic core_reset_repeat(input string what);
@@ -541,6 +577,107 @@ diff -ruN a/tb/vdec_tb.sv b/tb/vdec_tb.sv
 +    wait (order_index >= line_count);
 +  endtask
 +
++  // --------------------------------------------------------------------------
++  // Spacing limit run
++  // --------------------------------------------------------------------------
++
++  // Lines of 6 with their own timestamps and a window of 2^24 - 1 ns, so P
++  // is seeded at 15,004 ns. Lines 2 and 4 lie almost 2^24 ns before the
++  // line before them and go out right after it. Line 3 then lies exactly
++  // 2^24 ns after line 2, which must leave P alone, and line 5 2^24 - 1 ns
++  // after line 4, which must update it. Every time is its line's own. P is
++  // 15,004 rather than 15,000 so that the error against the prediction at
++  // line 3 has bit 2 set, and the test of the limit depends on that bit.
++  task automatic spacing_limit_steps();
++    logic [63:0] base;
++    logic [63:0] time_used[LIMIT_LINES];
++    longint      offered;
++
++    write_shadows(LIMIT_STREAM, 16);
++    ahb_write(REG_ACTIVE_LINES, 32'(LIMIT_LINES));
++    ahb_write(REG_WINDOW, 32'(LIMIT_WINDOW));
++    commit_and_wait("commit of a window of 2^24 - 1 ns");
++    stream_enable = 1;
++
++    base = now_ns() + 64'd30000;
++    watchdog_cycle = cycle_of_ptp(base) + LIMIT_LINES * 1200 + 20000;
++    time_used[0] = base;
++    time_used[1] = base + 64'(LIMIT_PERIOD);
++    time_used[3] = base + 64'(3 * LIMIT_PERIOD);
++    time_used[2] = time_used[3] - 64'h100_0000;
++    time_used[5] = base + 64'(5 * LIMIT_PERIOD);
++    time_used[4] = time_used[5] - 64'hFF_FFFF;
++
++    // lines 2 and 4 come with the line before, since they go out right after it
++    for (int line = 0; line < LIMIT_LINES; line++) begin
++      offered = cycle_of_ptp(base + 64'((line - (line == 2 || line == 4)) * LIMIT_PERIOD)) - SEND_LEAD;
++      send_flat(LIMIT_STREAM, line, time_used[line], offered);
++      expect_flat(time_used[line], line == 0 ? FLAG_SOF : 3'b000, LIMIT_STREAM, line);
++      count_accepted++;
++      count_sent++;
++    end
++
++    wait (order_index >= 4);
++    expect_period(LIMIT_PERIOD, "after line 3, 2^24 ns after line 2");
++    wait (order_index >= LIMIT_LINES);
++    expect_period(LIMIT_PERIOD + (LIMIT_WINDOW - LIMIT_PERIOD) / 8, "after line 5, 2^24 - 1 ns after line 4");
++    expect_counts("end of the frame");
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Restart lead limit run
++  // --------------------------------------------------------------------------
++
++  // The restart is placed as in the slot sweep, with a fragment of line 1 of
++  // the old stream whose timestamp lies 200 us ahead, beyond a lead limit of
++  // 20 us, ending 1 to 4 cycles before it. Its timestamp must not be stored
++  // as clamped for the cleared slot, so once the clamped time has passed,
++  // line 0 of the new stream must still go out at its own time.
++  task automatic restart_lead_steps();
++    int          stream;
++    int          beats_per_frame;
++    realtime     landing;
++    longint      landing_cycle;
++    logic [63:0] due;
++
++    stream = LEAD_STREAM;
++    write_shadows(stream, 16);
++    ahb_write(REG_LEAD_LIMIT, 32'(LEAD_SHORT));
++    commit_and_wait("commit of a 20 us lead limit");
++    stream_enable = 1;
++    due = now_ns() + 64'd16000;
++    watchdog_cycle = cycle + 20000;
++    send_flat(stream, 0, due, 0);
++    expect_flat(due, FLAG_SOF, stream, 0);
++    wait (order_index >= line_count);
++
++    // The restart comes LEAD_RESTART cycles after the write's last cycle,
++    // which the slot sweep measures.
++    beats_per_frame = (46 + 64 + 3) / 4;
++    for (int gap = 1; gap <= 4; gap++) begin
++      longint start;
++      $display("old fragment ending %0d cycles before the restart, cycle %0d", gap, cycle);
++      watchdog_cycle = cycle + 20000;
++      write_shadows(stream + 1, 16);
++      ahb_write(REG_LEAD_LIMIT, 32'(LEAD_SHORT));
++      ahb_wait();
++      ahb_commit_wait();
++      plan_landing(cycle + 80, landing, landing_cycle);
++      start = landing_cycle + LEAD_RESTART - gap - (beats_per_frame - 1);
++      send_flat(stream, 1, now_ns() + 64'd200000, start, 0, 64, SWEEP_LENGTH);
++      timed_write(REG_CTRL, CTRL_COMMIT | CTRL_RESTART, landing, landing_cycle);
++      wait_restart("restart after a timestamp beyond the lead limit");
++      stream++;
++
++      // past the clamped time, then line 0 of the new stream
++      repeat (2000) @(posedge core_clk);
++      due = now_ns() + 64'd16000;
++      send_flat(stream, 0, due, 0);
++      expect_flat(due, FLAG_SOF, stream, 0);
++      wait (order_index >= line_count);
++    end
++  endtask
++
 +  // ==========================================================================
 +  // Faults run
 +  // ==========================================================================
@@ -591,7 +728,7 @@ diff -ruN a/tb/vdec_tb.sv b/tb/vdec_tb.sv
 +    faults = test_name == "faults";
 +    if (faults) begin
 +      parts     = '{"restart", "late_fragment", "late_duplicate", "derived_far", "derived_decoded",
-+                    "negative_spacing"};
++                    "negative_spacing", "spacing_limit", "restart_lead"};
 +      part_name = "restart";
 +    end else begin
 +      parts = '{test_name};
@@ -609,7 +746,9 @@ diff -ruN a/tb/vdec_tb.sv b/tb/vdec_tb.sv
 +        "late_fragment", "late_duplicate": late_fragment_steps(parts[i] == "late_duplicate");
 +        "derived_far":                     derived_far_steps();
 +        "derived_decoded":                 derived_decoded_steps();
-+        default:                           negative_spacing_steps();
++        "negative_spacing":                negative_spacing_steps();
++        "spacing_limit":                   spacing_limit_steps();
++        default:                           restart_lead_steps();
 +      endcase
 +    end
 +
@@ -625,44 +764,132 @@ diff -ruN a/tb/vdec_tb.sv b/tb/vdec_tb.sv
    // Run selection and watchdog
    // ==========================================================================
  
-@@ -2924,7 +3294,9 @@
+@@ -2924,7 +3404,9 @@
      case (test_name)
        "workload", "backpressure", "reconfig": case_name = "workload";
        "core_reset", "fabric_reset":           case_name = "frames";
 -      "regs", "reset_events":                 case_name = "";
 +      "faults":                               case_name = "restart";
 +      "regs", "reset_events", "late_fragment", "late_duplicate", "derived_far",
-+      "derived_decoded", "negative_spacing":  case_name = "";
++      "derived_decoded", "negative_spacing", "spacing_limit", "restart_lead": case_name = "";
        default:                                case_name = test_name;
      endcase
      if (case_name != "") begin
-@@ -2939,7 +3311,8 @@
+@@ -2939,7 +3421,8 @@
        "fabric_reset": run_fabric_reset();
        "regs", "reset_events": run_regs();
        "reconfig":     run_reconfig();
 -      "restart":      run_restart();
 +      "restart", "faults", "late_fragment", "late_duplicate", "derived_far", "derived_decoded",
-+      "negative_spacing": run_parts();
++      "negative_spacing", "spacing_limit", "restart_lead": run_parts();
        default:        fail($sformatf("unknown run %s", test_name));
      endcase
    end
+diff -ruN a/tests/unit/README.rst b/tests/unit/README.rst
+--- a/tests/unit/README.rst
++++ b/tests/unit/README.rst
+@@ -54,7 +54,7 @@
+ - ``pacer_tb.sv`` runs ``vdec_pacer`` against models of the listener's slots,
+   the decoder (``dec_start`` to ``dec_done`` after a set time), the inverse
+   transform (``line_done`` 990 cycles after ``line_start``) and a gPTP counter
+-  whose low 32 bits wrap during the run. Over eleven frames it covers
++  whose low 32 bits wrap during the run. Over twelve frames it covers
+   back-to-back and predicted lines, lost and repeated lines, a line sent as
+   zeros, a decode aborted at release (with its done in the same cycle), a later
+   line decoded ahead of a lost one, the vertical blanking, a lost line 0 timed
+@@ -63,7 +63,10 @@
+   line to time it from, and one timed from a later line instead, reacquisition
+   of a new camera period, a stream that falls behind its predicted lines (four
+   lost, then the next line at its own time, once also after a fifth lost line
+-  timed from a later one), line count changes and a reset. Every release is
++  timed from a later one), line count changes and a reset. In the last frame a
++  slot is opened for line 2 after its release and is complete in the next
++  cycle, with the decoder idle and a bank free. The pacer must free it within
++  four cycles and never decode it, and line 2 goes out as a repeat. Every release is
+   checked for its line, bank, zero and ``pix_sof`` flags and its exact cycle,
+   three cycles after the later of the presentation time and the previous
+   ``line_done``, and the counters of lines sent, lost and timestamps are
+@@ -95,7 +98,9 @@
+   fragment trails a later line's is dropped as ahead and then as stale. At 4, 6
+   and 8 active lines a fragment A/2 or more lines ahead of the next line is
+   stale without a wait, and the fragments that are stale at 6 and 8 lines wait
+-  for their slot at 8 and 10 lines. Build it with
++  for their slot at 8 and 10 lines. While ``release_pending`` is high, a
++  fragment of the next line must be stale and one of the line after it must
++  open a slot. Build it with
+   ``-Wno-LATCH --top-module listener_tb tests/unit/listener_tb.sv
+   rtl/vdec_listener.sv rtl/vdec_slice_buffer.sv rtl/sky130/sram_512x32.sv
+   rtl/sky130/clock_gate.sv tb/models/*.v``.
 diff -ruN a/tests/unit/listener_tb.sv b/tests/unit/listener_tb.sv
 --- a/tests/unit/listener_tb.sv
 +++ b/tests/unit/listener_tb.sv
-@@ -57,7 +57,9 @@
+@@ -23,6 +23,7 @@
+   logic             cfg_valid = 1'b0;
+   logic [10:0]      active_lines = 11'(LINES);
+   logic [10:0]      next_line = '0;
++  logic             release_pending = 1'b0;
+   logic [1:0]       slot_free = '0;
+   logic [1:0]       slot_valid;
+   logic [1:0][10:0] slot_line;
+@@ -57,7 +58,9 @@
      .cfg_valid        (cfg_valid),
      .cfg_stream_id    (STREAM_ID),
      .cfg_active_lines (active_lines),
 +    .restart          (1'b0),
      .next_line        (next_line),
-+    .release_pending  (1'b0),
++    .release_pending  (release_pending),
      .slot_free        (slot_free),
      .slot_valid       (slot_valid),
      .slot_line        (slot_line),
+@@ -659,6 +662,28 @@
+     expect_events('{1, 0, 0, 0, 0, 0}, "ten lines");
+   endtask
+ 
++  // While the release of N is pending, N is decided as a line that the
++  // release has passed, and the line after it opens a slot as usual.
++  task automatic test_release_pending();
++    free_slot(0);
++    free_slot(1);
++    active_lines = 11'd16;
++    next_line    = 11'd5;
++    open_count   = '{0, 0};
++    @(negedge clk);
++    release_pending = 1'b1;
++    fragment(5, 0, 64, 64, -1);
++    expect_slot(0, 1'b0, 5, 1'b0);
++    expect_slot(1, 1'b0, 5, 1'b0);
++    expect_events('{0, 0, 1, 0, 0, 0}, "line 5 while its release is pending");
++    fragment(6, 0, 64, 64, 0);
++    expect_slot(0, 1'b1, 6, 1'b1);
++    expect_events('{1, 0, 0, 0, 0, 0}, "line 6 while the release of line 5 is pending");
++    expect_opens(1, 0, "release pending");
++    release_pending = 1'b0;
++    next_line       = 11'd6;
++  endtask
++
+   initial begin
+     #1ms;
+     $display("FAIL listener_tb, timeout");
+@@ -685,6 +710,7 @@
+     test_odd_lines();
+     test_fragment_order();
+     test_short_frames();
++    test_release_pending();
+     if (errors == 0) begin
+       $display("PASS listener_tb");
+     end else begin
 diff -ruN a/tests/unit/pacer_tb.sv b/tests/unit/pacer_tb.sv
 --- a/tests/unit/pacer_tb.sv
 +++ b/tests/unit/pacer_tb.sv
-@@ -74,6 +74,7 @@
+@@ -24,6 +24,7 @@
+     longint   ts_time;
+     int       complete_after;
+     int       decode_cycles;
++    bit       passed;
+   } slice_t;
+ 
+   // one release as expected
+@@ -74,6 +75,7 @@
      .scan_en          (1'b0),
      .ptp_time         (ptp_time),
      .cfg_valid        (cfg_valid),
@@ -670,7 +897,45 @@ diff -ruN a/tests/unit/pacer_tb.sv b/tests/unit/pacer_tb.sv
      .cfg_active_lines (cfg_active_lines),
      .cfg_pres_offset  (OFFSET),
      .cfg_lead_limit   (LEAD_LIMIT),
-@@ -282,6 +283,13 @@
+@@ -129,7 +131,8 @@
+   endfunction
+ 
+   function automatic void add_slice(int frame, int line, int open_at, ts_kind_t ts_kind,
+-                                    longint ts_time, int complete_after, int decode_cycles);
++                                    longint ts_time, int complete_after, int decode_cycles,
++                                    bit passed = 1'b0);
+     slice_t slice;
+     slice.frame          = frame;
+     slice.line           = line;
+@@ -138,6 +141,7 @@
+     slice.ts_time        = ts_time;
+     slice.complete_after = complete_after;
+     slice.decode_cycles  = decode_cycles;
++    slice.passed         = passed;
+     slices.push_back(slice);
+   endfunction
+ 
+@@ -242,6 +246,19 @@
+     expect_release(10, 5, 1, 0, 3015000);
+     expect_release(10, 6, 0, 0, 3030000);
+     expect_release(10, 7, 0, 0, 3045000);
++
++    // frame 11: a slot opened for line 2 after its release, complete in the
++    // next cycle with the decoder idle and a bank free, must be freed at
++    // once and never decoded, and line 2 goes out as a repeat
++    add_slice(11, 0, 240000, TS_TIME, 3300000, 300, 500);
++    add_slice(11, 1, 240000, TS_TIME, 3315000, 300, 500);
++    add_slice(11, 2, cycle_of(3330000) + 10, TS_NONE, 0, 1, 500, 1'b1);
++    for (int line = 3; line < 8; line++) begin
++      add_slice(11, line, cycle_of(3330000) + 10, TS_TIME, 3300000 + line * 15000, 300, 500);
++    end
++    for (int line = 0; line < 8; line++) begin
++      expect_release(11, line, line == 2, 0, 3300000 + line * 15000);
++    end
+   end
+ 
+   // line count changes, each while the next line is 0
+@@ -282,7 +299,18 @@
    // Listener model
    // --------------------------------------------------------------------------
  
@@ -682,9 +947,14 @@ diff -ruN a/tests/unit/pacer_tb.sv b/tests/unit/pacer_tb.sv
 +  endfunction
 +
    int slice_next = 0;
++  int passed_slot = -1;
++  int passed_open;
++  int passed_freed = 0;
++  bit slot_passed[2];
    int slot_frame[2];
    int slot_decode[2];
-@@ -306,9 +314,10 @@
+   int slot_complete_at[2];
+@@ -306,9 +334,11 @@
      end
  
      // the listener opens a free slot for the next slice in order, at most one
@@ -693,7 +963,61 @@ diff -ruN a/tests/unit/pacer_tb.sv b/tests/unit/pacer_tb.sv
 +    // line
      if (cfg_valid && slice_next < slices.size() && slices[slice_next].open_at <= cycle + 1
 -        && open_last + 4 <= cycle + 1) begin
-+        && open_last + 4 <= cycle + 1 && !behind_next(slices[slice_next].line)) begin
++        && open_last + 4 <= cycle + 1
++        && (slices[slice_next].passed || !behind_next(slices[slice_next].line))) begin
        if (!slot_valid[0] && !slot_free[0]) begin
          open = 0;
        end else if (!slot_valid[1] && !slot_free[1]) begin
+@@ -323,6 +353,11 @@
+       slot_decode[open]      = slices[slice_next].decode_cycles;
+       slot_complete_at[open] = slices[slice_next].complete_after == 0 ? -1
+                              : cycle + 1 + slices[slice_next].complete_after;
++      slot_passed[open] = slices[slice_next].passed;
++      if (slices[slice_next].passed) begin
++        passed_slot = open;
++        passed_open = cycle + 1;
++      end
+       if (slices[slice_next].ts_kind != TS_NONE) begin
+         ts_at           = cycle + 3;
+         ts_pending      = slices[slice_next];
+@@ -344,6 +379,25 @@
+     end
+   end
+ 
++  // the slot of a passed line is freed within four cycles and never decoded
++  always @(posedge clk) begin
++    if (dec_start && slot_passed[dec_slot]) begin
++      $display("ERROR cycle %0d: decode of slot %0d, opened for line %0d after its release", cycle,
++               dec_slot, slot_line[dec_slot]);
++      errors++;
++    end
++    if (passed_slot >= 0) begin
++      if (slot_free[passed_slot]) begin
++        passed_slot = -1;
++        passed_freed++;
++      end else if (cycle > passed_open + 4) begin
++        $display("ERROR cycle %0d: slot %0d of a passed line not freed", cycle, passed_slot);
++        errors++;
++        passed_slot = -1;
++      end
++    end
++  end
++
+   // --------------------------------------------------------------------------
+   // Decoder model
+   // --------------------------------------------------------------------------
+@@ -466,11 +520,12 @@
+     expect_period(3, 5, 15000);
+     wait (checked == releases.size());
+     repeat (LINE_CYCLES + 20) @(posedge clk);
+-    expect_count("lines out", lines_out, 58);
+-    expect_count("lines lost", lines_lost, 15);
++    expect_count("lines out", lines_out, 66);
++    expect_count("lines lost", lines_lost, 16);
+     expect_count("timestamps over the lead limit", ts_lead, 3);
+     expect_count("timestamps replaced", ts_window, 4);
+     expect_count("decodes aborted", aborts, 2);
++    expect_count("slots of passed lines freed", passed_freed, 1);
+ 
+     // reset in mid-run clears the loop
+     @(negedge clk);

@@ -44,6 +44,21 @@ vdec_f90,setup_slack_ns,1.27823
 vdec_f90,synth_cells,19172
 vdec_f90,timed_endpoints,40455
 vdec_f90,wire_length_um,2.71734e+06
+vdec_fix,bench_line_cycles,999
+vdec_fix,bench_release_latency_cycles,26
+vdec_fix,cell_area_um2,345695
+vdec_fix,core_area_um2,5.70625e+06
+vdec_fix,die_area_um2,5.9978e+06
+vdec_fix,excepted_endpoints,986
+vdec_fix,exceptions,15
+vdec_fix,hold_slack_ns,0.13675
+vdec_fix,max_delays_ns,13.333
+vdec_fix,period_ns,13.333
+vdec_fix,power_mw,68.4089
+vdec_fix,setup_slack_ns,1.18315
+vdec_fix,synth_cells,19720
+vdec_fix,timed_endpoints,38288
+vdec_fix,wire_length_um,2.52218e+06
 vdec_irq,bench_line_cycles,999
 vdec_irq,bench_release_latency_cycles,26
 vdec_irq,cell_area_um2,357492
