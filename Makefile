@@ -244,8 +244,11 @@ SIGNOFF_OUT := $(BUILD)/signoff/vdec
 # that signs it off with its own checks.
 signoff: signoff-1.7
 
+# Release 1.7 needs the 1.0 layout, whose floorplan, pins and abstract it
+# keeps, and the 1.5 tree's synthesis and IHP reference, but none of the ECO
+# and metal-only stages of releases 1.1 to 1.5.
 signoff-1.7:
-	$(MAKE) route eco eco-synth-ihp lp-eco sp-base irq irq-synth-ihp
+	$(MAKE) route irq-synth-ihp
 	$(MAKE) FIX=1 pwr-signoff
 
 signoff-1.6:
@@ -1302,6 +1305,8 @@ PWR_PICTURE   := doc/images/layout_1_7.png
 PWR_CHECKS    := pwr-reset-uses pwr-reset-uses-final pwr-reset-uses-bad pwr-lanes
 PWR_SCRIPT    := tools/synth_fix.tcl
 PWR_UNITS     := pacer listener
+PWR_RELEASED  := $(FLOW)
+PWR_ABSTRACT  := handoff
 else
 PWR_NAME      := pwr
 PWR_RELEASE   := 1.6
@@ -1313,6 +1318,8 @@ PWR_PICTURE   := doc/images/layout_1_6.png
 PWR_CHECKS    :=
 PWR_SCRIPT    := tools/synth_pwr.tcl
 PWR_UNITS     :=
+PWR_RELEASED  := $(SP_FLOW)
+PWR_ABSTRACT  := sp-handoff
 endif
 
 PWR           := $(BUILD)/$(PWR_NAME)
@@ -1618,11 +1625,13 @@ pwr-tree-check: $(PWR_SRC)/applied $(IRQ_SRC)/applied
 
 reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 
-# hand-off views of the release, whose abstract must be that of 1.4
+# hand-off views of the release, whose abstract must be that of 1.4 (for
+# 1.6) or of 1.0, whose outline and pins every release has kept (for 1.7)
 pwr-handoff: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
 	$(PWR_SDC) $(MAKE) handoff FLOW=$(PWR_FLOW) HANDOFF=$(PWR)/handoff HANDOFF_STAGE=$(PWR_STAGE)
-	$(MAKE) sp-handoff
-	$(PYTHON) scripts/compare_abstract.py $(SP)/handoff/vdec.lef $(PWR)/handoff/vdec.lef
+	$(MAKE) $(PWR_ABSTRACT)
+	$(PYTHON) scripts/compare_abstract.py $(if $(filter sp-handoff,$(PWR_ABSTRACT)),$(SP)/handoff,$(HANDOFF))/vdec.lef \
+	  $(PWR)/handoff/vdec.lef
 
 # pix_ready and s_axis_tvalid at the gate enables, in both netlists even
 # when the first fails
@@ -1657,7 +1666,7 @@ pwr-routed-checks: $(PWR_FLOW)/$(PWR_STAGE)/vdec.odb
 	  $(LAYOUT) -log $(PWR_FLOW)/slack_ss.log scripts/clock_slack.tcl > /dev/null \
 	  || { grep clock_slack: $(PWR_FLOW)/slack_ss.log; exit 1; }
 	@cat $(PWR_FLOW)/figures/ss.slack.txt
-	$(PWR_ENV) CHECK_LAYOUT=$(PWR_FLOW)/final/vdec.def CHECK_RELEASED_DEF=$(SP_FLOW)/final/vdec.def \
+	$(PWR_ENV) CHECK_LAYOUT=$(PWR_FLOW)/final/vdec.def CHECK_RELEASED_DEF=$(PWR_RELEASED)/final/vdec.def \
 	  $(LAYOUT) -log $(PWR_FLOW)/check_floorplan_final.log scripts/check_floorplan.tcl
 	$(PYTHON) scripts/scan_shift.py --netlist $(PWR_FLOW)/final/vdec.v \
 	  --chains $(PWR_FLOW)/6_scan_stitch.chains --out $(BUILD)/sim_checks/scan_$(PWR_NAME)_final

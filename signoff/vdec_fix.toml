@@ -6,11 +6,11 @@ include = ["signoff/vdec_pwr.limits.toml", "signoff/vdec.power.toml"]
 name    = "vdec_fix"
 design  = "signoff/vdec_fix.design.json"
 
-# The outline, pins, pin order and ports of release 1.4, whose abstract 1.5
-# kept, are kept. The release is laid out afresh from its own synthesis, so
-# nothing else of the earlier layout is compared.
+# The outline, pins, pin order and ports of release 1.0, which every later
+# release has kept, are kept. The release is laid out afresh from its own
+# synthesis, so nothing else of the earlier layout is compared.
 [frozen]
-start  = "build/sp/flow/final/vdec.def"
+start  = "build/flow/final/vdec.def"
 keep   = ["outline", "pins", "pin_order", "ports"]
 reason = "a full-layer revision of the 75 MHz product, laid out afresh in its outline with its pins"
 
