@@ -676,3 +676,53 @@ The core tree is 1.4 to 1.6 ns shallower than that of release 1.5 at ss and
 the fabric tree 0.2 to 0.5 ns, and the fabric port skew falls from 0.304 to
 0.052 ns. The block draws 69.61 mW at tt on the sustained workload
 (estimate), against 76.26 mW for release 1.5.
+
+14 Full-layer revision of release 1.7
+=====================================
+
+Release 1.7 mends six faults of the function (*flatbill-vdec
+specification*, section 14) and is laid out afresh by the flow of release
+1.6, so it is a new full mask set. The outline, pins, pin order and ports
+are those of release 1.4, and its LEF abstract equals 1.4's, so a chip built
+for release 1.4 or 1.5 takes it with no change of floorplan or wiring.
+``make fix-handoff`` writes its views into ``build/fix/handoff/`` and reads
+them back, as section 9 describes.
+
+14.1 Software and resets
+------------------------
+
+The pixel output of the workload, lost-slice and restart runs equals that of
+release 1.5 cycle for cycle. Software sees these differences:
+
+- ``STATUS.CORE_RESET`` follows the core reset two ``fabric_clk`` cycles
+  later, and the repeat of a commit after a core reset comes two cycles
+  later. A commit loaded in the first two cycles of a core reset is repeated
+  when the core leaves it (*flatbill-vdec interface*, section 4).
+- ``core_rst_n`` should be held low for at least three ``fabric_clk``
+  cycles. A shorter pulse can let the core copy a commit still in flight
+  before the fabric's repeat of it arrives, so the same commit is applied
+  twice, and a restart commit restarts twice.
+- A block with ``UNPACK_LANES`` other than 4 does not elaborate.
+
+14.2 Clocks
+-----------
+
+The clock trees are new, and the chip's clock balancing must take the new
+insertion. The figures of layout fix-1 with the sign-off's parasitics (run
+fix-signoff-1) are listed below, in the form of section 3.1, at each corner
+of the sign-off.
+
+==========  ======  ==============  ===============  =========
+Clock       Corner  Insertion (ns)  Port registers,  Port skew
+                                    mean (ns)        (ns)
+==========  ======  ==============  ===============  =========
+core_clk    ss      3.226 to 4.038  3.597            0.214
+core_clk    tt      1.776 to 2.225  1.984            0.110
+core_clk    ff      1.155 to 1.456  1.302            0.063
+fabric_clk  ss      3.104 to 3.236  2.990            0.091
+fabric_clk  tt      1.683 to 1.768  1.624            0.059
+fabric_clk  ff      1.114 to 1.165  1.073            0.036
+==========  ======  ==============  ===============  =========
+
+The block draws 68.41 mW at tt on the sustained workload (estimate),
+against 76.26 mW for release 1.5.

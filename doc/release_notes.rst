@@ -22,14 +22,146 @@ Release 1.0 is the first layout. Releases 1.1 and 1.2 are ECOs on the
 signed-off database of the release before, release 1.3 is a 90 MHz speed grade
 laid out afresh in the same outline, and release 1.4 adds spare cells to the
 75 MHz product of release 1.2, and release 1.5 is a metal-only fix on the
-1.4 layout. Every release keeps its own sign-off
+1.4 layout. Release 1.6, a power revision of the 1.5 function laid out
+afresh, is not signed off, and release 1.7 mends six faults of the function
+and is laid out afresh by its flow. Every release keeps its own sign-off
 configuration and make target. Each figure is given with its run, listed in
 *Runs of vdec*, and with the commit that the run was made on.
 
-2 Release 1.6, not signed off
-=============================
+2 Release 1.7
+=============
 
 2.1 Change
+----------
+
+Release 1.7 is the function of release 1.5 with six faults mended
+(*flatbill-vdec specification*, section 14): a fragment decided in the
+cycles of its own line's release is dropped as stale, a derived time is
+ready within 13 cycles, a decoded later line gives lines before it their
+time, a spacing that is negative or 2^24 ns or more leaves the period
+estimate alone, the fabric reads the core reset only through a
+synchronizer, and elaboration refuses any lane count but four. The RTL patch
+``eco/fix_rtl.patch`` and the bench patch ``eco/fix_tb.patch`` apply on the
+1.6 tree. The same RTL patch gates the stream ID, line count and event
+counters, and the 1.7 synthesis script gates the snapshot bank, so every
+bank on an enable of 8 bits or more is clock-gated. The tree is laid out
+afresh in the released outline by the flow of release 1.6, with no unit gate
+copied to another tap, and the spare groups of the 1.4 plan are placed
+again. Every layer changes, and the abstract equals 1.4's. The record is
+*Fault mends and clock gating of release 1.7*.
+
+2.2 Sign-off
+------------
+
+Run fix-signoff-1 (``--record``, layout fix-1, commit 119d25e) ended in
+``SIGNOFF PASS vdec_fix: 30 passed; not applicable: rebuilt, levels,
+faults, record``, and the project's checks passed on it: routed figures and
+clock slack, the floorplan and scan check, scan shift through all four
+chains, spare reach and the spare list, the routed netlist proved against
+the RTL (EQUIVALENT), the tree check, the register, pacer, listener and
+counter unit benches, the core-reset and lane checks with their bad inputs,
+the IHP timing (+2.114 ns), the pixel traces against the 1.7 and 1.5
+references, ``irq`` and AHB-Lite read data against the 1.7 reference and
+its bad input, the gate enables, the bank list and the hand-off views, whose
+abstract equals 1.4's. The comparison of ``irq`` and read data against the
+1.5 reference differs from cycle 292 of ``reset_events`` (10,451 of 212,153
+cycles), because the fabric now sees a core reset two cycles later; it is
+not a check of 1.7. The bench patch then gained two parts of ``faults`` and
+two unit tests for survivors of the sign-off's mutant draw, and run
+fix-function-2 (commit dc10116) passed the function checks with it.
+
+The release run fix-release-1 (``--release``, commit dc10116) ended in
+``SIGNOFF PASS vdec_fix: 31 passed`` with the record compared and nothing
+open. One ``make signoff`` in a clean clone of dc10116 with an empty home
+(run fix-signoff-2) ended with status 0 in 2,719 s: ``SIGNOFF PASS vdec_fix: 30 passed`` with the record compared (the
+lock check has no lock beside a clean clone), every project check passed,
+the final DEFs of releases 1.0 to 1.5 equal their digests (0f85b09d,
+a433bf24, 37a83f36, 89b41d69, 1f87d65c), and the 1.7 final DEF came out as
+in layout fix-1 (03004594).
+
+Commit c341b48 then cut ``make signoff`` down to what release 1.7 needs: the
+1.0 layout, whose outline, pins and abstract 1.7 keeps, and the 1.5 tree's
+synthesis and IHP reference. The ``[frozen]`` table now starts from the 1.0
+final DEF, whose pins equal 1.4's byte for byte, and the abstract is compared
+with 1.0's. The release run fix-release-2 (commit c341b48) ended in ``SIGNOFF PASS
+vdec_fix: 31 passed`` with the record compared and nothing open. One ``make
+signoff`` in a clean clone of c341b48 with an empty home (run fix-signoff-3)
+ended with status 0 in 2,982 s, ``SIGNOFF PASS vdec_fix: 30 passed`` with
+the record compared and every project check passed, with the 1.0 final DEF
+equal to its digest (0f85b09d) and the 1.7 final DEF to fix-1's (03004594).
+Tag ``v1.7`` marks the commit that records these runs.
+
+2.3 Against releases 1.5 and 1.6
+--------------------------------
+
+The figures of release 1.7 are listed below against those of releases 1.5
+and 1.6 (runs irq-signoff-1, pwr-signoff-2 and fix-signoff-1, with the
+project's measurement scripts on each sign-off run's parasitics and power
+report).
+
+===================================  =================  =================  =================
+Figure                               1.5                1.6 (pwr-4)        1.7 (fix-1)
+===================================  =================  =================  =================
+Setup, func ss                       +0.884 ns          +1.789 ns          +1.183 ns
+Hold, ff                             +0.102 ns          +0.115 ns          +0.137 ns
+Half-cycle SRAM read, ss             +4.606 ns          +5.160 ns          +4.810 ns
+Core insertion, ss                   4.635 to 5.542 ns  3.200 to 3.990 ns  3.226 to 4.038 ns
+Core skew, ss                        0.907 ns           0.791 ns           0.812 ns
+Fabric insertion, ss                 2.865 to 3.558 ns  2.686 to 3.047 ns  3.104 to 3.236 ns
+Port skew, core and fabric, ss       0.107, 0.304 ns    0.119, 0.052 ns    0.214, 0.091 ns
+Clock buffers and inverters          1,106              787                914
+Clock gates                          44                 85                 92
+Hold cells                           2,617              1,905              2,082
+Ungated core register bits           2,027              646                381
+Cell area                            357,492 um2        336,384 um2        345,695 um2
+Power, tt, workload                  76.26 mW           69.61 mW           68.41 mW
+===================================  =================  =================  =================
+
+Registers draw 11.25 mW and clock buffers and inverters 7.53 mW of the 1.7
+power (``make fix-measure``).
+
+2.4 Known limits
+----------------
+
+The limits of release 1.7 are listed below.
+
+- Four mutants of the sign-off's draw survive the top-level testbench. Two,
+  in the two halves of the release-race mend (the listener's test against
+  the line after N, and the pacer's free of a slot behind N), cover for each
+  other at the ports and are killed by the listener and pacer unit benches.
+  The other two cannot be observed: ``u_fabric_reset_core.q`` stuck at 1
+  changes ``commit_copy`` only when two synchronizers resolve differently,
+  and ``restart_delayed`` is loaded with 0 twice before the pacer leaves
+  reset.
+- A ``core_rst_n`` pulse shorter than about three ``fabric_clk`` cycles can
+  let the core copy a commit still in flight before the fabric's repeat of
+  it arrives, so the same commit bank is applied twice, and a restart commit
+  restarts twice.
+- 23 core bits on enables of one to three registers have no clock gate.
+- The core tree's skew (0.812 ns at ss) and the hold cell count (2,082) are
+  above the targets of release 1.6, which are not targets of 1.7.
+- Against the RTL, 58 of 18,325 compare points rest on random cycles. Power
+  and every SRAM path rest on the macro's typical view, and the sign-off's
+  DRC did not check density.
+
+2.5 Make targets
+----------------
+
+``make signoff`` (or ``make signoff-1.7``) builds the 1.0 layout and the 1.5
+tree's synthesis and IHP reference, and signs off release 1.7 with its
+project checks (``make fix-signoff``). The ECO and metal-only stages of
+releases 1.1 to 1.5 are not part of it. Every
+``pwr-`` target of release 1.6 has a ``fix-`` twin that builds or checks
+release 1.7 in ``build/fix/``: ``make fix-route`` builds the layout, ``make
+fix-measure`` gives the power by group, hold cells by class and clock
+figures of the sign-off run, ``make fix-reset-uses``, ``fix-reset-uses-bad``
+and ``fix-lanes`` run the checks of the core-reset and lane mends, and
+``make gating-figures`` counts the ungated core bits of every release.
+
+3 Release 1.6, not signed off
+=============================
+
+3.1 Change
 ----------
 
 Release 1.6 is the function of release 1.5, synthesized and laid out afresh
@@ -42,7 +174,7 @@ cells from the core_clk pin to five taps in the channel. The spare groups of
 the 1.4 plan are placed again. Every layer changes, and the abstract equals
 1.4's.
 
-2.2 Sign-off and checks
+3.2 Sign-off and checks
 -----------------------
 
 Run pwr-signoff-2 (layout pwr-4, commit bc96b73) ended in ``SIGNOFF PASS
@@ -51,7 +183,7 @@ on pwr-4 except the proof of the routed netlist, which ends undecided. Two
 targets of the release are missed, so release 1.6 is not signed off and
 carries no tag (*Core trunk of release 1.6*, sections 4 and 5).
 
-2.3 Against release 1.5
+3.3 Against release 1.5
 -----------------------
 
 The figures of release 1.6 are listed below against those of release 1.5
@@ -76,7 +208,7 @@ Cell area                            357,492 um2        336,384 um2
 Power, tt, workload                  76.26 mW           69.61 mW
 ===================================  =================  =================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - Core skew at ss is 0.791 ns against the target of 0.55 ns.
@@ -93,19 +225,19 @@ Power, tt, workload                  76.26 mW           69.61 mW
   every final DEF of 1.0 to 1.6 equal to its digest, and with status 2,
   because of the undecided routed proof.
 
-2.5 Make targets
+3.5 Make targets
 ----------------
 
-``make signoff`` builds releases 1.0 to 1.5 and signs off release 1.6 with
-its project checks (``make pwr-signoff``). ``make pwr-route`` builds the
+``make signoff-1.6`` builds releases 1.0 to 1.5 and signs off release 1.6
+with its project checks (``make pwr-signoff``). ``make pwr-route`` builds the
 layout, ``make pwr-tree`` gives the tree figures before repair, ``make
 pwr-measure`` the power by group, hold cells by class and clock figures of
 the sign-off run, and ``make signoff-1.5`` signs off release 1.5.
 
-3 Release 1.5
+4 Release 1.5
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.5 is the first fix made on the spares of release 1.4, a change of
@@ -127,7 +259,7 @@ and one delay cell. The metal-only stage now keeps the base wiring of every
 net that keeps its driver, cuts it back from the pins that leave it and
 routes only the branch to each new pin (*Metal-only change of release 1.5*).
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Run irq-signoff-1 (``--record``, commit 20c0972) ended in ``SIGNOFF PASS
@@ -151,7 +283,7 @@ to 1.4 equal their digests (0f85b09d, a433bf24, 37a83f36, 89b41d69). The
 1.5 final DEF came out as in run irq-1 (1f87d65c). Tag ``v1.5`` marks the
 commit that records these runs.
 
-3.3 Change against release 1.4
+4.3 Change against release 1.4
 ------------------------------
 
 The figures of release 1.5 are compared below with those of release 1.4,
@@ -177,7 +309,7 @@ Power at tt                  76.25 mW   76.26 mW                one more flop cl
 Placed cells                 27,947     27,947                  none added
 ===========================  =========  ======================  ============================================
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
 The limits of release 1.5 are listed below.
@@ -204,7 +336,7 @@ The limits of release 1.5 are listed below.
   and every SRAM path rest on the macro's typical view, and the sign-off's
   DRC did not check density.
 
-3.5 Make targets
+4.5 Make targets
 ----------------
 
 The targets of release 1.5 are listed below. ``make signoff`` builds the
@@ -234,10 +366,66 @@ databases that the release starts from and then runs ``make irq-signoff``.
 | ``make irq-signoff``                           | the sign-off of release 1.5 and its checks      |
 +------------------------------------------------+-------------------------------------------------+
 
-4 Release 1.4
+4.6 Targets and results
+-----------------------
+
+The targets of release 1.5 are listed below with its figures, the run and
+the commit that the run was made on.
+
+================================  ========================  ============================================  =================  =======
+Target                            Specification             Measured                                      Run                Commit
+================================  ========================  ============================================  =================  =======
+Core clock, ss 1.60 V 100 C, OCV  13.333 ns, setup WNS >=   +0.884 ns (1.4: +0.888 ns), at                irq-signoff-1      20c0972
+                                  0, within 0.05 ns of 1.4  ``u_listener.arrival[36]``
+Hold, ff, both modes              >= 0, within 0.05 ns of   +0.102 ns (1.4: +0.132 ns),                   irq-signoff-1      20c0972
+                                  1.4                       ``ahb_hwdata[1]`` to
+                                                            ``u_regs.irq_status[1]``, whose clock is
+                                                            0.03 ns later
+Hold on each new hop, ff          >= 0 in both modes        +0.287 to +1.003 ns, every hop from the new   irq-routed-1       df7719d
+                                                            flop through one delay cell                   (``make
+                                                                                                          irq-hops``)
+SRAM half-cycle read slack, ss    >= 3 ns, within 0.05 ns   +4.606 ns (1.4: +4.606 ns)                    irq-routed-1       df7719d
+                                  of 1.4
+Port slack, ss                    >= 0 at each interface    stream in +1.369, stream out +4.725, gPTP     irq-routed-1       df7719d
+                                                            +3.914, ``pix_ready`` +2.711, pixel out
+                                                            +3.732, AHB-Lite in +3.279 and out +5.665 ns
+Port skew, ss                     at most 0.5 and 0.6 ns    0.107 ns core_clk, 0.304 ns fabric_clk (1.4:  irq-signoff-1      20c0972
+                                                            0.215 ns)
+Change of the 1.4 layout          metal and via layers      0 cells added, removed, resized or moved,     irq-signoff-1      20c0972
+                                  only                      fill and decap kept; 21 nets routed, 12 of    (frozen), irq-1
+                                                            them keeping their base wiring with a routed
+                                                            branch; 27,914 other nets equal to 1.4's
+Mask list                         metal and via layers      li1, mcon, met1 to met4, via, via2 and via3   irq-1              569c3e0
+Clock gating                      every bank with a load    2,027 of 5,183 core bits ungated, not         gating-releases-1  dc10116
+                                  enable gated, every       listed; missed (*Fault mends and clock
+                                  ungated bank listed       gating of release 1.7*, section 3)
+Scan                              four balanced chains      1,465, 1,466, 1,466 and 1,466 flops, the new  irq-signoff-1      20c0972
+                                                            flop in chain 3, shift through each           (project checks)
+Power, tt, workload               at most 82 mW             76.26 mW (1.4: 76.25 mW)                      irq-signoff-1      20c0972
+IR drop per rail                  <= 3%                     0.273% (estimate)                             irq-signoff-1      20c0972
+DRC, LVS, antennas, layers        no marker, met1 to met4   0 DRC markers, LVS clean, no antenna          irq-signoff-1      20c0972
+                                                            violation
+Equivalence                       proved                    routed netlist against the patched synthesis  irq-signoff-1      20c0972
+                                                            proved by the sign-off and by the project's
+                                                            check; against the RTL, 175 of 18,133
+                                                            compare points rest on random cycles
+Bench                             passes, no new mutant     12 runs with ``reset_events`` on RTL,         irq-signoff-1      20c0972
+                                  survives                  synthesized and routed netlists; coverage
+                                                            99.82% lines, 99.52% branches; 28 of 30
+                                                            mutants, none in the new logic, and nine
+                                                            hand mutants of it killed
+IHP reference                     75 MHz at slow 1.08 V     +1.945 ns; pixel trace identical on           irq-signoff-1      20c0972
+                                  125 C, cycle-identical    workload, lost-slice and restart; ``irq``     (project checks)
+                                                            and AHB-Lite read data identical for 212,093
+                                                            cycles of ``reset_events``
+Abstract                          equal to 1.4's            equal                                         irq-signoff-1      20c0972
+                                                                                                          (hand-off)
+================================  ========================  ============================================  =================  =======
+
+5 Release 1.4
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.4 is the 75 MHz product of release 1.2 with 58 groups of spare
@@ -269,7 +457,7 @@ sign-off configuration is ``signoff/vdec_sp.toml``, with the locked
 layout, and the trial has its own, ``signoff/vdec_sp_trial.toml``. The runs
 are recorded in *Spare cells and the metal-only ECO stage of release 1.4*.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Release 1.4 is signed off. Its layout is sp-base-4, and its build files are
@@ -296,7 +484,7 @@ its layout: the routed and scan checks, the reach of every register, the spare
 list, the proof against the 1.2 synthesis, the IHP trace, the gated wrapper's
 unit bench and the hand-off views, whose abstract equals 1.2's.
 
-4.3 Targets and results
+5.3 Targets and results
 -----------------------
 
 The table below gives each target against the figure of release 1.4, with
@@ -371,7 +559,7 @@ Trial change                      SIGNOFF PASS, scan      ``SIGNOFF PASS vdec_sp
                                                           passed
 ================================  ======================  ===============================  ==================  =======
 
-4.4 Change against release 1.2
+5.4 Change against release 1.2
 ------------------------------
 
 The figures of release 1.4 are compared below with those of release 1.2,
@@ -389,7 +577,7 @@ Nets rerouted          none       443                           58 tie nets and 
 Fill and decap                    1,109 fewer under the spares  cleared at the groups' sites only
 =====================  =========  ============================  ===================================
 
-4.5 Known limits
+5.5 Known limits
 ----------------
 
 The limits of release 1.4 are listed below.
@@ -416,7 +604,7 @@ The limits of release 1.4 are listed below.
   in release 1.2. Power and every SRAM path rest on the macro's typical view,
   and the sign-off's DRC did not check density.
 
-4.6 Make targets
+5.6 Make targets
 ----------------
 
 The targets of release 1.4 are listed below. ``make signoff-1.4`` runs
@@ -449,10 +637,10 @@ The targets of release 1.4 are listed below. ``make signoff-1.4`` runs
 |                                                | its proof against the 1.2 synthesis             |
 +------------------------------------------------+-------------------------------------------------+
 
-5 Release 1.3
+6 Release 1.3
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.3 is a second speed grade of the same block, with ``core_clk`` at
@@ -478,7 +666,7 @@ locked ``vdec_f90`` limits, the power file and a frozen table of the 1.0
 layout's outline, pins, pin order and ports. The runs are recorded in
 *90 MHz grade of release 1.3*.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Release 1.3 is signed off. Its layout is f90-4, and its build files are
@@ -500,7 +688,7 @@ wrote the grade's rows of ``runs/signoff.csv``. ``.ci/run`` passed in a clean
 clone of f49fdf3 (25 passed, 0 failed, 2,016 s). Since release 1.4,
 ``make signoff-1.3`` signs release 1.3 off with its own checks.
 
-5.3 Targets and results
+6.3 Targets and results
 -----------------------
 
 The table below gives each target against the figure of release 1.3, with
@@ -616,7 +804,7 @@ same rules, while corners, derates and clock reconvergence gave no
 difference. The grade's skew round and final timing therefore read the open
 extractor's parasitics (*90 MHz grade of release 1.3*, section 5).
 
-5.4 Change against release 1.2
+6.4 Change against release 1.2
 ------------------------------
 
 The grade differs from release 1.2 in the figures below, each for the reason
@@ -635,7 +823,7 @@ Power at tt                    76.24 mW           82.84 mW                    th
 Layout                         ECO on 1.1         afresh in the same outline  a new synthesis at 11.111 ns
 =============================  =================  ==========================  =======================================
 
-5.5 Known limits
+6.5 Known limits
 ----------------
 
 The limits of release 1.3 are listed below.
@@ -649,7 +837,7 @@ The limits of release 1.3 are listed below.
 - Repair put inverter pairs into the scan chains and the ``scan_en`` tree.
   The scan checks pass them and fail on an odd count.
 
-5.6 Make targets
+6.6 Make targets
 ----------------
 
 The targets of release 1.3 are listed below.
@@ -684,10 +872,10 @@ The targets of release 1.3 are listed below.
 |                                                | 1.2's, and the README picture                   |
 +------------------------------------------------+-------------------------------------------------+
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.2 gates the SRAM clocks. In release 1.1 both clock pins of every
@@ -713,7 +901,7 @@ cells and routes and repairs incrementally, with every 1.1 cell fixed
 ``vdec`` and a goal of 82 mW on ``power_mw``) and a frozen table against the
 1.1 layout.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 Release 1.2 is signed off. Its layout is gating-2, and its RTL, patches,
@@ -740,7 +928,7 @@ c8ff8a4 mends. The runs are recorded in *SRAM clock-gating ECO of release
 own checks, and ``make signoff`` builds its database before the sign-off of
 the newest release.
 
-6.3 Targets and results
+7.3 Targets and results
 -----------------------
 
 The table below gives each target against the figure of release 1.2, with
@@ -814,7 +1002,7 @@ read slack fell by 0.20 ns, because the gated clock's falling edge leaves the
 gate later than it left the leaf buffer and the worst read moved to another
 bit of coefficient RAM 3 (*SRAM clock-gating ECO of release 1.2*, section 5).
 
-6.4 Change against release 1.1
+7.4 Change against release 1.1
 ------------------------------
 
 The change to the layout is listed below, from the frozen check of the
@@ -830,7 +1018,7 @@ Nets rerouted                    at most 245  158
 Outline, pins, pin order, ports  unchanged    unchanged
 ===============================  ===========  ===================================
 
-6.5 Known limits
+7.5 Known limits
 ----------------
 
 The limits of release 1.2 are listed below.
@@ -854,7 +1042,7 @@ The limits of release 1.2 are listed below.
   section 5). The skew stays within its limit of 0.6 ns, and no fabric path
   was repaired for it.
 
-6.6 Make targets
+7.6 Make targets
 ----------------
 
 The targets of release 1.2 are listed below.
@@ -887,10 +1075,10 @@ The targets of release 1.2 are listed below.
 | ``make lp-frozen``                             | the frozen table of the 1.2 sign-off            |
 +------------------------------------------------+-------------------------------------------------+
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.1 adds a restart of the stream (*flatbill-vdec specification*,
@@ -913,7 +1101,7 @@ rewired pin proved with an SMT solver, with every other cell locked in place
 sign-off configuration, ``signoff/vdec_eco.toml``, with the same locked limits
 and a frozen table against the 1.0 layout.
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 Release 1.1 is signed off. Its layout is restart-14, and its RTL, patch,
@@ -933,7 +1121,7 @@ the ECO's rows of ``runs/signoff.csv``, and the three later runs gave the same
 figures line. The runs are recorded in *Restart ECO of release 1.1*,
 section 6.
 
-7.3 Targets and results
+8.3 Targets and results
 -----------------------
 
 The table below gives each target against the figure of release 1.1, with
@@ -1006,7 +1194,7 @@ rebuffered. From the slot's AND tree to the D pin the path takes 6.90 ns in
 1.1 against 4.64 ns in 1.0. 119 core endpoints, 95 of them arrival bits, lie
 below 1.0's worst slack.
 
-7.4 Change against release 1.0
+8.4 Change against release 1.0
 ------------------------------
 
 The change to the layout is listed below, from the frozen check of the
@@ -1022,7 +1210,7 @@ Nets rerouted                    at most 6,393  5,275
 Outline, pins, pin order, ports  unchanged      unchanged
 ===============================  =============  =========
 
-7.5 Known limits
+8.5 Known limits
 ----------------
 
 The limits of release 1.1 are listed below.
@@ -1044,7 +1232,7 @@ The limits of release 1.1 are listed below.
   restart has no figure of release 1.0 to compare with. The bench checks that
   a restart adds no wait to the stream port.
 
-7.6 Make targets
+8.6 Make targets
 ----------------
 
 The targets of release 1.1 are listed below.
@@ -1073,10 +1261,10 @@ The targets of release 1.1 are listed below.
 |                                                | start and final DEF                             |
 +------------------------------------------------+-------------------------------------------------+
 
-8 Release 1.0
+9 Release 1.0
 =============
 
-8.1 Sign-off
+9.1 Sign-off
 ------------
 
 Release 1.0 is commit acb16f9, tagged ``v1.0`` where tags are carried. Its
@@ -1095,7 +1283,7 @@ from run signoff-5 on the same layout (eco-8, built at commit 2dcb442), which
 renewed ``runs/signoff.csv``. ``signoff/pending`` does not exist. The records
 are *SRAM pin limits, antennas and the record* and *Runs of vdec*.
 
-8.2 Targets and results
+9.2 Targets and results
 -----------------------
 
 The table below gives each target of the specification against the measured
@@ -1158,7 +1346,7 @@ the parasitics, which put the port budgets' reference clock arrival 27 ps
 off. Read in the sign-off's order, the same layout gives +3.487 ns, and the
 recovery from ``fabric_rst_n`` matches the sign-off's 3.8036 ns.
 
-8.3 RTL freeze
+9.3 RTL freeze
 --------------
 
 The RTL is frozen at commit e8eeb5f, the last commit that changed ``rtl/`` or
@@ -1176,7 +1364,7 @@ Core    3378.24     1689.12      5.706
 
 Utilization is 45.3% at the floorplan, 46.2% placed and 46.9% routed.
 
-8.4 Hand-off views
+9.4 Hand-off views
 ------------------
 
 ``make handoff`` writes the views for chip integration into
@@ -1197,7 +1385,7 @@ SPEF, slow and fast                                   ``vdec_ss_100C_1v60.spef``
 SDC after the clock tree                              ``vdec_func.sdc``, ``vdec_shift.sdc``
 ====================================================  ======================================================
 
-8.5 Known limits
+9.5 Known limits
 ----------------
 
 The limits of release 1.0 are listed below. The first two hold for every
@@ -1228,7 +1416,7 @@ release.
   software keep, not by a change of the design (*flatbill-vdec interface*,
   section 5). R5 is closed at its cause by the restart of release 1.1.
 
-8.6 Make targets
+9.6 Make targets
 ----------------
 
 The targets of release 1.0 are listed below, besides those of the main flow

@@ -1018,7 +1018,9 @@ release 1.4.
 Release 1.6 is the function of release 1.5, cycle for cycle, synthesized
 and laid out afresh in the released outline with the released macro places,
 pins and power grid. It is built to draw less power: every register bank
-with a load enable is clock-gated, and the core clock tree is planned. The
+whose load enable synthesis can see is clock-gated, which leaves 314 core
+bits with a load enable ungated (section 14.1), and the core clock tree is
+planned. The
 pixel trace, ``irq`` and the AHB-Lite read data equal those of release 1.5.
 
 13.1 Clock gating
@@ -1095,3 +1097,51 @@ the tap outputs at 1.48 to 1.78 ns, and the tree below them takes about 2.1
 ns more. The fabric tree is held back by a clkdlybuf4s25_2 and a clkbuf_2 at
 its root, so that the core tree's mean arrival lands after the fabric
 tree's, as shift mode needs (finding 36).
+
+14 Release 1.7: fault mends on the 1.6 layout flow
+==================================================
+
+Release 1.7 is the function of release 1.5 with six faults mended, laid out
+afresh in the released outline by the flow of release 1.6. Its function is
+the one that sections 4 to 6 give, and it differs from release 1.5 in the
+cases below.
+
+=============================================  ==========================================  ========
+Case                                           Release 1.7                                 Section
+=============================================  ==========================================  ========
+fragment decided in the cycles of its own      dropped and counted as stale                4.3
+line's release
+derived time                                   ready at most 13 cycles after the line      5.2
+                                               becomes the next line
+later line that gives a derived time           held in a slot, or decoded and waiting      5.2
+                                               for release
+spacing that is negative or 2^24 ns or more    neither seeds nor updates P                 5.2
+core reset seen by the fabric                  through a ``sync_2ff``, two ``fabric_clk``  6.2
+                                               cycles after each edge of its own
+                                               ``reset_sync``
+``UNPACK_LANES`` other than 4                  refused at elaboration                      5.3
+=============================================  ==========================================  ========
+
+14.1 Clock gating
+-----------------
+
+Every register bank with a load enable of 8 bits or more is clock-gated.
+Synthesis gates the banks whose enable it can see, as in section 13.1, and
+for itself alone also moves the snapshot bank's crossing bound onto the
+fabric registers that it feeds, since a bound that starts from a bank keeps
+the bank's load multiplexer. Two kinds of bank take gates in the RTL,
+because synthesis gates no enable that reads another clock's register and
+folds an event into a counter's increment where that is smaller: the stream
+ID and active-lines count, under three gates that open on every copy of the
+commit bank, and each event counter, under a gate on its own event. Bits on
+an enable shared by fewer than 8 registers stay ungated, since a gate would
+save less than 8 uW each at tt. The synthesis gates 4,864 of the 5,245 core
+bits and 656 of the 682 fabric bits, and every ungated bank is listed with
+its reason in ``doc/ungated_banks_1_7.csv``.
+
+14.2 Clock tree
+---------------
+
+The core trunk is that of section 13.2, and no unit gate is copied to
+another tap, because the copies left the proof of the routed netlist
+undecided.

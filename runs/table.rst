@@ -132,6 +132,15 @@ pwr-4                2026-12-24  spares        +1.577    0         +0.134     0 
 pwr-signoff-2        2026-12-24  sign-off      +1.789    0         +0.115     n/a       0      26,572     bc96b73  ``tree_1_6.rst``
 pwr-signoff-3        2026-12-25  sign-off      +1.789    0         +0.115     n/a       0      26,572     f41596e  ``tree_1_6.rst``
 pwr-5                2026-12-25  spares        +2.111    0         +0.126     0         0      26,880     c57cc92  ``tree_1_6.rst``
+fix-1                2026-12-25  spares        +1.125    0         +0.139     0         0      28,197     119d25e  ``faults_1_7.rst``
+fix-signoff-1        2026-12-25  sign-off      +1.183    0         +0.137     n/a       0      28,197     119d25e  ``faults_1_7.rst``
+fix-function-2       2026-12-25  function      n/a       n/a       n/a        n/a       n/a    n/a        dc10116  ``faults_1_7.rst``
+gating-releases-1    2026-12-25  count         n/a       n/a       n/a        n/a       n/a    n/a        dc10116  ``faults_1_7.rst``
+fix-release-1        2026-12-25  sign-off      +1.183    0         +0.137     n/a       0      28,197     dc10116  ``faults_1_7.rst``
+fix-signoff-2        2026-12-25  sign-off      +1.183    0         +0.137     n/a       0      28,197     dc10116  ``faults_1_7.rst``
+ci-fix-1             2026-12-25  CI            n/a       n/a       n/a        n/a       n/a    n/a        dc10116  ``faults_1_7.rst``
+fix-release-2        2026-12-25  sign-off      +1.183    0         +0.137     n/a       0      28,197     c341b48  ``faults_1_7.rst``
+fix-signoff-3        2026-12-25  sign-off      +1.183    0         +0.137     n/a       0      28,197     c341b48  ``faults_1_7.rst``
 ===================  ==========  ============  ========  ========  =========  ========  =====  =========  =======  ================================
 
 Overflow is the number of tracks by which the last global route of the stage

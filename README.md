@@ -8,54 +8,64 @@ locked to gPTP time. It runs at 75 MHz on sky130_fd_sc_hd with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, and at 90 MHz in the speed grade of
 release 1.3. Release 1.4 added spare cells to the 75 MHz product, and
 release 1.5 is the first fix made on them, in the metal and via layers
-alone: the first snapshot after either reset no longer sets an event bit. It
-is the second-source port of a block first built for IHP SG13G2, whose pixel
-output it matches cycle for cycle. Release 1.6, a full-layer revision of the
-75 MHz product built to draw less power, is in work and not signed off.
+alone: the first snapshot after either reset no longer sets an event bit.
+Release 1.7 mends six faults of the released function and is laid out afresh
+in the released outline, with a clock gate on every register bank whose load
+enable is shared by 8 bits or more, and a planned core trunk. It is the second-source port of a block first built for IHP SG13G2,
+whose pixel output it matches cycle for cycle. Release 1.6, the power
+revision of the 1.5 function whose flow release 1.7 takes, is not signed off.
 
-![Routed layout of vdec, release 1.5 (run irq-1), with standard cells colored by unit, each spare group marked and the group in use in orange](doc/images/layout.png)
+![Routed layout of release 1.7 (layout fix-1), with standard cells colored by unit, the spare groups marked and the core trunk's root, hubs and taps in green](doc/images/layout_1_7.png)
 
-## Targets and results of release 1.5
+## Targets and results of release 1.7
 
-Release 1.5 is signed off. The sign-off run irq-signoff-1 (commit 20c0972)
-ended in `SIGNOFF PASS vdec_irq: 30 passed` at every corner in both modes,
-the release run irq-release-1 (commit df7719d) in `SIGNOFF PASS vdec_irq:
-31 passed` with nothing open, and one `make signoff` in a clean clone of
-df7719d (irq-signoff-2) passed the sign-off and every project check of the
-release, with the final DEFs of releases 1.0 to 1.4 equal to their recorded
-digests. The table gives each target
-against the figure of release 1.5, with the run (see `runs/table.rst`) and
-the commit that the run was made on.
+Release 1.7 is signed off. The sign-off run fix-signoff-1 (`--record`,
+layout fix-1, commit 119d25e) ended in `SIGNOFF PASS vdec_fix: 30 passed`
+at every corner in both modes, the release run fix-release-2 (commit
+c341b48) in `SIGNOFF PASS vdec_fix: 31 passed` with nothing open, and one
+`make signoff` in a clean clone of c341b48 (fix-signoff-3) passed the
+sign-off and every project check of the release. Before `make signoff` was
+cut down to what 1.7 needs, the same runs passed on commit dc10116
+(fix-release-1, and fix-signoff-2, which also rebuilt releases 1.0 to 1.5
+with their final DEFs equal to the recorded digests). The table gives each target against
+the figure of release 1.7, with the run (see `runs/table.rst`) and the
+commit that the run was made on. The faults, their tests and the gating
+work are recorded in `runs/faults_1_7.rst`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, ss 1.60 V 100 C, OCV | 13.333 ns, setup WNS >= 0, within 0.05 ns of 1.4 | +0.884 ns (1.4: +0.888 ns), at `u_listener.arrival[36]` | irq-signoff-1 | 20c0972 |
-| Hold, ff, both modes | >= 0, within 0.05 ns of 1.4 | +0.102 ns (1.4: +0.132 ns), `ahb_hwdata[1]` to `u_regs.irq_status[1]`, whose clock is 0.03 ns later | irq-signoff-1 | 20c0972 |
-| Hold on each new hop, ff | >= 0 in both modes | +0.287 to +1.003 ns, every hop from the new flop through one delay cell | irq-routed-1 (`make irq-hops`) | df7719d |
-| SRAM half-cycle read slack, ss | >= 3 ns, within 0.05 ns of 1.4 | +4.606 ns (1.4: +4.606 ns) | irq-routed-1 | df7719d |
-| Port slack, ss | >= 0 at each interface | stream in +1.369, stream out +4.725, gPTP +3.914, `pix_ready` +2.711, pixel out +3.732, AHB-Lite in +3.279 and out +5.665 ns | irq-routed-1 | df7719d |
-| Port skew, ss | at most 0.5 and 0.6 ns | 0.107 ns core_clk, 0.304 ns fabric_clk (1.4: 0.215 ns) | irq-signoff-1 | 20c0972 |
-| Change of the 1.4 layout | metal and via layers only | 0 cells added, removed, resized or moved, fill and decap kept; 21 nets routed, 12 of them keeping their base wiring with a routed branch; 27,914 other nets equal to 1.4's | irq-signoff-1 (frozen), irq-1 | 20c0972 |
-| Mask list | metal and via layers | li1, mcon, met1 to met4, via, via2 and via3 | irq-1 | 569c3e0 |
-| Scan | four balanced chains | 1,465, 1,466, 1,466 and 1,466 flops, the new flop in chain 3, shift through each | irq-signoff-1 (project checks) | 20c0972 |
-| Power, tt, workload | at most 82 mW | 76.26 mW (1.4: 76.25 mW) | irq-signoff-1 | 20c0972 |
-| IR drop per rail | <= 3% | 0.273% (estimate) | irq-signoff-1 | 20c0972 |
-| DRC, LVS, antennas, layers | no marker, met1 to met4 | 0 DRC markers, LVS clean, no antenna violation | irq-signoff-1 | 20c0972 |
-| Equivalence | proved | routed netlist against the patched synthesis proved by the sign-off and by the project's check; against the RTL, 175 of 18,133 compare points rest on random cycles | irq-signoff-1 | 20c0972 |
-| Bench | passes, no new mutant survives | 12 runs with `reset_events` on RTL, synthesized and routed netlists; coverage 99.82% lines, 99.52% branches; 28 of 30 mutants, none in the new logic, and nine hand mutants of it killed | irq-signoff-1 | 20c0972 |
-| IHP reference | 75 MHz at slow 1.08 V 125 C, cycle-identical | +1.945 ns; pixel trace identical on workload, lost-slice and restart; `irq` and AHB-Lite read data identical for 212,093 cycles of `reset_events` | irq-signoff-1 (project checks) | 20c0972 |
-| Abstract | equal to 1.4's | equal | irq-signoff-1 (hand-off) | 20c0972 |
+| Core clock, ss 1.60 V 100 C, OCV | 13.333 ns, setup at least +0.5 ns | +1.183 ns (1.5: +0.884 ns), recovery from `fabric_rst_n`; worst data path +1.772 ns | fix-signoff-1 | 119d25e |
+| Hold, ff, both modes | at least 0 | +0.137 ns (1.5: +0.102 ns) | fix-signoff-1 | 119d25e |
+| SRAM half-cycle read slack, ss | at least 3 ns | +4.810 ns | fix-signoff-1 (project checks) | 119d25e |
+| Port skew, ss | at most 0.5 and 0.6 ns | 0.214 ns core_clk, 0.091 ns fabric_clk | fix-signoff-1 | 119d25e |
+| Power, tt, workload | at most 72 mW | 68.41 mW (1.5: 76.26 mW) | fix-signoff-1 | 119d25e |
+| Cell area | at most 350,000 um2 | 345,695 um2 with 55 spare groups (1.5: 357,492 um2) | fix-signoff-1 | 119d25e |
+| IR drop per rail | at most 3% | 0.253% (estimate) | fix-signoff-1 | 119d25e |
+| DRC, LVS, antennas, layers | no marker, met1 to met4 | 0 DRC markers, LVS clean, no antenna violation, signals on met1 to met4 | fix-signoff-1 | 119d25e |
+| Outline, pins, abstract | those of release 1.4 | frozen outline, pins, pin order and ports; LEF abstract equal to 1.4's | fix-signoff-1 | 119d25e |
+| Clock gating | every bank with a load enable gated, every ungated bank listed | 4,864 of 5,245 core bits gated (1.5: 3,156 of 5,183); every bank on an enable of 8 bits or more gated; 23 bits on enables of 1 to 3 bits left ungated, each gate saving under 8 uW; every ungated bank listed in `doc/ungated_banks_1_7.csv` | fix-signoff-1 (project checks) | 119d25e |
+| Fault mends | the six cases of the specification, section 14, each with a test that fails on the 1.6 tree | late fragment, derived time, later decoded line, negative spacing and the 2^24 ns bound: the `faults` run fails on the 1.6 tree and passes; core reset as fabric data: none (409 flops and gates in 20 registers in 1.5); lanes: 2 and 3 refused | fix-function-2, fix-signoff-1 (project checks) | dc10116, 119d25e |
+| Equivalence | proved | routed netlist proved against the synthesis by the sign-off and against the RTL by the project's check; in the sign-off's RTL check 58 of 18,325 compare points rest on random cycles | fix-signoff-1 | 119d25e |
+| Bench | passes, no survivor in new logic without a test | 12 runs with `faults` in place of `restart` on RTL, synthesized and routed netlists; coverage 99.82% lines and 99.77% branches; mutants 28 of 30 and 18 of 20 control; of the four survivors the two in the release-race mend are killed by the pacer and listener unit benches, and two in older logic have no observable effect | fix-function-2 | dc10116 |
+| Scan | four balanced chains | 1,482, 1,482, 1,482 and 1,481 flops, shift through each | fix-signoff-1 (project checks) | 119d25e |
+| Spares | the 1.4 plan placed again | 55 groups, every register within 145.3 um | fix-signoff-1 (project checks) | 119d25e |
+| IHP reference | 75 MHz at slow 1.08 V 125 C, cycle-identical | +2.114 ns; pixel traces identical on workload, lost-slice and restart against the 1.7 and the 1.5 reference; `irq` and AHB-Lite read data identical for 212,153 cycles of `reset_events` against the 1.7 reference | fix-signoff-1 (project checks) | 119d25e |
+
+The clock trees are those of release 1.6 without its unit gate copies: core
+insertion 3.226 to 4.038 ns at ss with 0.812 ns of skew, 863 core clock
+buffers and 2,082 hold cells (`make fix-measure`). The tree and hold-cell
+targets of release 1.6 are not targets of 1.7.
 
 ## Release 1.6, not signed off
 
-Release 1.6 lays the 1.5 function out afresh with clock gating throughout
-and a planned core trunk (`runs/gating_1_6.rst`, `runs/tree_1_6.rst`). Its
+Release 1.6 lays the 1.5 function out afresh with bank clock gating and a
+planned core trunk (`runs/gating_1_6.rst`, `runs/tree_1_6.rst`). Its
 sign-off run pwr-signoff-2 (layout pwr-4, commit bc96b73) ended in `SIGNOFF
 PASS vdec_pwr: 30 passed` at every corner in both modes, but two of the
 release's own targets are missed after the tries of the tree record, and
 the project's proof of the routed netlist is not decided, so release 1.6 is
-not signed off. One `make signoff` in a clean clone of f41596e
-(pwr-signoff-3) passed the sign-off again with the record compared and the
+not signed off. One `make signoff` (now `make signoff-1.6`) in a clean
+clone of f41596e (pwr-signoff-3) passed the sign-off again with the record compared and the
 final DEFs of 1.0 to 1.6 equal to their digests, and ended with status 2 on
 the routed proof. The figures of pwr-4 are listed below against the targets.
 
@@ -73,26 +83,30 @@ the routed proof. The figures of pwr-4 are listed below against the targets.
 | Port skew, ss | at most 0.5 and 0.6 ns | 0.119 ns core_clk, 0.052 ns fabric_clk | pwr-signoff-2 parasitics |
 | Core minus fabric mean | about 0.6 ns at ss | +0.784 ns at ss, +0.287 ns at ff | pwr-signoff-2 parasitics |
 | Hold cells | at most 1,800 | 1,905 and 6 synchronizer delay cells, missed (1.5: 2,617) | layout pwr-4 |
-| Gating | every bank with a load enable | 4,537 of 5,183 core bits gated, every ungated bank listed with its reason | layout pwr-4 |
+| Clock gating | every bank with a load enable gated, every ungated bank listed | 4,537 of 5,183 core bits gated, every ungated bank listed with its reason; 314 of the 646 ungated bits have a load enable (the snapshot bank, stream ID and line count, two counters and small sets), missed | layout pwr-4, gating-releases-1 |
 | IHP reference | 75 MHz at slow 1.08 V 125 C, cycle-identical | +1.582 ns; pixel traces identical on workload, lost-slice and restart, `irq` and read data for 212,093 cycles of `reset_events`, against the 1.6 and the 1.5 reference | project checks |
 | Equivalence | proved | the sign-off's proof against the synthesis and its RTL check pass; the project's proof of the synthesis against the RTL passes, that of the routed netlist ends undecided (open) | pwr-signoff-2, `make pwr-equiv-routed` |
 
 ## Releases
 
 The releases are listed below, each with the commit of its build files, its
-tag where tags are carried, the run that signed it off and the make target
-that rebuilds and signs it off. `make signoff` builds what the newest release
-starts from and signs it off.
+tag where tags are carried, the run that signed it off, the make target
+that rebuilds and signs it off, and the core register bits that have no
+clock gate against the requirement of clock gating throughout (run
+gating-releases-1, `make gating-figures`; a list gives each ungated bank's
+reason). `make signoff` builds what the newest release starts from and signs
+it off.
 
-| Release | Commit and tag | Verdict | Sign-off configuration | Make target | Change |
-|---|---|---|---|---|---|
-| 1.0 | 83b0021, `v1.0` on acb16f9 | signed off (release-1) | `signoff/vdec.toml` | `make signoff-1.0` | first layout, the sky130 port of the IHP SG13G2 block at 75 MHz |
-| 1.1 | ef7bbef, `v1.1` | signed off (eco-release-1) | `signoff/vdec_eco.toml` | `make signoff-1.1` | stream restart (`CTRL.RESTART`), a functional ECO on 1.0 |
-| 1.2 | c8ff8a4, `v1.2` | signed off (lp-release-1) | `signoff/vdec_lp.toml` | `make signoff-1.2` | SRAM clock gating, a power ECO on 1.1 (76.2 mW against 104.7 mW) |
-| 1.3 | ac00bd8, `v1.3` | signed off (f90-release-1) | `signoff/vdec_f90.toml` | `make signoff-1.3` | 90 MHz speed grade, laid out afresh in the 1.0 outline |
-| 1.4 | 4281297, `v1.4` | signed off (sp-release-1) | `signoff/vdec_sp.toml` | `make signoff-1.4` | 58 spare groups in the 1.2 layout, and a metal-only ECO stage |
-| 1.5 | df7719d, `v1.5` | signed off (irq-release-1) | `signoff/vdec_irq.toml` | `make signoff-1.5` | no event bit from the first snapshot after a reset, made in metal and via layers alone on 1.4 |
-| 1.6 | not released | not signed off: sign-off passes (pwr-signoff-2), core skew, hold cell count and the routed proof open | `signoff/vdec_pwr.toml` | `make signoff` | power recovery: the 1.5 function laid out afresh with clock gating throughout and a planned core trunk (`runs/tree_1_6.rst`) |
+| Release | Commit and tag | Verdict | Sign-off configuration | Make target | Clock gating (ungated core bits) | Change |
+|---|---|---|---|---|---|---|
+| 1.0 | 83b0021, `v1.0` on acb16f9 | signed off (release-1) | `signoff/vdec.toml` | `make signoff-1.0` | 2,024 of 5,178, not listed, missed | first layout, the sky130 port of the IHP SG13G2 block at 75 MHz |
+| 1.1 | ef7bbef, `v1.1` | signed off (eco-release-1) | `signoff/vdec_eco.toml` | `make signoff-1.1` | 2,027 of 5,183, not listed, missed | stream restart (`CTRL.RESTART`), a functional ECO on 1.0 |
+| 1.2 | c8ff8a4, `v1.2` | signed off (lp-release-1) | `signoff/vdec_lp.toml` | `make signoff-1.2` | 2,027 of 5,183, not listed, missed | SRAM clock gating, a power ECO on 1.1 (76.2 mW against 104.7 mW) |
+| 1.3 | ac00bd8, `v1.3` | signed off (f90-release-1) | `signoff/vdec_f90.toml` | `make signoff-1.3` | 2,027 of 5,183, not listed, missed | 90 MHz speed grade, laid out afresh in the 1.0 outline |
+| 1.4 | 4281297, `v1.4` | signed off (sp-release-1) | `signoff/vdec_sp.toml` | `make signoff-1.4` | 2,027 of 5,183, not listed, missed | 58 spare groups in the 1.2 layout, and a metal-only ECO stage |
+| 1.5 | df7719d, `v1.5` | signed off (irq-release-1) | `signoff/vdec_irq.toml` | `make signoff-1.5` | 2,027 of 5,183, not listed, missed | no event bit from the first snapshot after a reset, made in metal and via layers alone on 1.4 |
+| 1.6 | not released | not signed off: sign-off passes (pwr-signoff-2), core skew, hold cell count and the routed proof open | `signoff/vdec_pwr.toml` | `make signoff-1.6` | 646 of 5,183, listed; 314 with a load enable, missed | power recovery: the 1.5 function laid out afresh with bank clock gating and a planned core trunk (`runs/tree_1_6.rst`) |
+| 1.7 | c341b48, `v1.7` | signed off (fix-release-2) | `signoff/vdec_fix.toml` | `make signoff` or `make signoff-1.7` | 381 of 5,245, listed; every enable of 8 bits or more gated, 23 bits on enables of 1 to 3 bits left ungated | six faults of the function mended (specification, section 14), laid out afresh by the 1.6 flow with no gate copies |
 
 Each release's detail, its known limits among it, is in
 `doc/release_notes.rst`.
@@ -118,10 +132,11 @@ The test command is `make ci`, which CI runs through `.ci/run` on a clean
 clone. CI runs the base design's function checks with coverage and mutants,
 the 1.0 placement (whose floorplan the later layouts reuse), the project's
 cheap checks, and for each release's patch its bench, unit testbenches, tree
-checks and synthesis proof. For the newest product, release 1.6, it runs the
-function checks with coverage and mutants, its flow through placement, the
-early sign-off checks, the floorplan and scan check, scan shift, the proof of
-its synthesis and its IHP reference timing (`runs/ci_split.rst`). Every check
+checks and synthesis proof. For the newest product, release 1.7, it runs the
+function checks with coverage and mutants, its unit benches, the core-reset
+and lane checks, its flow through placement, the early sign-off checks, the
+floorplan and scan check, scan shift, the proof of its synthesis and its IHP
+reference timing (`runs/ci_split.rst`). Every check
 that needs a routed or ECO database of a release, the 1.0 placed checks and
 the released patches' coverage and mutants are left to `make release-checks`,
 which rebuilds those databases from release 1.0 on and is run before each
@@ -144,14 +159,23 @@ are given in its section of `doc/release_notes.rst`.
 | `make routed-checks` | figures at ss and ff, clock slack, floorplan targets and scan shift on the final views |
 | `make handoff` | GDS, LEF, Liberty at ss and ff, netlists, SPEF and SDC in `build/handoff/`, read back and compared with the routed design |
 | `make release-checks` | every check that needs a routed or ECO database of a release, run before each release |
-| `make signoff` | the 1.0, 1.1 and 1.2 databases, the 1.4 base, the 1.5 layout and the IHP references, then the layout and sign-off of release 1.6 and its project checks (`make pwr-signoff`) |
-| `make signoff-1.0` to `signoff-1.5` | the sign-off of that release and its project checks |
-| `make pwr-route` | the release 1.6 layout in `build/pwr/flow/`, from its own synthesis to the spare groups |
+| `make signoff` | the 1.0 layout and the 1.5 tree's synthesis and IHP reference, then the layout and sign-off of release 1.7 and its project checks (`make fix-signoff`) |
+| `make signoff-1.0` to `signoff-1.7` | the sign-off of that release and its project checks |
+| `make pwr-route`, `make fix-route` | the release 1.6 or 1.7 layout in `build/pwr/flow/` or `build/fix/flow/`, from its own synthesis to the spare groups; every `pwr-` target of 1.6 has a `fix-` twin for 1.7 |
 | `make pwr-tree` | clock tree figures and hold endpoints by class of release 1.6, before repair |
-| `make irq-measure`, `make pwr-measure` | power by group and unit, hold cells by class and clock figures of a release's sign-off run |
+| `make irq-measure`, `make pwr-measure`, `make fix-measure` | power by group and unit, hold cells by class and clock figures of a release's sign-off run |
+| `make gating-figures` | the core register bits without a clock gate in every release |
 
 `build/` may be a link to a cache folder, and everything in it is rebuilt
 from the committed files.
+
+Release 1.7 needs none of the ECO and metal-only stages of releases 1.1 to
+1.5 (the ECO patch and the restart and gating ECO stages, the spare base of
+1.4 and the metal-only stage with its change file). They stay in the tree
+for `make signoff-1.1` to `signoff-1.5` and `make release-checks`, outside
+`make signoff` and CI. They run at commit dc10116, on which one `make
+signoff` in a clean clone (run fix-signoff-2) rebuilt releases 1.0 to 1.5
+with their final DEFs equal to the recorded digests.
 
 ## Tools
 
@@ -170,7 +194,8 @@ ECO patch proves its nets with the Z3 solver (`z3` on the path).
 - `doc/integration.rst`: integration notes and the hand-off views.
 - `doc/release_notes.rst`: each release's targets and results, sign-off, changes, make targets and known limits.
 - `doc/design_review.rst`: review findings and their state.
-- `doc/spare_cells.csv`, `doc/spare_cells_1_5.csv`: the spare cells and their places, in 1.5 with the used ones marked.
+- `doc/spare_cells.csv`, `doc/spare_cells_1_5.csv`, `doc/spare_cells_1_6.csv`, `doc/spare_cells_1_7.csv`: the spare cells and their places, in 1.5 with the used ones marked.
+- `doc/ungated_banks.csv`, `doc/ungated_banks_1_7.csv`: every register bank of releases 1.6 and 1.7 without a clock gate, with its reason.
 - `runs/`: the runs that decided something, and their table.
 - `tools/README.rst`: the tools, their versions and the step that each runs.
 - `model/README.rst`: the reference model and the test case generator.
