@@ -698,10 +698,11 @@ release 1.5 cycle for cycle. Software sees these differences:
   later, and the repeat of a commit after a core reset comes two cycles
   later. A commit loaded in the first two cycles of a core reset is repeated
   when the core leaves it (*flatbill-vdec interface*, section 4).
-- ``core_rst_n`` should be held low for at least three ``fabric_clk``
-  cycles. A shorter pulse can let the core copy a commit still in flight
-  before the fabric's repeat of it arrives, so the same commit is applied
-  twice, and a restart commit restarts twice.
+- ``core_rst_n`` is held low for at least three ``fabric_clk`` cycles, as
+  the reset rules require (*flatbill-vdec specification*, section 6.2;
+  *flatbill-vdec interface*, section 4). A shorter pulse can let the core
+  copy a commit still in flight before the fabric's repeat of it arrives, so
+  the same commit is applied twice, and a restart commit restarts twice.
 - A block with ``UNPACK_LANES`` other than 4 does not elaborate.
 
 14.2 Clocks

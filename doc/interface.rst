@@ -191,8 +191,10 @@ sent from its own data, as a repeat or as zeros, and a repeat or zero line is
 also counted as lost. A fragment written into a slot and found short at its
 end is counted as malformed, and not as accepted. A fragment dropped at its
 header is counted there as duplicate, stale or ahead, also when its frame then
-ends short. The status registers hold the last snapshot and are cleared by the
-fabric reset. A snapshot is taken about every 16 core cycles.
+ends short. A frame that ends in the beat that completes its payload header is
+counted as malformed at the header. The status registers hold the last
+snapshot and are cleared by the fabric reset. A snapshot is taken about every
+16 core cycles.
 
 4 Ordering rules
 ================
@@ -216,6 +218,8 @@ shadow write after the load                     not in that commit, only in the 
 fabric reset with a commit in flight            the core copies the whole commit or nothing
 core reset                                      the fabric repeats the last loaded commit
                                                 bank when the core leaves reset
+                                                (``core_rst_n`` low for at least three
+                                                ``fabric_clk`` cycles)
 read after write to the same address            returns the written value
 W1C write and a new event in the same cycle     the bit stays set
 status read while the core is in reset          the last snapshot, ``CORE_RESET`` set

@@ -133,7 +133,8 @@ The limits of release 1.7 are listed below.
   changes ``commit_copy`` only when two synchronizers resolve differently,
   and ``restart_delayed`` is loaded with 0 twice before the pacer leaves
   reset.
-- A ``core_rst_n`` pulse shorter than about three ``fabric_clk`` cycles can
+- ``core_rst_n`` is held low for at least three ``fabric_clk`` cycles
+  (*flatbill-vdec specification*, section 6.2). A shorter pulse can
   let the core copy a commit still in flight before the fabric's repeat of
   it arrives, so the same commit bank is applied twice, and a restart commit
   restarts twice.

@@ -263,7 +263,8 @@ keeps its line number, slice length and a 64-bit arrival map with one bit for
 each 64-byte unit. A slot is complete when every unit below
 ceil(length / 64) has arrived.
 
-The checks of section 4.2 that the header shows come first, so a fragment that
+The checks of section 4.2 that the header shows, including a frame that ends
+in the beat that completes the payload header, come first, so a fragment that
 fails one is counted as malformed whatever its line. Line numbers wrap at the
 active-lines count A, which is at least 4. The distance of line L ahead of the
 pacer's next line N is (L - N) mod A. L is behind when that distance is A/2 or
@@ -456,6 +457,7 @@ A reset of one domain leaves the other running.
   ``fabric_clk`` cycles later, synchronously. The core's snapshot hold bank
   keeps its value through a core reset, because the fabric may still copy it
   in those two cycles.
+- ``core_rst_n`` is held low for at least three ``fabric_clk`` cycles.
 - When the core leaves reset, the fabric repeats the last commit. The listener
   accepts data only after a configuration has been applied.
 - During a fabric reset the core keeps its active configuration and keeps
